@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed twice, against the requirements, before the RTL was
+written. Each finding below was shown by a concrete failing case. The table
+gives the fix that the specification now carries and the test or run that
+covers it. A finding whose covering test has not passed yet is also listed in
+the testbench's or the sign-off's pending list.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 105 x 52 um lane at 56% leaves 3,058 um2 for cells, and the scan
+       flops of the trims and buffer alone take 1,700 um2, so the other logic
+       gets less area per cell than the smallest gate.
+     - high
+     - Lane outline about 112 x 56 um and die about 490 um wide, both sized
+       from the first scan netlist.
+     - synthesis area report; placed utilisation in the floorplan check
+   * - R2
+     - With a tick placed four cycles after the latest marker, lanes at -2
+       and +2 lane cycles reach 25 core cycles of latency; with no guard, a
+       lane that drifts one lane cycle late reads an entry before it is
+       written and replays 32 samples.
+     - high
+     - Tick one cycle after the latest visible marker, placed from the
+       previous frame, moved one lane cycle later when a marker falls in the
+       guard.
+     - buffer and alignment model; ``skew`` run
+   * - R3
+     - The latency table left out the second sample pair of an entry, the
+       round trip through ``align_ctrl`` and the synchronizer's worst phase,
+       up to three cycles in all.
+     - medium
+     - New table, worst lane 22 of 24 core cycles, two-flop synchronizer,
+       round trip taken off the data path by predicting the tick.
+     - ``latency`` and ``skew`` runs
+   * - R4
+     - A textbook full flag on the write side sees the early lane's read
+       pointer only at the edge on which the slot is written again, so it
+       either drops four samples or reports a false overflow.
+     - medium
+     - No read pointer crosses back. Overflow and underflow are detected in
+       CLK_CORE from the marker at each tick and the synchronized occupancy.
+     - ``skew`` run with ``ALIGN_ERR_CNT`` checked at 0
+   * - R5
+     - A lane reset alone moves the Gray pointer from 13 to 0 while the
+       reader runs, and a core reset alone restarts the reader against a
+       running writer at an arbitrary gap.
+     - high
+     - Both buffer sides reset together through ``reset_sync``, outputs held
+       invalid until both are out of reset and the marker search has ended,
+       least reset lengths that cover both synchronizers.
+     - buffer and alignment model; ``reset_lane``, ``reset_core`` and
+       ``reset_all`` runs
+   * - R6
+     - The first window adds into uncleared bank words and the first update
+       reads an unwritten image, so unknown trims reach every lane.
+     - high
+     - The engine clears every bank and both images after ``rst_core_n``; a
+       lane back from its own reset is reloaded before it rejoins.
+     - ``reset_core`` and ``window`` runs; four-state reset simulation
+   * - R7
+     - An APB access to a core held in reset never completes, so a CPU that
+       polls status stalls its own bus, and a pending request replays after
+       the reset.
+     - medium
+     - The core reset state is synchronized into PCLK; core accesses
+       complete at once with ``apb_pslverr`` and a pending request is
+       cancelled.
+     - ``reset_core`` and ``apb`` runs
+   * - R8
+     - Samples leave the buffer in fixed pairs, so a fixed pick of one in
+       eight always feeds the same slice, and 168 of the 224 image words get
+       no correlation.
+     - high
+     - The picked sample advances by one slice every slot (sample ``9k`` of
+       the frame in slot ``k``).
+     - ``window`` run: every slice and bin moves after a window
+   * - R9
+     - Output is aligned by sample index, so under skew the lanes' pin to
+       output latencies differ by their skew and cannot be equal.
+     - low
+     - The 24-cycle limit holds on every lane; equal figures are shown with
+       no skew, and under skew the difference equals the skew.
+     - ``latency`` and ``skew`` runs
+   * - R10
+     - If "previous sample" meant the previous sample in time, a registered
+       exchange between lanes would push the early lane to 25 cycles.
+     - high if misread
+     - None needed. A conversion spans 16 sample periods and the slices
+       convert concurrently, so the state a slice carries over is its own.
+       The specification says so.
+     - specification (corrector); reference model
+   * - R11
+     - With a minimum input delay of 0 against the LCLK pin, each of about
+       113 converter inputs per lane needs hold padding about equal to the
+       capture clock's insertion at FF, some 450 cells in the south band.
+     - medium
+     - Capture flops on a short LCLK branch, padding area kept in the south
+       band.
+     - hold at FF in both levels' sign-off; placed density of the south band
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tick could only move later. With the lanes at -2, 0, 0 and +2 lane
+       cycles, a common drift of all four lane clocks by 4 core cycles
+       earlier makes the early lane's slot be rewritten before its last read,
+       and the same tick keeps releasing it, so it fails every frame.
+     - high
+     - When the earliest lane's marker leads the tick by more than 10 core
+       cycles, the tick is re-placed from the current frame's arrivals;
+       ``dout_valid`` is held low meanwhile and ``SKIP_CNT`` counts the
+       withheld samples.
+     - ``drift_early`` run; buffer and alignment model
+   * - S2
+     - The plan stated neither the converter's slice mapping nor the sample
+       in each ``dout`` field, so the joined lane words could reach the
+       downconverter out of time order while model and testbench agreed with
+       the RTL.
+     - high
+     - The specification maps lane ``n`` to slices ``2n``, ``2n+1``,
+       ``2n+8`` and ``2n+9``, so field ``i`` of output word ``m`` is sample
+       ``8m+i`` with no reordering and no extra cycle.
+     - ``workload`` run, which checks every field against the sample index
+       that the converter model drove
+   * - S3
+     - After its own reset a lane could mark samples valid, and feed them to
+       the accumulators, before its trims were reloaded.
+     - high
+     - A trims-loaded flag per lane, cleared by the lane's reset and set by
+       the apply that ends its reload, gates ``lane_dout_valid`` and
+       ``feed_valid``.
+     - ``reset_lane`` and ``rejoin`` runs with non-zero trims

@@ -1,0 +1,173 @@
+Interface
+=========
+
+This is what you see at the ports and registers of ``adccal`` and of its lane
+partition ``adccal_lane``. The functions behind them are defined in the
+specification.
+
+Top ports
+---------
+
+=====================  ====  =====  ==========  ==========================================
+port                   dir   width  clock       use
+=====================  ====  =====  ==========  ==========================================
+``clk_core``           in    1                  CLK_CORE, 1.0625 GHz
+``lclk0`` .. ``lclk3`` in    1                  LCLK0..3, 531.25 MHz, from converter lane n
+``pclk``               in    1                  PCLK, 100 MHz
+``rst_core_n``         in    1      async       core reset, active low
+``rst_lane0_n`` .. 3   in    1      async       lane resets, active low
+``presetn``            in    1      async       APB reset, active low
+``adcN_dec``           in    56     LCLKN       decisions, four samples
+``adcN_dith``          in    56     LCLKN       applied dither bits, four samples
+``adcN_frame``         in    1      LCLKN       frame marker
+``adcN_prbs``          out   56     LCLKN       dither to the converter
+``dout``               out   112    CLK_CORE    corrected samples, ``dout[14*i +: 14]`` is sample ``8m+i``
+``dout_valid``         out   1      CLK_CORE    ``dout`` holds eight valid samples
+``apb_psel``           in    1      PCLK        APB3
+``apb_penable``        in    1      PCLK
+``apb_pwrite``         in    1      PCLK
+``apb_paddr``          in    12     PCLK        byte address, bits 1:0 ignored
+``apb_pwdata``         in    32     PCLK
+``apb_prdata``         out   32     PCLK
+``apb_pready``         out   1      PCLK
+``apb_pslverr``        out   1      PCLK
+``scan_en``            in    1      shift       scan enable, 0 in function
+``scan_in``            in    10     shift       chains: ``2n``, ``2n+1`` lane n; 8 CLK_CORE; 9 PCLK
+``scan_out``           out   10     shift
+=====================  ====  =====  ==========  ==========================================
+
+``N`` is 0 to 3. Converter inputs are captured at the rising edge of their
+lane clock, and ``adcN_prbs`` is launched from it. Sample fields and the
+slice of each are given in the specification (slice mapping).
+
+Lane ports
+----------
+
+==================  ====  =====  ==========  ============================================
+port                dir   width  clock       use
+==================  ====  =====  ==========  ============================================
+``lclk``            in    1                  lane clock
+``clk_core``        in    1                  core clock
+``rst_lane_n``      in    1      async       lane reset
+``rst_core_n``      in    1      async       core reset
+``adc_dec``         in    56     LCLK        as ``adcN_dec``
+``adc_dith``        in    56     LCLK        as ``adcN_dith``
+``adc_frame``       in    1      LCLK        as ``adcN_frame``
+``adc_prbs``        out   56     LCLK        as ``adcN_prbs``
+``lane_dout``       out   28     CLK_CORE    ``[13:0]`` even, ``[27:14]`` odd position of the pair
+``lane_dout_valid`` out   1      CLK_CORE
+``feed_valid``      out   1      CLK_CORE    one cycle per slot
+``feed_slice``      out   2      CLK_CORE    local slice of the fed sample
+``feed_residue``    out   16     CLK_CORE    residue ``r``, signed
+``feed_bins``       out   28     CLK_CORE    ``feed_bins[2j+1:2j]`` is ``b[j]``
+``feed_signs``      out   14     CLK_CORE    applied dither bits ``a[13:0]``
+``frame_seen``      out   1      CLK_CORE    pulse: a marker entry became visible
+``frame_tick``      in    1      CLK_CORE    pulse: start of a frame's reads
+``lane_aligned``    out   1      CLK_CORE    lane is in RUN
+``align_err``       out   1      CLK_CORE    pulse: marker or occupancy check failed
+``trim_wen``        in    1      CLK_CORE    shadow trim write
+``trim_addr``       in    6      CLK_CORE    ``{slice[1:0], bit[3:0]}``
+``trim_wdata``      in    32     CLK_CORE    ``{bin3, bin2, bin1, bin0}``, 8 bits each
+``trim_apply``      in    1      CLK_CORE    pulse: copy shadow to active at the next frame
+``cfg_dither_en``   in    1      static      PRBS outputs enabled
+``cfg_trim_en``     in    1      static      corrector uses the trims
+``cfg_lane_id``     in    2      static      lane number, selects the PRBS seed
+``scan_en``         in    1      shift
+``scan_in``         in    2      shift       chain 0 LCLK, chain 1 CLK_CORE
+``scan_out``        out   2      shift
+==================  ====  =====  ==========  ============================================
+
+Every lane port is registered inside the lane, so a path across the lane
+boundary starts or ends at a flop on each side.
+
+Dither PRBS
+~~~~~~~~~~~
+
+Each lane runs the PRBS31 ``x^31 + x^28 + 1``. Its 31-bit state ``s`` is
+reset to ``31'h0BADF00D ^ (cfg_lane_id << 24)`` by the lane's LCLK-side
+reset. Each new bit is ``s[30] ^ s[27]`` and is shifted in at ``s[0]``. A
+lane cycle takes 56 new bits: the first goes to ``adc_prbs[0]`` and the last
+to ``adc_prbs[55]``. With ``cfg_dither_en`` low the outputs are 0 and the
+state still advances.
+
+Output timing
+-------------
+
+``dout`` and ``dout_valid`` are registered and change only after a rising
+edge of CLK_CORE. ``dout_valid`` is high when all four lanes present a valid
+pair and the alignment is not withheld. The downconverter takes every word
+with ``dout_valid`` high. Words of one frame are consecutive; after a gap the
+next valid word is the start of a frame or the continuation of the same
+sample sequence (a tick moved later).
+
+Registers
+---------
+
+Addresses are byte addresses on ``apb_paddr``. Every access is 32 bits.
+Registers in the core domain are reached through a four-phase handshake, so
+an access to them takes wait states (about 6 PCLK cycles). ``ID`` is in the
+PCLK domain and answers without wait states.
+
+=========  ================  ======  ============  =============================================
+address    name              access  reset         fields
+=========  ================  ======  ============  =============================================
+``0x000``  ``ID``            RO      ``0xADCA0001`` block identifier
+``0x004``  ``CTRL``          RW      ``0x00000017`` ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
+                                                   ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
+                                                   ``[8]`` RELOAD (write 1, reads 0)
+``0x008``  ``WIN_LEN``       RW      ``0x00020000`` ``[23:0]`` window length in core cycles,
+                                                   values below 64 act as 64
+``0x00C``  ``STATUS``        RO      0             ``[3:0]`` lane aligned, ``[7:4]`` trims loaded,
+                                                   ``[8]`` INIT_DONE, ``[9]`` BUSY (drain,
+                                                   update or reload), ``[10]`` open window,
+                                                   ``[11]`` output valid
+``0x010``  ``ALIGN_ERR_CNT`` RO      0             ``[15:0]`` ``align_err`` pulses, all lanes,
+                                                   saturating
+``0x014``  ``TICK_MOVE_CNT`` RO      0             ``[15:0]`` late moves of the tick, saturating
+``0x018``  ``SKIP_CNT``      RO      0             output samples withheld by re-placement,
+                                                   saturating
+``0x01C``  ``DROP_CNT``      RO      0             feed words dropped, saturating
+``0x020``  ``WIN_CNT``       RO      0             windows completed, wrapping
+``0x400``  ``IMAGE``         RW      0             active image, 256 words of 64 bits:
+ ..                                                word ``k`` low half at ``0x400 + 8k``,
+``0xBFC``                                          high half at ``0x404 + 8k``
+=========  ================  ======  ============  =============================================
+
+Reads of any other address return 0 with ``apb_pslverr`` high, and writes to
+them are ignored with ``apb_pslverr`` high. Writes to RO registers are ignored
+without an error. Counters are cleared only by ``rst_core_n``. ``CTRL`` and
+``WIN_LEN`` drive the lanes and the engine as static settings: change
+``DITHER_EN`` and ``TRIM_EN`` only while the output is not used, and a new
+``WIN_LEN`` is taken when the next window opens.
+
+Where requests meet
+-------------------
+
+==============================================  =====================================================
+requests                                        outcome
+==============================================  =====================================================
+feed write and drain read on one bank word      the drain's read takes the feed's last write through
+(bypass at window swap)                         the bypass, so the drained sum holds every fed sample
+APB ``IMAGE`` access and the update engine      the APB access waits until the engine is idle; the
+                                                engine starts no drain, update or reload while an
+                                                ``IMAGE`` access is in progress
+APB ``IMAGE`` write and a later reload          the lanes see the written trims only after the next
+                                                reload (``CTRL.RELOAD``) or update
+trim write and ``trim_apply`` in one cycle      the write lands in the shadow and is in the copy at
+                                                the next frame boundary
+trim write after ``trim_apply``, before the     included in the copy; the engine never does this
+boundary
+two ``trim_apply`` before one boundary          one copy
+APB access during ``rst_core_n``                core registers and ``IMAGE``: completes in its first
+                                                access cycle, ``apb_pslverr`` high, read data 0;
+                                                ``ID`` answers normally
+APB request pending when ``rst_core_n`` comes   cancelled: it completes with ``apb_pslverr`` high,
+                                                and a write is not performed
+APB access during ``presetn``                   not accepted; ``apb_pready`` is low
+lane reset during a trim load                   the lane ignores the writes; the reload after its
+                                                reset rewrites all 56 words
+lane reset during an update's load              the update completes for the other lanes; the lane
+                                                is reloaded after the update's apply
+``frame_tick`` and ``trim_apply`` in one cycle  never produced by the top; the lane takes the tick
+                                                first, so the copy waits for the next boundary
+==============================================  =====================================================

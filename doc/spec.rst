@@ -1,0 +1,411 @@
+ADC calibration corrector
+=========================
+
+``adccal`` corrects the output of a 16-slice, 8.5 GS/s time-interleaved SAR
+ADC for reference ripple and memory error, and estimates its own trims in the
+background. It is built in ASAP7 at a 1.0625 GHz core clock as four hardened
+lane partitions (``adccal_lane``) and a top level that holds 14 accumulator
+SRAMs, two trim image SRAMs, the update engine, the output bus and the APB3
+control port.
+
+This document is the specification. The ports and registers are listed in
+the interface description, and the review findings in the design review
+table. Where a rule here and the reference model (``model/adccal_model.py``)
+differ, this document is right and the model is wrong.
+
+Data flow
+---------
+
+Each lane serves four of the 16 slices. On every lane clock it captures four
+samples, each of 14 decisions and 14 applied dither bits, and a frame marker,
+and it drives 56 PRBS dither bits back to the converter. The samples cross
+into the core clock through an 8-entry elastic buffer and leave it as two
+samples per core cycle. All four lanes are read at the same sample index, so
+one core cycle carries eight consecutive samples to the 112-bit output bus.
+
+Each lane corrects its samples with two identical datapaths. Once every four
+core cycles it sends one corrected sample's residue, bins and dither signs to
+the top (the estimator feed). The top accumulates the feed into 14 two-port
+banks, one per bit, and once per window the update engine turns the
+accumulated correlations into a sign-sign trim update, which it loads into the
+lanes.
+
+Slice mapping and sample order
+------------------------------
+
+The converter samples at 8.5 GS/s. Sample ``t`` is taken by slice
+``t mod 16``. Lane ``n`` serves slices ``2n``, ``2n+1``, ``2n+8`` and
+``2n+9``. In lane cycle ``q`` the converter presents, on lane ``n``'s port,
+the four samples of its slices in the converter period ``16q ... 16q+15``:
+
+=========  ===================  ==================
+position   bits of ``adc_dec``   slice (time index)
+=========  ===================  ==================
+0          ``[13:0]``           ``2n``
+1          ``[27:14]``          ``2n+1``
+2          ``[41:28]``          ``2n+8``
+3          ``[55:42]``          ``2n+9``
+=========  ===================  ==================
+
+``adc_dith`` uses the same fields. Within a field, bit ``j`` is the decision
+of the bit whose nominal weight is ``2^j`` LSB, so bit 13 is decided first
+and bit 0 last. The local slice index of position ``p`` is ``p``.
+
+The elastic buffer is read one sample pair per core cycle: positions 0 and 1
+in the first core cycle of an entry, positions 2 and 3 in the second. The
+lane output ``lane_dout[13:0]`` carries the pair's even position and
+``lane_dout[27:14]`` its odd position. The top concatenates the four lanes
+with lane 0 in the low bits, so in output word ``m`` the field
+``dout[14*i +: 14]`` holds sample ``8m + i``. No reordering is needed
+anywhere, and the first word of a frame carries samples 0 to 7 of it.
+
+Frame marker
+------------
+
+``adc_frame`` is high in the lane cycle whose position 0 sample is the first
+of a frame. A frame is 16 lane cycles (64 samples of a lane, 256 converter
+samples). The converter marks the same time index on every lane. The lanes'
+clocks are frequency-locked to CLK_CORE at half its rate, with an unknown and
+drifting phase, and the converter keeps the four lanes within 2 lane cycles
+of their mean phase either way.
+
+Corrector
+---------
+
+Every sample is corrected in the lane, with the trims of its own slice. For a
+sample of local slice ``s`` with decisions ``d[13:0]`` and applied dither
+bits ``a[13:0]``, and with ``p0`` and ``p1`` the decisions of bits 0 and 1 of
+the previous sample of the same slice (that is, the same position of the
+previous entry), define the decision history ``x``::
+
+    x[i] = d[i]   for i = 0 .. 13
+    x[14] = p0
+    x[15] = p1
+
+The load-state bin of bit ``j`` follows from the two decisions taken just
+before it, which are ``x[j+1]`` (most recent) and ``x[j+2]``:
+
+==============  =================================
+``NUM_BINS``    bin ``b[j]``
+==============  =================================
+4               ``2*x[j+1] + x[j+2]``
+3               ``x[j+1] + x[j+2]``
+2               ``x[j+1]``
+==============  =================================
+
+Each conversion spans 16 sample periods and the 16 slices convert
+concurrently, so the reference and array state a slice carries into a new
+conversion is its own. The previous sample of a slice is therefore 16 sample
+periods earlier, in the same lane, and no lane needs another lane's
+decisions.
+
+The value of the sample, in quarter-LSB units, is::
+
+    v = sum over j of  d[j] * (4 * 2^j + t[s][j][b[j]])
+      - sum over j of  (2 * a[j] - 1) * 8
+
+where ``t[s][j][b]`` is the lane's active 8-bit signed trim (quarter-LSB
+units, -128 to 127). With ``cfg_trim_en`` low every trim reads as 0. The
+dither of each bit moves the comparison threshold by 2 LSB either way, so
+its effect is removed by the second sum. ``v`` always fits 18 bits signed.
+
+The corrected output and the residue are::
+
+    y = min(max(floor((v + 2) / 4), 0), 16383)         14 bits, unsigned
+    r = min(max(v - 32768, -32768), 32767)             16 bits, signed
+
+The previous-sample decisions ``p0`` and ``p1`` of every slice are cleared
+while the lane is not running and are updated by every sample that the lane
+reads. The first sample of each slice after the lane starts running therefore
+sees ``p0 = p1 = 0``.
+
+Estimator feed
+--------------
+
+Each frame of a lane holds 64 samples, read in eight slots of eight samples
+(four core cycles each). In slot ``k`` of a frame (``k = 0 .. 7``) the lane
+picks the sample at position ``k`` of the slot, which is sample ``9k`` of the
+frame. The picked sample advances by one slice from slot to slot, so each
+slice gets a quarter of the lane's feed and every slice reaches every bank
+word. The lane presents the picked sample's local slice, residue ``r``, bins
+``b[13:0]`` and dither bits ``a[13:0]`` on ``feed_*`` with ``feed_valid``
+high for one core cycle per slot. The four lanes are read in lock step, so
+their ``feed_valid`` pulses fall on the same cycle.
+
+A sample is fed only when it is also presented on ``lane_dout`` with
+``lane_dout_valid`` high.
+
+Accumulators
+------------
+
+Bank ``j`` (``j = 0 .. 13``) holds 128 words of 64 bits at address
+``{window, lane[1:0], slice[1:0], bin[1:0]}``. A word is
+``{count[31:0], sum[31:0]}``. For each fed sample of lane ``n`` and slice
+``s``, every bank ``j`` updates the word of bin ``b[j]`` in the open window
+``w``::
+
+    sum   = sum + (a[j] ? r : -r)        modulo 2^32
+    count = count + 1                     modulo 2^32
+
+The top takes the four lanes' feed words of a slot in the cycle they arrive
+and writes them into the banks one per core cycle, lane 0 first, so the
+banks do one read-modify-write per cycle. A window of 2^17 core cycles gives
+each word at most 2^13 samples of magnitude at most 2^15, so neither field
+can wrap in a legal window.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A feed word is registered, then its address is read from the macro, and in
+the next cycle the read data passes the bypass multiplexer and both 32-bit
+adders directly into the macro's write port. The bypass selects the word
+written in the previous cycle when its address equals the one just read. The
+macro's own read of a word that is written in the same cycle is not relied
+upon. With one lane per cycle and four lanes, a feed word revisits an address
+four cycles later at the soonest, so the bypass is used only where the
+drain's first reads follow the last feed writes of a closing window.
+
+Window and update
+-----------------
+
+After ``rst_core_n`` ends, the update engine writes 0 to all 128 words of
+every bank and to all 256 words of both trim images, which takes 256 core
+cycles. It then raises ``trim_apply`` on every lane (their trims and shadow
+registers were reset to 0, which equals the images), opens window 0 and sets
+``STATUS.INIT_DONE``. Feed words that arrive before that are dropped and
+counted.
+
+A window stays open for ``WIN_LEN`` core cycles (reset value 131072, least
+value 64). When it closes, the window bit toggles, so new feed words go to
+the other window, whose words are all 0. Then the engine drains the closed
+window:
+
+#. For each lane ``n`` and slice ``s``, it reads bins 0 to 3 of
+   ``{w, n, s}`` from all 14 banks in four consecutive cycles, and writes 0
+   back to each word in the following cycle. Feed words that arrive while the
+   drain needs the banks' ports are dropped and counted in ``DROP_CNT``.
+#. For each bit ``j`` it reads word ``{n, s, j}`` of the active image, and
+   for each bin ``b``::
+
+       step    = CTRL.UPD_STEP
+       T_new   = T                     if count = 0 or sum = 0
+       T_new   = sat12(T - step)       if sum > 0 (as a signed number)
+       T_new   = sat12(T + step)       if sum < 0
+
+   where ``T`` is the 12-bit signed image trim and ``sat12`` limits to
+   -2048 .. 2047. It writes the new word to the same address of the staged
+   image, and writes the top 8 bits of each trim to lane ``n``'s shadow
+   registers: ``trim_addr = {s, j}``, ``trim_wdata = {T3[11:4], T2[11:4],
+   T1[11:4], T0[11:4]}``.
+#. When all 16 lane and slice pairs are done, the engine raises
+   ``trim_apply`` on every lane that is running with its trims loaded, one
+   core cycle after a ``frame_tick``, and swaps the roles of the two images.
+   ``WIN_CNT`` counts the completed windows.
+
+With ``CTRL.UPD_EN`` low, windows still open and close and are drained, but
+the images and the lanes' trims are left alone.
+
+An image word holds ``{16'h0, T3, T2, T1, T0}`` at address
+``{lane[1:0], slice[1:0], bit[3:0]}``; bits 14 and 15 are unused.
+
+Trim application
+----------------
+
+Every lane copies its shadow trims into its active trims at the first frame
+boundary after ``trim_apply``: the first sample of the next frame read from
+the buffer, and every later sample, is corrected with the new trims, and every
+earlier sample with the old ones. Because the top raises ``trim_apply`` one
+core cycle after a ``frame_tick``, every lane switches at the same sample
+index. A trim write that arrives between ``trim_apply`` and that boundary is
+included in the copy; the update engine never does this.
+
+A lane keeps a trims-loaded flag. Its reset clears the flag, and a
+``trim_apply`` sets it. While the flag is low, the lane holds
+``lane_dout_valid`` and ``feed_valid`` low, so uncorrected samples are never
+marked valid and never reach the accumulators.
+
+After a lane's own reset ends, the top reloads that lane: once the update
+engine is idle, it reads the lane's 56 words from the active image, writes
+them to the lane's shadow registers and raises that lane's ``trim_apply`` one
+cycle after the next ``frame_tick``. A reload requested while an update is
+loading trims waits for the update's apply. ``CTRL.RELOAD`` requests the same
+for all four lanes.
+
+Elastic buffer and alignment
+----------------------------
+
+Buffer
+~~~~~~
+
+``lane_ebuf`` writes one 113-bit entry (four samples and the marker) per lane
+cycle into an 8-entry ring, at the write pointer, one lane cycle after the
+capture register takes the sample from the pins. The 4-bit write pointer
+(index and wrap bit) crosses to CLK_CORE in Gray code through a two-flop
+synchronizer. No read pointer returns to LCLK, and there is no full check on
+the write side.
+
+Marker search and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In CLK_CORE, ``lane_align`` converts the synchronized pointer back to binary.
+An entry becomes visible in the core cycle after the synchronized pointer
+passes it. When a visible entry carries the marker, the lane pulses
+``frame_seen`` and remembers the entry. The lane states are:
+
+==========  ======================================================
+state       behaviour
+==========  ======================================================
+SEARCH      discards visible entries until one carries the marker
+WAIT        holds the newest visible marker entry at the head
+RUN         reads one entry per two core cycles, 16 per frame
+==========  ======================================================
+
+On ``frame_tick`` a lane in WAIT or RUN moves its read pointer to the newest
+visible marker entry and reads the next 16 entries, one sample pair per core
+cycle, starting in the cycle after the tick as seen at its input register. A
+lane in RUN that has read all 16 entries of the previous frame checks that
+this entry is the one after the last it read; if it is not, it raises
+``align_err``. A lane in RUN that receives ``frame_tick`` before it has read
+all 16 entries abandons the rest of the frame (this happens only when the
+top re-places the tick). ``lane_aligned`` is high in RUN.
+
+The lane also checks the synchronized occupancy. An entry must be visible
+when it is read, and the synchronized write pointer must never run more than
+7 entries ahead of the read pointer. A failure of either raises
+``align_err`` and returns the lane to SEARCH.
+
+Tick placement
+~~~~~~~~~~~~~~
+
+``align_ctrl`` sees only when each lane's marker becomes visible. After
+``rst_core_n`` it waits until every lane that is out of reset has reported a
+marker, then places ``frame_tick`` one core cycle after the latest lane's
+marker becomes visible, using the previous frame's arrivals (the marker
+period, 32 core cycles, is far longer than the round trip through the
+partition ports). From then on it ticks every 32 core cycles and checks each
+frame's arrivals against the tick:
+
+* If a marker would become visible inside the guard cycle, or later, the tick
+  moves one lane cycle (two core cycles) later. ``dout_valid`` is low for
+  those two cycles, no sample is lost, and ``TICK_MOVE_CNT`` counts the
+  event.
+* If the earliest lane's marker becomes visible more than 9 core cycles
+  before the tick (four lane cycles of skew and the guard), the lanes as a
+  whole have drifted earlier. The tick is then re-placed one core cycle after
+  the latest of the current frame's arrivals, which is earlier than the
+  running schedule. ``dout_valid`` is held low from the detection until the
+  first word of the re-placed frame, and ``SKIP_CNT`` counts the output
+  samples withheld.
+
+A lane that rejoins after its own reset waits in WAIT for the running tick
+and does not move it.
+
+Latency
+-------
+
+Latency is counted from the LCLK edge that captures a sample at lane ``n``'s
+pins to the CLK_CORE edge that presents it on ``dout``.
+
+===================================================  ===========
+step                                                 core cycles
+===================================================  ===========
+capture register to buffer write                     2
+write pointer synchronizer and compare, worst phase  4
+guard before ``frame_tick``                          1
+buffer read and corrector, to the lane output        5
+second sample pair of an entry                       1
+lane output register to ``dout`` register            1
+latest lane                                          14
+lane 4 lane cycles ahead of the latest               22 (limit 24)
+===================================================  ===========
+
+With no skew every lane measures the same figure. Under skew the lanes'
+figures differ by exactly their skew, since the output is aligned by sample
+index. The limit applies to every lane. In the early lane an entry is last
+read 14 core cycles after it is written and its slot is written again at 16,
+so 8 entries are enough. More pipelining cannot lower the early lane's
+figure.
+
+Clocks
+------
+
+=============  =============  =========  ==================
+clock          port           period     setup / hold unc.
+=============  =============  =========  ==================
+CLK_CORE       ``clk_core``   941.176 ps 30 / 8 ps
+LCLK0..LCLK3   ``lclk0..3``   1882.352   55 / 8 ps
+PCLK           ``pclk``       10000 ps   300 / 8 ps
+=============  =============  =========  ==================
+
+At the lane level the lane clock is LCLK on port ``lclk``. All clocks are
+asynchronous to one another. In shift mode every clock runs at 10 ns and
+``scan_en`` is 1.
+
+Every crossing goes through a wrapper: ``cdc_sync`` (two flops),
+``reset_sync``, the Gray write pointer of the elastic buffer, and a
+four-phase handshake from APB into the core. The configuration signals into a
+lane (``cfg_*``) are static: they are written by APB and change only while
+the function they control is idle, and the lane clock side takes
+``cfg_dither_en`` through ``cdc_sync``.
+
+Resets
+------
+
+The resets ``rst_core_n``, ``rst_lane0_n`` to ``rst_lane3_n`` and
+``presetn`` are active low and asynchronous at the pins. Each is synchronized
+by ``reset_sync`` in every domain it clears, and used synchronously, since no
+ASAP7 scan flop has an asynchronous reset.
+
+==================  ===============================================  ===============
+reset               clears                                           least length
+==================  ===============================================  ===============
+``rst_core_n``      all CLK_CORE logic of the top and of every lane,  32 core cycles
+                    the LCLK side of every lane's buffer, and the
+                    core side of the APB handshake
+``rst_laneN_n``     lane N: its LCLK logic, its buffer, its core-     8 core cycles
+                    side logic, its trims and trims-loaded flag
+``presetn``         the PCLK logic of the APB block                   3 PCLK cycles
+==================  ===============================================  ===============
+
+The least lengths cover two synchronizer stages and one cycle of phase in the
+slowest clock that each reset must reach: 4 LCLK cycles for a lane reset, and
+3 PCLK cycles for the core reset, whose state the APB block samples in PCLK.
+
+A reset of one domain alone does the following:
+
+* ``rst_laneN_n`` alone: lane N stops writing its buffer, returns to SEARCH,
+  drops its trims and its trims-loaded flag, and holds ``lane_dout_valid``,
+  ``feed_valid`` and ``lane_aligned`` low. The other lanes run on. Since
+  ``dout_valid`` needs every lane, ``dout_valid`` is low until lane N has
+  rejoined with its trims reloaded. The lane ignores ``trim_wen`` and
+  ``trim_apply`` while in reset.
+* ``rst_core_n`` alone: the top and the core side of every lane restart, and
+  so does the LCLK side of every buffer (through ``reset_sync``), so the two
+  sides of each buffer restart together. The PRBS and capture registers keep
+  running. APB accesses to core registers during the reset complete in their
+  first access cycle with ``apb_pslverr`` high; a request that was pending
+  when the reset came is cancelled. The engine then initializes the banks and
+  images as above.
+* ``presetn`` alone: the APB block returns to idle. A request already handed
+  to the core completes there, and its answer is discarded.
+
+The lane holds ``lane_aligned``, ``lane_dout_valid`` and ``feed_valid`` low
+until both sides of its buffer are out of reset, its marker search has
+finished and its trims are loaded.
+
+Scan and clock gating
+---------------------
+
+Scan is full and mux-D, with ``SDFH`` flops and one clock per chain. A lane
+has two chains, chain 0 on LCLK and chain 1 on CLK_CORE. The top has ten
+chains: chains ``2n`` and ``2n+1`` are lane ``n``'s, chain 8 is on CLK_CORE
+and chain 9 on PCLK. No chain ends on a synchronizer's first stage. Clock
+gates are ``ICGx*`` cells behind the ``clk_gate`` wrapper with the test
+enable on ``scan_en``.
+
+Sizing
+------
+
+``NUM_BINS`` is 2, 3 or 4. It is set from the first synthesis of each level
+to come nearest 21,000 cells per lane, and the top's own count is reported
+against its 17,000-cell estimate.
