@@ -129,8 +129,8 @@ Second review
        earlier makes the early lane's slot be rewritten before its last read,
        and the same tick keeps releasing it, so it fails every frame.
      - high
-     - When the earliest lane's marker leads the tick by more than 10 core
-       cycles, the tick is re-placed from the current frame's arrivals;
+     - When the earliest lane's marker leads the first read by 10 core
+       cycles or more, the tick is re-placed from the current frame's arrivals;
        ``dout_valid`` is held low meanwhile and ``SKIP_CNT`` counts the
        withheld samples.
      - ``drift_early`` run; buffer and alignment model

@@ -219,8 +219,8 @@ core cycle after a ``frame_tick``, every lane switches at the same sample
 index. A trim write that arrives between ``trim_apply`` and that boundary is
 included in the copy; the update engine never does this.
 
-A lane keeps a trims-loaded flag. Its reset clears the flag, and a
-``trim_apply`` sets it. While the flag is low, the lane holds
+A lane keeps a trims-loaded flag. Its reset clears the flag, and the copy that
+follows a ``trim_apply`` sets it, at the frame boundary. While the flag is low, the lane holds
 ``lane_dout_valid`` and ``feed_valid`` low, so uncorrected samples are never
 marked valid and never reach the accumulators.
 
@@ -282,20 +282,31 @@ Tick placement
 marker, then places ``frame_tick`` one core cycle after the latest lane's
 marker becomes visible, using the previous frame's arrivals (the marker
 period, 32 core cycles, is far longer than the round trip through the
-partition ports). From then on it ticks every 32 core cycles and checks each
-frame's arrivals against the tick:
+partition ports). From then on it ticks every 32 core cycles.
 
-* If a marker would become visible inside the guard cycle, or later, the tick
-  moves one lane cycle (two core cycles) later. ``dout_valid`` is low for
-  those two cycles, no sample is lost, and ``TICK_MOVE_CNT`` counts the
-  event.
-* If the earliest lane's marker becomes visible more than 9 core cycles
-  before the tick (four lane cycles of skew and the guard), the lanes as a
-  whole have drifted earlier. The tick is then re-placed one core cycle after
-  the latest of the current frame's arrivals, which is earlier than the
-  running schedule. ``dout_valid`` is held low from the detection until the
-  first word of the re-placed frame, and ``SKIP_CNT`` counts the output
-  samples withheld.
+The margin of lane ``n`` in a frame is ``m = R - V``, where ``R`` is the core
+cycle in which the lanes read the frame's first sample pair and ``V`` the
+cycle in which lane ``n``'s marker entry became visible. A lane reads its
+frame correctly for margins 0 to 10; at 11 the second pair of an entry would
+be read after its slot is written again. The placement gives the latest lane
+a margin of 1, and ``align_ctrl`` checks the margins of the running lanes in
+every frame:
+
+* If the smallest margin is 0 or less (a marker fell inside the guard
+  cycle), the next tick comes one core cycle later. ``dout_valid`` is low for
+  that cycle, no sample is lost, and ``TICK_MOVE_CNT`` counts the event.
+* If the largest margin is 10 or more, the lanes as a whole have drifted
+  earlier. The next tick is re-placed so that the latest lane's margin is 1
+  again, which is earlier than the running schedule, and the lanes abandon
+  the rest of the frame they are reading. ``dout_valid`` is held low from
+  the detection until the first word of the re-placed frame, and
+  ``SKIP_CNT`` counts the output samples withheld.
+
+The late move is one core cycle, not one lane cycle, because the lanes time
+their reads from the tick and need no particular phase. With a move of two
+cycles the latest lane would run at a margin of 2 after each move, and an
+early lane at the full skew of 8 cycles would reach 10, the edge of the
+window, where a move of one cycle keeps it at 9.
 
 A lane that rejoins after its own reset waits in WAIT for the running tick
 and does not move it.
