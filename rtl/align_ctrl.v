@@ -1,0 +1,172 @@
+// Frame tick placement
+
+module align_ctrl (
+    input            clk,
+    input            rst_n,
+    input      [3:0] frame_seen,
+    input      [3:0] lane_aligned,
+    input      [3:0] lane_ready,
+    output reg [3:0] frame_tick,
+    output reg       tick_now,
+    output           tick_next,
+    output reg       running,
+    output           withhold,
+    output reg       tick_moved,
+    output reg [3:0] aligned
+);
+
+    // Register the lane status ports
+    reg [3:0] seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            seen <= 4'd0;
+            aligned <= 4'd0;
+        end else begin
+            seen <= frame_seen;
+            aligned <= lane_aligned;
+        end
+    end
+
+    reg        scheduled;
+    reg [4:0]  countdown;
+    reg [5:0]  phase;
+    reg        withhold_hold;
+    reg [3:0]  placed;
+    reg [3:0]  reported;
+    reg [19:0] margins;
+    reg        collecting;
+    reg [3:0]  collect_age;
+    reg [3:0]  collected;
+
+    assign tick_next = scheduled & (countdown == 5'd0);
+    assign withhold = withhold_hold | ~running;
+
+    // Measure each marker against the tick it belongs to. A marker counts
+    // for a tick from 12 cycles before it to 18 cycles after it, and the
+    // margin is kept with an offset of 16 so that it compares unsigned.
+    wire       after_tick = running & ~scheduled & (phase <= 6'd18);
+    wire       before_tick = running & scheduled & (countdown <= 5'd11);
+    wire [4:0] margin_now = after_tick ? (5'd19 - phase[4:0]) : (countdown + 5'd20);
+    wire [3:0] member = (placed | aligned) & lane_ready;
+    wire [3:0] accept = seen & member & {4{after_tick | before_tick}};
+
+    // Find the margin range
+    reg [4:0] margin_min;
+    reg [4:0] margin_max;
+    integer   lane;
+
+    always @* begin
+        margin_min = 5'd31;
+        margin_max = 5'd0;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (reported[lane] && margins[5*lane +: 5] < margin_min)
+                margin_min = margins[5*lane +: 5];
+            if (reported[lane] && margins[5*lane +: 5] > margin_max)
+                margin_max = margins[5*lane +: 5];
+        end
+    end
+
+    wire decide = running & ~scheduled & (phase == 6'd19);
+    wire late = margin_min <= 5'd16;
+    wire early = margin_max >= 5'd26;
+
+    // Collect the first markers
+    wire [3:0] collected_next = (collecting ? collected : 4'd0) | (seen & lane_ready);
+    wire       collect_start = collecting | (|(seen & lane_ready));
+    wire       collect_done = ~running & collect_start & (|lane_ready) &
+                              ((collected_next & lane_ready) == lane_ready);
+
+    // Place and check the tick
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            scheduled <= 1'b0;
+            countdown <= 5'd0;
+            phase <= 6'd0;
+            withhold_hold <= 1'b0;
+            placed <= 4'd0;
+            reported <= 4'd0;
+            collecting <= 1'b0;
+            collect_age <= 4'd0;
+            collected <= 4'd0;
+            tick_moved <= 1'b0;
+            tick_now <= 1'b0;
+            frame_tick <= 4'd0;
+        end else begin
+            tick_moved <= 1'b0;
+            tick_now <= tick_next;
+            frame_tick <= {4{tick_next}};
+            placed <= placed & lane_ready;
+
+            if (tick_next)
+                phase <= 6'd0;
+            else if (phase != 6'd63)
+                phase <= phase + 6'd1;
+
+            if (tick_next)
+                scheduled <= 1'b0;
+            else if (scheduled)
+                countdown <= countdown - 5'd1;
+
+            if (!scheduled && phase == 6'd6)
+                withhold_hold <= 1'b0;
+
+            reported <= reported | accept;
+
+            if (!running) begin
+                placed <= 4'd0;
+                if (collect_done) begin
+                    running <= 1'b1;
+                    scheduled <= 1'b1;
+                    countdown <= 5'd28;
+                    withhold_hold <= 1'b1;
+                    placed <= collected_next & lane_ready;
+                    reported <= 4'd0;
+                    collecting <= 1'b0;
+                end else if (collecting) begin
+                    collected <= collected_next;
+                    collect_age <= collect_age + 4'd1;
+                    if (collect_age == 4'd14)
+                        collecting <= 1'b0;
+                end else if (collect_start) begin
+                    collecting <= 1'b1;
+                    collect_age <= 4'd0;
+                    collected <= collected_next;
+                end
+            end else if (decide) begin
+                reported <= 4'd0;
+                if (reported == 4'd0) begin
+                    running <= 1'b0;
+                    collecting <= 1'b0;
+                end else if (late) begin
+                    scheduled <= 1'b1;
+                    countdown <= 5'd12;
+                    tick_moved <= 1'b1;
+                end else if (early && margin_min <= 5'd28) begin
+                    scheduled <= 1'b1;
+                    countdown <= 5'd28 - margin_min;
+                    withhold_hold <= 1'b1;
+                end else if (early) begin
+                    running <= 1'b0;
+                    collecting <= 1'b0;
+                end else begin
+                    scheduled <= 1'b1;
+                    countdown <= 5'd11;
+                end
+            end
+        end
+    end
+
+    // Store the lane margins
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : margin_store
+            always @(posedge clk) begin
+                if (accept[index])
+                    margins[5*index +: 5] <= margin_now;
+            end
+        end
+    endgenerate
+
+endmodule

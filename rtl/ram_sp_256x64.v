@@ -1,0 +1,21 @@
+// Trim image RAM, 256 x 64, single port
+
+module ram_sp_256x64 (
+    input         clk,
+    input         ce,
+    input         we,
+    input  [7:0]  addr,
+    input  [63:0] wdata,
+    output [63:0] rdata
+);
+
+    fakeram_256x64 macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
