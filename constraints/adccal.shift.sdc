@@ -1,0 +1,4 @@
+# Top level constraints, scan shift
+
+set sdc_mode shift
+source [file join [file dirname [info script]] adccal.func.sdc]

@@ -1,0 +1,52 @@
+# Top level settings
+
+# synthesis
+set synth_top adccal
+set synth_blackboxes {adccal_lane}
+set synth_macros {fakeregfile_128x64 fakeram_256x64}
+set synth_period_ps 941
+set synth_gate_min_flops 4
+
+# scan
+# Chain index by clock port, and the synchronizer stages that no chain may end on
+set scan_chains {clk_core 8 pclk 9}
+set scan_first_stage *stage_first*
+
+# floorplan
+set core_margin {1.728 1.08}
+set die_grid {0.432 2.16}
+set pin_layer M5
+set max_routing_layer M7
+set tap_distance 25
+set south_ports {adc* lclk*}
+set utilisation_bounds {0.05 0.56}
+
+# Lane row along the south edge, macro row against the north edge
+set lane_block adccal_lane
+set lane_pattern {u_lane(\d+)}
+set lane_channel 10.8
+set port_strip 6.48
+set upper_height 75.6
+
+# Banks in index order, three pairs west of the images
+# Instance names keep the escape that synthesis puts before a generate index.
+set bank_pattern {acc\\?\[(\d+)}
+set image_pattern {image_(\d+)}
+set bank_pairs_west 3
+
+# North pins
+set apb_pins {apb_* pclk presetn}
+set dout_lane_bits 28
+set centre_pins {rst_core_n rst_lane*_n scan_en scan_in* clk_core dout_valid scan_out*}
+
+# pdn
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_straps {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+# Spread the M6 to M7 cuts, since pdngen's default arrays break the V6 spacing rule
+set m6_m7_cut_pitch {0.34 0.08}
+
+# place
+set place_density 0.5
+set hold_margin_ps 10
+set setup_margin_ps 0

@@ -1,0 +1,54 @@
+# Lane partition settings
+
+# synthesis
+set synth_top adccal_lane
+set synth_blackboxes {}
+set synth_macros {}
+set synth_period_ps 941
+set synth_gate_min_flops 4
+
+# scan
+# Chain index by clock port, and the synchronizer stages that no chain may end on
+set scan_chains {lclk 0 clk_core 1}
+set scan_first_stage *stage_first*
+
+# floorplan
+set core_utilisation 0.56
+set core_aspect 0.5
+set core_margin {0.432 1.08}
+# Snap the die to the sites, rows and M4 and M5 tracks together, so a lane placed on this grid sits on the top's tracks.
+set die_grid {0.432 2.16}
+set pin_layer M5
+set max_routing_layer M6
+set tap_distance 25
+set south_ports {adc_* lclk}
+set utilisation_bounds {0.50 0.72}
+
+# Converter fields along the south edge, each bit's decision, dither and PRBS side by side
+set sample_fields 4
+set field_bits 14
+
+# North edge, west to east: commands in, clock in the middle, results out
+set north_pins {
+  trim_wdata* trim_addr* trim_wen trim_apply frame_tick
+  cfg_* rst_core_n rst_lane_n scan_en scan_in*
+  clk_core
+  lane_dout* lane_dout_valid feed_* frame_seen lane_aligned align_err scan_out*
+}
+
+# Keep the south band sparse for the capture path's hold buffers
+set south_band_height 8.1
+set south_band_density 45
+
+# pdn
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# A third of M6 is kept free for the top's routes, one band between each pair of straps
+set m6_band_height 1.8
+
+# place
+set place_density 0.64
+# Hold inside the lane reads a few ps worse in flat timing of the whole chip, so the lane keeps a margin.
+set hold_margin_ps 10
+set setup_margin_ps 0

@@ -1,0 +1,104 @@
+"""Layout picture from a DEF and its LEFs."""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Cell classes by name, first match wins, each with its colour
+CLASSES = [
+    ("taps", re.compile(r"^TAPCELL"), 0x606060),
+    ("flops", re.compile(r"^(SDF|DFF|DHL|DLL)"), 0x40c0ff),
+    ("clock gates", re.compile(r"^ICG"), 0xff40ff),
+    ("buffers", re.compile(r"^(BUF|HB|CKINV)"), 0xffc040),
+    ("logic", re.compile(r"_ASAP7_"), 0x40d060),
+    ("blocks", re.compile(r"."), 0xc0c0c0),
+]
+
+# Only the straps are drawn, since rails and low metals would hide the cells
+STRAPS = {"M5": 0xc040ff, "M6": 0x00c0c0, "M7": 0xe0e040}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=1600)
+    args = parser.parse_args()
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    # The cells name a GDS with FOREIGN, so take their LEF geometry instead
+    config.macro_resolution_mode = 1
+    config.produce_blockages = True
+    options.lefdef_config = config
+    source = db.Layout()
+    source.read(args.def_file, options)
+    placed = source.top_cell()
+
+    # Copy each placed cell as a box on the layer of its class
+    layout = db.Layout()
+    layout.dbu = source.dbu
+    top = layout.create_cell(placed.name)
+    layers = {name: layout.layer(1000 + index, 0, name) for index, (name, _, _) in enumerate(CLASSES)}
+    counts = dict.fromkeys(layers, 0)
+    for inst in placed.each_inst():
+        if inst.cell.name.upper().startswith("VIA"):
+            continue
+        for name, pattern, _ in CLASSES:
+            if pattern.search(inst.cell.name):
+                top.shapes(layers[name]).insert(inst.bbox())
+                counts[name] += 1
+                break
+
+    # Copy the straps, blockages and pins
+    colours = {name: colour for name, _, colour in CLASSES}
+    styles = {}
+    for index in source.layer_indexes():
+        name = source.get_info(index).name or ""
+        if name in STRAPS:
+            style = (STRAPS[name], 5)
+        elif name.endswith("BLK"):
+            style = (0xff8080, 9)
+        elif name.endswith(".PIN"):
+            style = (0xffffff, 0)
+        else:
+            continue
+        target = layout.layer(2000 + len(styles), 0, name)
+        top.shapes(target).insert(placed.shapes(index))
+        styles[target] = style
+    for name, index in layers.items():
+        styles[index] = (colours[name], 2 if name == "blocks" else 0)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    cellview = view.create_layout(True)
+    view.cellview(cellview).layout().assign(layout)
+    view.cellview(cellview).cell = view.cellview(cellview).layout().top_cell()
+    for index, (colour, pattern) in styles.items():
+        info = layout.get_info(index)
+        node = lay.LayerPropertiesNode()
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), node)
+
+    view.max_hier_levels = 1
+    box = top.dbbox()
+    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
+    height = int(args.width * box.height() / box.width()) + 1
+    view.save_image(args.out, args.width, height)
+    summary = ", ".join(f"{count} {name}" for name, count in counts.items() if count)
+    print(f"layout_image: {args.out} ({args.width} x {height}), {summary}")
+
+
+if __name__ == "__main__":
+    main()

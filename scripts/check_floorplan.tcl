@@ -1,0 +1,269 @@
+# Floorplan and scan check
+
+set level $::env(LEVEL)
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/$level.cfg.tcl
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/$level/4_place.odb"}]
+puts "check_floorplan: $level from $odb"
+read_db $odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc result {ok name detail} {
+  puts [format "check_floorplan: %-4s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc area {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# Utilisation of the standard cells, outside the blocks
+set cell_area 0.0
+set block_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set block_area [expr {$block_area + [area [$inst getBBox]]}]
+  } else {
+    set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
+  }
+}
+set core [$block getCoreArea]
+set utilisation [expr {$cell_area / ([area $core] - $block_area)}]
+lassign $utilisation_bounds low high
+result [expr {$unplaced == 0 && $utilisation >= $low && $utilisation <= $high}] utilisation \
+  [format "%.1f%% within %.0f to %.0f%%, %d unplaced" [expr {100 * $utilisation}] \
+    [expr {100 * $low}] [expr {100 * $high}] $unplaced]
+
+# M6 bands kept free over a third of the lane
+if {$level eq "adccal_lane"} {
+  set band_area 0.0
+  set bands 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set band_area [expr {$band_area + [area $box]}]
+      incr bands
+    }
+  }
+  set share [expr {$band_area / [area [$block getDieArea]]}]
+  result [expr {$share >= 0.30 && $share <= 0.40}] keep-outs \
+    [format "%d M6 bands over %.1f%% of the lane" $bands [expr {100 * $share}]]
+}
+
+# Pin sides, converter pins south and the core side north
+set die [$block getDieArea]
+set wrong {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side [expr {[matches $name $south_ports] ? "south" : "north"}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [expr {$side eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
+      if {!$edge} {
+        lappend wrong "$name (not $side)"
+      }
+    }
+  }
+  incr count
+}
+result [expr {$wrong eq ""}] "pin sides" \
+  "[expr {$count - [llength $wrong]}] of $count pins on their edge[expr {$wrong eq "" ? "" : ": [lrange $wrong 0 4]"}]"
+
+# Macros placed, inside the core, facing their pairs
+if {$level eq "adccal"} {
+  set macros {}
+  set bad {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fake* $master]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+        || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend bad "[$inst getName] outside the core or not fixed"
+    }
+    lappend macros [list [$box xMin] [$inst getOrient] [$inst getName]]
+  }
+  set macros [lsort -integer -index 0 $macros]
+  foreach {west east} $macros {
+    if {[lindex $west 1] ne "MY" || [lindex $east 1] ne "R0"} {
+      lappend bad "[lindex $west 2] [lindex $west 1] and [lindex $east 2] [lindex $east 1]"
+    }
+  }
+  result [expr {[llength $macros] == 16 && $bad eq ""}] "macros" \
+    "[llength $macros] macros in FN and N pairs[expr {$bad eq "" ? "" : ": [lrange $bad 0 3]"}]"
+}
+
+# Scan chains from scan_in to scan_out, one clock each, every flop on one
+proc follow {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend found [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[follow [$output getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set input [$driver findITerm $pin]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "none"
+    }
+    set net [$input getNet]
+  }
+  return "none"
+}
+
+array set on_chain {}
+set problems {}
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set flops 0
+  set clocks {}
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    set next [follow $net]
+    if {[llength $next] != 1} {
+      lappend problems "chain $index branches or stops after $flops flops at net [$net getName]"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    switch $kind {
+      flop {
+        if {[info exists on_chain($item)]} {
+          lappend problems "chain $index loops at [$item getName]"
+          break
+        }
+        set on_chain($item) $index
+        incr flops
+        set last $item
+        set clocks [lsort -unique [concat $clocks [clock_root [[$item findITerm CLK] getNet]]]]
+        set net [[$item findITerm QN] getNet]
+      }
+      block {
+        set net $item
+      }
+      port {
+        set end $item
+      }
+    }
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    lappend problems "chain $index ends at '$end'"
+  }
+  if {[llength $clocks] > 1} {
+    lappend problems "chain $index has clocks $clocks"
+  }
+  if {$last ne "" && [string match $scan_first_stage [$last getName]]} {
+    lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  puts "check_floorplan:      chain $index: $flops flops, clock [expr {$clocks eq "" ? "(in blocks)" : $clocks}], out to $end"
+  incr chains
+}
+set flops 0
+set off 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+    incr flops
+    if {![string match SDFH* $master] || ![info exists on_chain($inst)]} {
+      incr off
+    }
+  }
+}
+if {$off > 0} {
+  lappend problems "$off flops not on a chain"
+}
+result [expr {$chains > 0 && $problems eq ""}] "scan chains" \
+  "$chains chains, $flops flops[expr {$problems eq "" ? "" : ": [lrange $problems 0 3]"}]"
+
+# Routing layers, the supply grid included
+set top_layer [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set setting [$block getMaxRoutingLayer]
+set highest 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING"} {
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+}
+result [expr {$setting == $top_layer && $highest <= $top_layer}] "routing layers" \
+  "routing to level $setting, grid and pins to level $highest, limit $max_routing_layer"
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,67 @@
+# Top level sign-off
+
+include = "signoff/adccal.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/adccal/1_synth.v"
+odb = "build/adccal/6_final.odb"
+gds = "build/adccal/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adccal.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adccal.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.v"]
+
+# The hardened lane, from its own run
+[[macro]]
+name = "adccal_lane"
+lef = "build/adccal_lane/adccal_lane.lef"
+gds = "build/adccal_lane/6_final.gds"
+lib = { slow = "build/adccal_lane/adccal_lane_ss.lib", typical = "build/adccal_lane/adccal_lane_tt.lib", fast = "build/adccal_lane/adccal_lane_ff.lib" }
+report = "build/signoff/adccal_lane/report.json"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 2.5, fakeram_256x64 = 2.0 }
+
+# Every port is driven and loaded by the SoC's cells
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n", "presetn"]
+reason = "asynchronous resets at the pins, taken through reset_sync in each domain they clear"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "scan enable, held at 0 in function and at 1 while shifting"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are stitched into chains after synthesis"
