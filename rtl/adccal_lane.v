@@ -106,6 +106,13 @@ module adccal_lane #(
         .write_gray (write_gray)
     );
 
+    // Register the trim enable at the boundary
+    reg trim_enable;
+
+    always @(posedge clk_core) begin
+        trim_enable <= cfg_trim_en;
+    end
+
     // Alignment and read
     wire        tick;
     wire        trims_loaded;
@@ -182,7 +189,7 @@ module adccal_lane #(
         .half            (read_half),
         .decisions       (even_decisions),
         .dither          (even_dither),
-        .trim_enable     (cfg_trim_en),
+        .trim_enable     (trim_enable),
         .trims           (active_trims),
         .sample_bins     (even_bins),
         .signs           (even_signs),
@@ -201,7 +208,7 @@ module adccal_lane #(
         .half            (read_half),
         .decisions       (odd_decisions),
         .dither          (odd_dither),
-        .trim_enable     (cfg_trim_en),
+        .trim_enable     (trim_enable),
         .trims           (active_trims),
         .sample_bins     (odd_bins),
         .signs           (odd_signs),
