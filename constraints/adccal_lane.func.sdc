@@ -80,5 +80,6 @@ set_max_delay 750 -ignore_clock_latency -from [get_cells *slot_data*] -to [get_c
 set_false_path -hold -from [get_cells *slot_data*] -to [get_clocks CLK_CORE]
 
 # scan_en is static in function and reaches every domain, so its tree is bounded rather than timed against one clock.
-set_max_delay 750 -ignore_clock_latency -from [get_ports scan_en]
+# The lane takes 300 ps of the 750 ps, so that the top's tree to four lanes fits in the rest.
+set_max_delay 300 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
