@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one build of a level from the commit named, with 8 threads. WNS
+and TNS are setup at the SS corner, hold is the worst hold slack at FF, all
+with ideal clocks until the clock tree exists. Overflow and DRC count are
+given once routing exists. A record of each run that decided something is
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - 8362397
+     - adccal_lane
+     - placement
+     - -0.9
+     - -1.9
+     - +10.8
+     - not routed
+     - not routed
+     - 2778 cells, die 99.8 x 51.8
+   * - r01
+     - 8362397
+     - adccal
+     - placement
+     - 0.0
+     - 0.0
+     - +7.3
+     - not routed
+     - not routed
+     - 2688 cells, die 433.7 x 136.1
+   * - r02
+     - 7b13a17
+     - adccal_lane
+     - placement
+     - +6.6
+     - 0.0
+     - +10.8
+     - not routed
+     - not routed
+     - 2816 cells
+   * - r02
+     - 7b13a17
+     - adccal
+     - placement
+     - -268.7 (scan_en bound); CLK_CORE +70.4
+     - -9940.7
+     - +8.9
+     - not routed
+     - not routed
+     - 2688 cells
+   * - r03
+     - 6789d16
+     - adccal_lane
+     - placement
+     - -77.1 (scan_en bound); CLK_CORE +201.0, LCLK +788.0
+     - -154840 (scan_en bound only)
+     - +10.8
+     - not routed
+     - not routed
+     - 2841 cells, die 99.8 x 51.8
+   * - r03
+     - 6789d16
+     - adccal
+     - placement
+     - -16.9 (scan_en bound); CLK_CORE +75.5, LCLK0..3 +520.3
+     - -17.2 (scan_en bound only)
+     - +9.0
+     - not routed
+     - not routed
+     - 2685 cells, die 433.7 x 136.1

@@ -1,0 +1,62 @@
+# adccal
+
+adccal is the reference-ripple and memory-error corrector of a 16-slice,
+8.5 GS/s time-interleaved SAR ADC. It corrects every sample with trims
+selected by slice, bit and reference-load bin, removes the applied dither,
+and estimates its own trims in the background with a sign-sign update over
+14 accumulator SRAMs. It is built in ASAP7 at a 1.0625 GHz core clock as
+four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
+with 16 SRAMs.
+
+![Top level after placement, run r03](runs/img/r03_adccal_place.png)
+
+The design is **not signed off**. Both levels are placed at the target
+clocks; clock trees, routing, GDS and the full sign-off runs are not done
+yet. The open items are listed in `signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at SS, placed, lane CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +201.0 ps | r03, 6789d16 |
+| setup at SS, placed, lane LCLK | no worse than -94 ps at placement, 0 at sign-off | +788.0 ps | r03, 6789d16 |
+| setup at SS, placed, top CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +75.5 ps (LCLK0..3 +520.3 ps) | r03, 6789d16 |
+| `scan_en` bound at SS, placed | 750 ps flat (lane 300, top 450) | -77.1 ps lane, -16.9 ps top: missed, serial buffer chain | r03, 6789d16 |
+| hold at FF, placed | 0 | +10.8 ps lane, +9.0 ps top | r03, 6789d16 |
+| samples per core cycle on `dout` | 8 | RESULT_SPC | bench `workload`, COMMIT |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | RESULT_LAT | bench `latency`, `skew`, COMMIT |
+| SLVT share of cells | at most 35% | 9.3% lane, 5.1% top | r03, 6789d16 |
+| lane cells (estimate 21,000) | none | 13,768 at NUM_BINS 4, the largest setting | r03 synthesis, 6789d16 |
+| top's own cells (estimate 17,000) | none | 17,589 | r03 synthesis, 6789d16 |
+| skew and insertion, CLK_CORE and LCLK | 100/595 ps, 80/350 ps | not measured: no clock tree yet | |
+| Gray-bus spread and launch | 120 ps, 750 ps | not measured: no routed layout yet | |
+| static IR drop | 1% lane, 2% top | not measured | |
+| sign-off | SIGNOFF PASS at both levels | not run in full | |
+
+## Using it
+
+You need the installed tools: `signoff` (the sign-off command; only its
+SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator 5, Python 3 with pytest, KLayout's Python module (`$PYTHON_EXE`),
+the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and rumur (Debian
+package) for `make model`.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
+| `make ci` | sign-off's lock, design and bench checks on both levels, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
+| `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level, databases in `build/LEVEL/` |
+| `make bench` | every run of the testbench in Verilator |
+| `make model` | the Murphi models of the buffer protocol and the bank pipeline |
+
+`build/` is local and never committed.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking and
+  budgets.
+- `doc/interface.rst`: ports, registers and what happens where requests
+  meet.
+- `doc/design_review.rst`: the review findings and what covers them.
+- `doc/model_checking.rst`: the Murphi models.
+- `runs/README.rst`: the run table and records.
