@@ -311,6 +311,37 @@ window, where a move of one cycle keeps it at 9.
 A lane that rejoins after its own reset waits in WAIT for the running tick
 and does not move it.
 
+Rules settled by model checking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the buffer protocol and of the bank pipeline (see
+Model checking) settled these rules:
+
+* In WAIT the lane keeps the newest visible marker entry without an
+  occupancy check. The visibility and occupancy checks apply from the first
+  read after ``frame_tick``.
+* The tick is re-placed when the earliest lane's margin reaches 10 core
+  cycles. At 11 a frame overruns the ring if the early lane moves one more
+  step within it.
+* If no lane is in WAIT or RUN when a tick is decided, the top returns to the
+  initial placement.
+* The converter's phase moves by less than one core cycle within two frames.
+  This is an assumption about the converter, and a faster move raises
+  ``align_err``.
+* A feed word takes the window bit of the cycle in which its address is read
+  from the banks, so the last lane's word of a slot never lands in the window
+  being drained.
+* A window closes only after the drain of the previous window has ended and
+  its last clear is written, so ``WIN_LEN`` is the least length of a window.
+
+Two findings are still open. At 3.5 to 4 lane cycles of skew, with the phases
+at rest and one lane's edge in its synchronizer's window, the tick can
+alternate between a late move and a re-placement, and each re-placement
+withholds most of a frame. The checked skew for a settling tick is therefore 3
+lane cycles, short of the 4 that the requirements allow. A lane that rejoins
+on the guard cycle may also need the running tick to move, which this
+specification does not allow yet.
+
 Latency
 -------
 
