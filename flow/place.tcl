@@ -143,6 +143,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable_tree.tcl
 
 # Buffer every port, scan outputs included, once the chains are stitched
 buffer_ports -inputs -outputs
