@@ -80,3 +80,23 @@ beside this table.
      - not routed
      - not routed
      - 2685 cells, die 433.7 x 136.1
+   * - r04
+     - 7859eb2
+     - adccal_lane
+     - placement
+     - +14.9 (all groups); CLK_CORE +201.0, LCLK +788.0
+     - 0.0
+     - +10.8
+     - not routed
+     - not routed
+     - 2827 cells, die 99.8 x 51.8
+   * - r04
+     - 7859eb2
+     - adccal
+     - placement
+     - +69.5 (all groups); LCLK0..3 +520 or more
+     - 0.0
+     - +8.9
+     - not routed
+     - not routed
+     - 2682 cells, die 433.7 x 136.1

@@ -8,7 +8,7 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level after placement, run r03](runs/img/r03_adccal_place.png)
+![Top level after placement, run r04](runs/img/r04_adccal_place.png)
 
 The design is **not signed off**. Both levels are placed at the target
 clocks; clock trees, routing, GDS and the full sign-off runs are not done
@@ -18,16 +18,16 @@ yet. The open items are listed in `signoff/pending` and `tb/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, placed, lane CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +201.0 ps | r03, 6789d16 |
-| setup at SS, placed, lane LCLK | no worse than -94 ps at placement, 0 at sign-off | +788.0 ps | r03, 6789d16 |
-| setup at SS, placed, top CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +75.5 ps (LCLK0..3 +520.3 ps) | r03, 6789d16 |
-| `scan_en` bound at SS, placed | 750 ps flat (lane 300, top 450) | -77.1 ps lane, -16.9 ps top: missed, serial buffer chain | r03, 6789d16 |
-| hold at FF, placed | 0 | +10.8 ps lane, +9.0 ps top | r03, 6789d16 |
+| setup at SS, placed, lane CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +201.0 ps | r04, 7859eb2 |
+| setup at SS, placed, lane LCLK | no worse than -94 ps at placement, 0 at sign-off | +788.0 ps | r04, 7859eb2 |
+| setup at SS, placed, top CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +69.5 ps (LCLK0..3 +520 ps or more) | r04, 7859eb2 |
+| `scan_en` bound at SS, placed | 750 ps flat (lane 300, top 450) | met: +14.9 ps lane, +69.5 ps or more top | r04, 7859eb2 |
+| hold at FF, placed | 0 | +10.8 ps lane, +8.9 ps top | r04, 7859eb2 |
 | samples per core cycle on `dout` | 8 | RESULT_SPC | bench `workload`, COMMIT |
 | lane pin to `dout` latency | 24 core cycles, equal with no skew | RESULT_LAT | bench `latency`, `skew`, COMMIT |
-| SLVT share of cells | at most 35% | 9.3% lane, 5.1% top | r03, 6789d16 |
-| lane cells (estimate 21,000) | none | 13,768 at NUM_BINS 4, the largest setting | r03 synthesis, 6789d16 |
-| top's own cells (estimate 17,000) | none | 17,589 | r03 synthesis, 6789d16 |
+| SLVT share of cells | at most 35% | 8.4% lane, 4.9% top | r04, 7859eb2 |
+| lane cells (estimate 21,000) | none | 13,768 at NUM_BINS 4, the largest setting | r04 synthesis, 7859eb2 |
+| top's own cells (estimate 17,000) | none | 17,589 | r04 synthesis, 7859eb2 |
 | skew and insertion, CLK_CORE and LCLK | 100/595 ps, 80/350 ps | not measured: no clock tree yet | |
 | Gray-bus spread and launch | 120 ps, 750 ps | not measured: no routed layout yet | |
 | static IR drop | 1% lane, 2% top | not measured | |
