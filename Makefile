@@ -127,7 +127,8 @@ bench: $(BENCH)/obj/V$(BENCH_TOP)
 # Each step runs even after an earlier one failed, so that one run shows every fault.
 ci:
 	@failed=(); \
-	step() { echo "== ci: $$*"; "$$@" || { echo "ci: failed: $$*"; failed+=("$$*"); }; }; \
+	steps=0; \
+	step() { steps=$$((steps + 1)); echo "== ci: $$*"; "$$@" || { echo "ci: failed: $$*"; failed+=("$$*"); }; }; \
 	step signoff run signoff/$(LANE).toml --only lock,design,bench; \
 	step signoff run signoff/$(TOP).toml --only lock,design,bench; \
 	step $(PYTHON) -m pytest -q tests; \
@@ -136,6 +137,6 @@ ci:
 	step $(MAKE) --no-print-directory build/$(TOP)/1_synth.v; \
 	step signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v; \
 	step $(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/$(LANE)/4_place_gp.odb; \
-	echo "== ci: $${#failed[@]} steps failed"; \
-	for item in "$${failed[@]}"; do echo "  $$item"; done; \
+	for item in "$${failed[@]}"; do echo "ci: failed step: $$item"; done; \
+	echo "ci: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

@@ -1,0 +1,2382 @@
+// ADC calibration corrector testbench
+`timescale 1ns/1fs
+
+module adccal_tb;
+
+    localparam int  RING = 1024;
+    localparam int  MAX_GEN = 64;
+    localparam int  MAX_REPORTS = 20;
+    localparam int  MOVE_GAP = 1;
+    localparam int  APB_TIMEOUT = 3000;
+    localparam int  MATCH_TOLERANCE = 600;
+    localparam real LATENCY_LIMIT = 24.0;
+
+    // Slice 0 feed in the window runs: bits 5 and 9 in bin 0 with their own decisions 0
+    localparam logic [13:0] SLICE0_DEC = 14'h311F;
+
+    localparam int MODE_STREAM = 0;
+    localparam int MODE_WINDOW = 1;
+    localparam int MODE_FILL = 2;
+    localparam int MODE_PROBE = 3;
+
+    localparam logic [11:0] ADDR_ID = 12'h000;
+    localparam logic [11:0] ADDR_CTRL = 12'h004;
+    localparam logic [11:0] ADDR_WIN_LEN = 12'h008;
+    localparam logic [11:0] ADDR_STATUS = 12'h00C;
+    localparam logic [11:0] ADDR_ALIGN_ERR_CNT = 12'h010;
+    localparam logic [11:0] ADDR_TICK_MOVE_CNT = 12'h014;
+    localparam logic [11:0] ADDR_SKIP_CNT = 12'h018;
+    localparam logic [11:0] ADDR_DROP_CNT = 12'h01C;
+    localparam logic [11:0] ADDR_WIN_CNT = 12'h020;
+    localparam logic [11:0] ADDR_IMAGE = 12'h400;
+
+    localparam logic [31:0] ID_VALUE = 32'hADCA0001;
+    localparam logic [31:0] CTRL_RESET = 32'h00000017;
+    localparam logic [31:0] WIN_LEN_RESET = 32'h00020000;
+
+    // Run settings
+    string       test_name;
+    real         period_ns;
+    longint      core_half_fs = 470588;
+    int          num_bins;
+    int          seed;
+    int unsigned random_state;
+
+    // Clocks and resets
+    // Declaration values are set before any process starts, so random register contents cannot start the clocks early.
+    logic       clock_enable = 1'b0;
+    wire        clk_core;
+    wire        pclk;
+    wire  [3:0] lclk;
+    longint     core_drift_fs;
+    longint     pclk_drift_fs;
+    longint     lane_start_fs [4] = '{default: 0};
+    longint     lane_step_fs [4] = '{default: 0};
+    longint     lane_drift_fs [4];
+    logic       rst_core_n;
+    logic [3:0] rst_lane_n;
+    logic       presetn;
+    realtime    core_release_time;
+
+    // Converter side
+    logic [55:0] adc_dec [4];
+    logic [55:0] adc_dith [4];
+    logic [3:0]  adc_frame;
+    wire  [55:0] adc_prbs [4];
+
+    // APB, scan and output
+    logic        apb_psel;
+    logic        apb_penable;
+    logic        apb_pwrite;
+    logic [11:0] apb_paddr;
+    logic [31:0] apb_pwdata;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    logic        scan_en;
+    logic [9:0]  scan_in;
+    wire  [9:0]  scan_out;
+    wire [111:0] dout;
+    wire         dout_valid;
+
+    // Model vectors
+    logic [119:0] corr_vectors_nb4 [0:2103];
+    logic [119:0] corr_vectors_nb3 [0:2103];
+    logic [119:0] corr_vectors_nb2 [0:2103];
+    logic [31:0]  corr_trims [0:255];
+    logic [91:0]  update_vectors [0:1102];
+    logic [55:0]  prbs_vectors [0:1023];
+    logic [115:0] stream_words [0:1535];
+    logic [31:0]  lane_trim_words [0:255];
+    logic [63:0]  image_words [0:255];
+    logic [111:0] dout_trim [0:767];
+    logic [111:0] dout_trim_start [0:47];
+    logic [111:0] dout_zero [0:767];
+    logic [111:0] dout_zero_start [0:47];
+    logic [63:0]  feed_trim [0:767];
+    logic [63:0]  feed_trim_start [0:95];
+    logic [63:0]  feed_zero [0:767];
+    logic [63:0]  feed_zero_start [0:95];
+
+    // Driven samples
+    logic [55:0] ring_dec [4][RING];
+    logic [55:0] ring_dith [4][RING];
+    longint      ring_q [4][RING];
+    realtime     ring_capture [4][RING];
+    longint      lane_edges [4];
+    longint      lane_presented [4];
+    longint      lane_captured [4];
+    int          lane_skew [4];
+    int          mode_before;
+    int          mode_after;
+    longint      mode_switch_frame;
+
+    // Trim sets and the bench's copy of the active image
+    logic [7:0]  gen_trim [MAX_GEN][4][4][14][4];
+    int          gen_count;
+    int          gen_cur;
+    int          gen_limit;
+    int          gen_floor;
+    longint      gen_switch_cycle;
+    logic [47:0] image_model [256];
+
+    // Output checker
+    longint      core_cycle;
+    realtime     core_edge_time;
+    bit          locked;
+    bit          last_valid;
+    int          gap_cycles;
+    longint      next_word;
+    longint      valid_words;
+    longint      first_valid_cycle;
+    longint      last_valid_cycle;
+    longint      unplaced_words;
+    longint      history [4][4];
+    bit          fresh [4];
+    bit          reset_gap;
+    bit          gap_since_reset;
+    realtime     reset_deadline;
+    int          moves_seen;
+    int          replacements_seen;
+    longint      skip_expected;
+    longint      samples_missed;
+    longint      frame_start_next;
+    real         latency_max [4];
+    real         latency_min [4];
+    bit          latency_skew_check;
+    int          frames_ok;
+    int          frames_bad;
+    int          discriminate_lane;
+    bit          discriminate_armed;
+    int          resumes;
+    longint      resume_cycle;
+    int          buffer_count;
+    logic [111:0] buffer_dout [32];
+    longint      buffer_word [32];
+    realtime     buffer_time [32];
+    longint      buffer_history [32][4][2];
+    bit          buffer_fresh [32][4];
+
+    // PRBS checker
+    bit          prbs_locked [4];
+    int          prbs_wait [4];
+    bit          prbs_relaxed_seen [4];
+    bit          prbs_held [4];
+    logic [55:0] prbs_last [4];
+    logic [30:0] prbs_state [4];
+    longint      prbs_words [4];
+    longint      prbs_zero_words [4];
+    int          prbs_errors [4];
+    bit          dither_off_window;
+
+    // Verdict
+    int          failures;
+    string       first_failure;
+
+    // Design under test
+    adccal dut (
+        .clk_core    (clk_core),
+        .lclk0       (lclk[0]),
+        .lclk1       (lclk[1]),
+        .lclk2       (lclk[2]),
+        .lclk3       (lclk[3]),
+        .pclk        (pclk),
+        .rst_core_n  (rst_core_n),
+        .rst_lane0_n (rst_lane_n[0]),
+        .rst_lane1_n (rst_lane_n[1]),
+        .rst_lane2_n (rst_lane_n[2]),
+        .rst_lane3_n (rst_lane_n[3]),
+        .presetn     (presetn),
+        .adc0_dec    (adc_dec[0]),
+        .adc0_dith   (adc_dith[0]),
+        .adc0_frame  (adc_frame[0]),
+        .adc0_prbs   (adc_prbs[0]),
+        .adc1_dec    (adc_dec[1]),
+        .adc1_dith   (adc_dith[1]),
+        .adc1_frame  (adc_frame[1]),
+        .adc1_prbs   (adc_prbs[1]),
+        .adc2_dec    (adc_dec[2]),
+        .adc2_dith   (adc_dith[2]),
+        .adc2_frame  (adc_frame[2]),
+        .adc2_prbs   (adc_prbs[2]),
+        .adc3_dec    (adc_dec[3]),
+        .adc3_dith   (adc_dith[3]),
+        .adc3_frame  (adc_frame[3]),
+        .adc3_prbs   (adc_prbs[3]),
+        .dout        (dout),
+        .dout_valid  (dout_valid),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Clock sources
+    tb_clock core_clock (
+        .enable   (clock_enable),
+        .half_fs  (core_half_fs),
+        .start_fs (64'd0),
+        .step_fs  (64'd0),
+        .clk      (clk_core),
+        .drift_fs (core_drift_fs)
+    );
+
+    tb_clock apb_clock (
+        .enable   (clock_enable),
+        .half_fs  (64'd5000000),
+        .start_fs (64'd1300000),
+        .step_fs  (64'd0),
+        .clk      (pclk),
+        .drift_fs (pclk_drift_fs)
+    );
+
+    for (genvar n = 0; n < 4; n++) begin : lane
+        tb_clock clock (
+            .enable   (clock_enable),
+            .half_fs  (2 * core_half_fs),
+            .start_fs (lane_start_fs[n]),
+            .step_fs  (lane_step_fs[n]),
+            .clk      (lclk[n]),
+            .drift_fs (lane_drift_fs[n])
+        );
+
+        // Converter: drive after the edge, note which edge captures each word
+        always @(posedge lclk[n]) begin
+            if (clock_enable) begin
+                if (lane_presented[n] >= 0) begin
+                    ring_capture[n][lane_presented[n] % RING] = $realtime;
+                    lane_captured[n] = lane_presented[n];
+                end
+                lane_edges[n] = lane_edges[n] + 1;
+                #(0.4);
+                present_lane(n, lane_edges[n] + 2 - lane_skew[n]);
+            end
+        end
+
+        // PRBS dither back from the lane
+        always @(posedge lclk[n]) begin
+            if (clock_enable)
+                prbs_check(n);
+        end
+    end
+
+    // Core cycle count
+    always @(posedge clk_core) begin
+        core_cycle = core_cycle + 1;
+        core_edge_time = $realtime;
+    end
+
+    // Output sampling, half a cycle after the presenting edge
+    // Random start contents stay on dout until the first reset has passed its synchronizer.
+    always @(negedge clk_core) begin
+        if (clock_enable && core_cycle > 6) begin
+            if (dout_valid === 1'b1) begin
+                take_word(dout);
+            end else begin
+                if (last_valid)
+                    gap_cycles = 1;
+                else
+                    gap_cycles = gap_cycles + 1;
+                if (reset_gap)
+                    gap_since_reset = 1'b1;
+                last_valid = 1'b0;
+            end
+        end
+    end
+
+    // Reporting
+
+    // Loops carry unroll_disable, so that Verilator keeps the bench small enough to compile in minutes.
+    function automatic void fail(string text);
+        failures = failures + 1;
+        if (failures == 1)
+            first_failure = text;
+        if (failures <= MAX_REPORTS)
+            $display("%0.3f ns: FAIL %s", $realtime, text);
+    endfunction
+
+    function automatic void phase(string text);
+        $display("%0.3f ns: %s", $realtime, text);
+    endfunction
+
+    function automatic int unsigned random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random32() % limit);
+    endfunction
+
+    // Reference functions
+
+    // The pure functions below are static, not automatic, because Verilator
+    // 5.046 emits an invalid declaration for automatic pure functions when its
+    // output is split into groups, as the sign-off build does.
+
+    function int bin_of(logic [15:0] x, int j, int bin_count);
+        case (bin_count)
+            4: return 2 * int'(x[j + 1]) + int'(x[j + 2]);
+            3: return int'(x[j + 1]) + int'(x[j + 2]);
+            default: return int'(x[j + 1]);
+        endcase
+    endfunction
+
+    function void correct(
+        input  logic [13:0]  dec,
+        input  logic [13:0]  dith,
+        input  logic [1:0]   previous,
+        input  bit           trim_enable,
+        input  logic [447:0] trims,
+        input  int           bin_count,
+        output logic [13:0]  y,
+        output logic [15:0]  residue,
+        output logic [27:0]  bin_field,
+        output logic [17:0]  value
+    );
+        logic [15:0] x;
+        int v;
+        int b;
+        int t;
+        int yv;
+        int rv;
+        x = {previous, dec};
+        v = 0;
+        /* verilator unroll_disable */
+        for (int j = 0; j < 14; j++) begin
+            b = bin_of(x, j, bin_count);
+            bin_field[2 * j +: 2] = b[1:0];
+            t = trim_enable ? int'($signed(trims[32 * j + 8 * b +: 8])) : 0;
+            if (dec[j])
+                v = v + 4 * (1 << j) + t;
+            v = v - (dith[j] ? 8 : -8);
+        end
+        value = v[17:0];
+        yv = (v + 2) >>> 2;
+        if (yv < 0)
+            yv = 0;
+        if (yv > 16383)
+            yv = 16383;
+        y = yv[13:0];
+        rv = v - 32768;
+        if (rv < -32768)
+            rv = -32768;
+        if (rv > 32767)
+            rv = 32767;
+        residue = rv[15:0];
+    endfunction
+
+    function int sat12(int value);
+        if (value > 2047)
+            return 2047;
+        if (value < -2048)
+            return -2048;
+        return value;
+    endfunction
+
+    function logic [11:0] sign_sign(logic [11:0] trim, logic [31:0] sum, logic [31:0] count, logic [3:0] step);
+        int t;
+        t = int'($signed(trim));
+        if (count != 0 && sum != 0) begin
+            if ($signed(sum) > 0)
+                t = t - int'(step);
+            else
+                t = t + int'(step);
+        end
+        t = sat12(t);
+        return t[11:0];
+    endfunction
+
+    function logic [30:0] prbs_seed(int lane_id);
+        return 31'h0BADF00D ^ (31'(lane_id) << 24);
+    endfunction
+
+    function automatic logic [55:0] prbs_word(logic [30:0] state);
+        logic [55:0] word;
+        logic b;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 56; i++) begin
+            b = state[30] ^ state[27];
+            state = {state[29:0], b};
+            word[i] = b;
+        end
+        return word;
+    endfunction
+
+    function automatic logic [30:0] prbs_after(logic [30:0] state);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 56; i++)
+            state = {state[29:0], state[30] ^ state[27]};
+        return state;
+    endfunction
+
+    // Stimulus
+
+    function automatic int mode_of_frame(longint frame);
+        return (frame >= mode_switch_frame) ? mode_after : mode_before;
+    endfunction
+
+    function automatic bit window_sign(int slice, int j, int b);
+        int unsigned h;
+        h = (slice * 131 + j * 29 + b * 7 + 3) * 32'h9E3779B1;
+        return h[16];
+    endfunction
+
+    function automatic logic [13:0] kind_dec(int kind);
+        case (kind)
+            0: return 14'h0000;
+            1: return 14'h2AAA;
+            2: return 14'h1555;
+            default: return 14'h3FFF;
+        endcase
+    endfunction
+
+    function automatic logic [1:0] kind_previous(int kind);
+        case (kind)
+            0: return 2'b00;
+            1: return 2'b10;
+            2: return 2'b01;
+            default: return 2'b11;
+        endcase
+    endfunction
+
+    function automatic bit kind_positive(int kind);
+        return (kind == 1) || (kind == 3);
+    endfunction
+
+    function automatic logic [13:0] kind_dith(int kind, int slice);
+        logic [13:0] a;
+        logic [15:0] x;
+        int b;
+        x = {kind_previous(kind), kind_dec(kind)};
+        /* verilator unroll_disable */
+        for (int j = 0; j < 14; j++) begin
+            b = bin_of(x, j, num_bins);
+            a[j] = (kind_positive(kind) == window_sign(slice, j, b));
+        end
+        return a;
+    endfunction
+
+    function automatic int window_kind(int slot, longint frame);
+        return slot + ((frame % 2 == 1) ? 2 : 0);
+    endfunction
+
+    // Shape the fed samples and the ones just before them; the rest keep the sine
+    function automatic void shape_sample(input int mode, input int p, input int entry, input longint frame,
+                                         inout logic [13:0] d, inout logic [13:0] a);
+        bit fed;
+        bit before_fed;
+        int kind;
+        fed = (entry == 2 * p) || (entry == 9 + 2 * p);
+        before_fed = (entry == (2 * p + 15) % 16) || (entry == 8 + 2 * p);
+        case (mode)
+            MODE_WINDOW: begin
+                if (p == 0) begin
+                    if (fed) begin
+                        d = SLICE0_DEC;
+                        a = (entry == 0) ? 14'h0020 : 14'h0200;
+                    end else begin
+                        d[5] = 1'b0;
+                        d[9] = 1'b0;
+                        if (before_fed)
+                            d[1:0] = 2'b11;
+                    end
+                end else if (fed) begin
+                    kind = window_kind((entry == 2 * p) ? 0 : 1, frame);
+                    d = kind_dec(kind);
+                    a = kind_dith(kind, p);
+                end else if (before_fed) begin
+                    kind = window_kind((entry == 2 * p - 1) ? 0 : 1, frame);
+                    d[1:0] = kind_previous(kind);
+                end
+            end
+            MODE_FILL: begin
+                if (fed) begin
+                    d = 14'h0001;
+                    a = 14'h0000;
+                end
+            end
+            MODE_PROBE: begin
+                if (fed) begin
+                    d = 14'h2000;
+                    a = 14'h07FF;
+                end else if (before_fed) begin
+                    d[1:0] = 2'b00;
+                end
+            end
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void stimulus(input int n, input longint q, output logic [55:0] dec, output logic [55:0] dith);
+        logic [115:0] word;
+        logic [13:0] d;
+        logic [13:0] a;
+        int mode;
+        word = stream_words[384 * n + int'(q % 384)];
+        dec = word[55:0];
+        dith = word[111:56];
+        mode = mode_of_frame(q / 16);
+        if (mode == MODE_STREAM)
+            return;
+        /* verilator unroll_disable */
+        for (int p = 0; p < 4; p++) begin
+            d = dec[14 * p +: 14];
+            a = dith[14 * p +: 14];
+            shape_sample(mode, p, int'(q % 16), q / 16, d, a);
+            dec[14 * p +: 14] = d;
+            dith[14 * p +: 14] = a;
+        end
+    endfunction
+
+    function automatic void present_lane(int n, longint q);
+        logic [55:0] dec;
+        logic [55:0] dith;
+        int slot;
+        stimulus(n, q, dec, dith);
+        slot = int'(q % RING);
+        ring_dec[n][slot] = dec;
+        ring_dith[n][slot] = dith;
+        ring_q[n][slot] = q;
+        adc_dec[n] = dec;
+        adc_dith[n] = dith;
+        adc_frame[n] = (q % 16 == 0);
+        lane_presented[n] = q;
+    endfunction
+
+    task automatic set_mode(int mode);
+        longint newest;
+        newest = 0;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (lane_presented[n] > newest)
+                newest = lane_presented[n];
+        while (newest / 16 < mode_switch_frame) begin
+            @(posedge clk_core);
+            /* verilator unroll_disable */
+            for (int n = 0; n < 4; n++)
+                if (lane_presented[n] > newest)
+                    newest = lane_presented[n];
+        end
+        mode_before = mode_after;
+        mode_after = mode;
+        mode_switch_frame = newest / 16 + 2;
+    endtask
+
+    // Trim sets
+
+    function automatic int gen_add();
+        if (gen_count >= MAX_GEN) begin
+            fail("too many trim sets for the bench");
+            return gen_count - 1;
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++)
+                        gen_trim[gen_count][n][s][j][b] = 8'h00;
+        gen_count = gen_count + 1;
+        return gen_count - 1;
+    endfunction
+
+    function automatic int gen_from_image();
+        int g;
+        logic [11:0] t;
+        g = gen_add();
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++) begin
+                        t = image_model[n * 64 + s * 16 + j][12 * b +: 12];
+                        gen_trim[g][n][s][j][b] = t[11:4];
+                    end
+        return g;
+    endfunction
+
+    // Image trim after a number of windows of window data; known is 0 where it depends on the window phase
+    function automatic bit window_trim(int s, int j, int b, int updates, int step, output int t);
+        t = 0;
+        if (j > 13 || b >= num_bins)
+            return 1'b1;
+        if (s == 0) begin
+            if (b != bin_of({2'b11, SLICE0_DEC}, j, num_bins))
+                return 1'b1;
+            if (j == 5 || j == 9)
+                return 1'b0;
+            t = sat12(updates * step);
+            return 1'b1;
+        end
+        t = sat12(window_sign(s, j, b) ? -updates * step : updates * step);
+        return 1'b1;
+    endfunction
+
+    // Image trim after a number of windows of probe data
+    function automatic int probe_trim(int j, int b, int updates, int step);
+        logic [15:0] x;
+        logic [13:0] a;
+        x = {2'b00, 14'h2000};
+        a = 14'h07FF;
+        if (j > 13 || b >= num_bins || b != bin_of(x, j, num_bins))
+            return 0;
+        return sat12(a[j] ? updates * step : -updates * step);
+    endfunction
+
+    function automatic int gen_from_window(int updates, int step);
+        int g;
+        int t;
+        logic [11:0] t12;
+        g = gen_add();
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++) begin
+                        void'(window_trim(s, j, b, updates, step, t));
+                        t12 = t[11:0];
+                        gen_trim[g][n][s][j][b] = t12[11:4];
+                    end
+        return g;
+    endfunction
+
+    function automatic int gen_from_probe(int updates, int step);
+        int g;
+        int t;
+        logic [11:0] t12;
+        g = gen_add();
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++) begin
+                        t = probe_trim(j, b, updates, step);
+                        t12 = t[11:0];
+                        gen_trim[g][n][s][j][b] = t12[11:4];
+                    end
+        return g;
+    endfunction
+
+    function automatic logic [447:0] trims_of(int g, int n, int s);
+        logic [447:0] packed_trims;
+        /* verilator unroll_disable */
+        for (int j = 0; j < 14; j++)
+            for (int b = 0; b < 4; b++)
+                packed_trims[32 * j + 8 * b +: 8] = gen_trim[g][n][s][j][b];
+        return packed_trims;
+    endfunction
+
+    // Expected output
+
+    function automatic logic [1:0] previous_bits(int n, longint hq, int p);
+        if (hq < 0)
+            return 2'b00;
+        if (ring_q[n][hq % RING] != hq)
+            return 2'b00;
+        return ring_dec[n][hq % RING][14 * p +: 2];
+    endfunction
+
+    // Lane n's two fields of word w, with the given history and trim set
+    function automatic logic [27:0] lane_expect(int n, longint w, longint h0, longint h1, int g, bit zero_history);
+        logic [27:0] field;
+        logic [13:0] y;
+        logic [15:0] r;
+        logic [27:0] bin_field;
+        logic [17:0] v;
+        logic [1:0] previous;
+        longint q;
+        int p;
+        q = w / 2;
+        for (int k = 0; k < 2; k++) begin
+            p = 2 * int'(w % 2) + k;
+            previous = zero_history ? 2'b00 : previous_bits(n, (k == 0) ? h0 : h1, p);
+            correct(ring_dec[n][q % RING][14 * p +: 14], ring_dith[n][q % RING][14 * p +: 14],
+                    previous, 1'b1, trims_of(g, n, p), num_bins, y, r, bin_field, v);
+            field[14 * k +: 14] = y;
+        end
+        return field;
+    endfunction
+
+    function automatic bit word_available(longint w);
+        longint q;
+        q = w / 2;
+        if (w < 0)
+            return 1'b0;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            if (ring_q[n][q % RING] != q)
+                return 1'b0;
+            if (lane_captured[n] < q)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // Number of fields off by more than the tolerance, for placing a word in the sequence
+    function automatic int word_distance(longint w, logic [111:0] got, bit use_history, output int total);
+        logic [27:0] field;
+        longint q;
+        longint h0;
+        longint h1;
+        int err;
+        int count;
+        q = w / 2;
+        total = 0;
+        count = 0;
+        if (!word_available(w)) begin
+            total = 1 << 30;
+            return 8;
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            h0 = use_history ? history[n][2 * int'(w % 2)] : q - 1;
+            h1 = use_history ? history[n][2 * int'(w % 2) + 1] : q - 1;
+            field = lane_expect(n, w, h0, h1, gen_cur, 1'b0);
+            for (int k = 0; k < 2; k++) begin
+                err = int'(field[14 * k +: 14]) - int'(got[28 * n + 14 * k +: 14]);
+                if (err < 0)
+                    err = -err;
+                total = total + err;
+                if (err > MATCH_TOLERANCE)
+                    count = count + 1;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic longint newest_frame();
+        longint newest;
+        newest = lane_captured[0];
+        /* verilator unroll_disable */
+        for (int n = 1; n < 4; n++)
+            if (lane_captured[n] < newest)
+                newest = lane_captured[n];
+        return newest / 16;
+    endfunction
+
+    // Frame start matching the word, searching frames from the first given one
+    function automatic longint find_frame_start(logic [111:0] got, longint first_frame);
+        longint newest;
+        longint best;
+        int best_total;
+        int total;
+        newest = newest_frame();
+        if (first_frame < newest - 8)
+            first_frame = newest - 8;
+        if (first_frame < 0)
+            first_frame = 0;
+        best = -1;
+        best_total = 1 << 30;
+        /* verilator unroll_disable */
+        for (longint f = first_frame; f <= newest; f++) begin
+            if (word_distance(32 * f, got, 1'b0, total) == 0 && total < best_total) begin
+                best = 32 * f;
+                best_total = total;
+            end
+        end
+        return best;
+    endfunction
+
+    function automatic bit lane_matches(int i, int n, int g);
+        logic [27:0] got;
+        got = buffer_dout[i][28 * n +: 28];
+        if (lane_expect(n, buffer_word[i], buffer_history[i][n][0], buffer_history[i][n][1], g, 1'b0) == got)
+            return 1'b1;
+        if (buffer_fresh[i][n] && lane_expect(n, buffer_word[i], -1, -1, g, 1'b1) == got)
+            return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic bit frame_matches(int g);
+        /* verilator unroll_disable */
+        for (int i = 0; i < buffer_count; i++)
+            for (int n = 0; n < 4; n++)
+                if (!lane_matches(i, n, g))
+                    return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void report_frame(int g);
+        int bad;
+        int first_i;
+        int first_n;
+        logic [27:0] expected;
+        bad = 0;
+        first_i = -1;
+        first_n = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < buffer_count; i++)
+            for (int n = 0; n < 4; n++)
+                if (!lane_matches(i, n, g)) begin
+                    bad = bad + 1;
+                    if (first_i < 0) begin
+                        first_i = i;
+                        first_n = n;
+                    end
+                end
+        expected = lane_expect(first_n, buffer_word[first_i], buffer_history[first_i][first_n][0],
+                               buffer_history[first_i][first_n][1], g, 1'b0);
+        fail($sformatf("frame %0d: %0d of %0d lane fields wrong with trim set %0d; first at word %0d (%0.3f ns) lane %0d: got %h_%h, expected %h_%h",
+                       buffer_word[0] / 32, bad, 4 * buffer_count, g, buffer_word[first_i] % 32, buffer_time[first_i], first_n,
+                       buffer_dout[first_i][28 * first_n + 14 +: 14], buffer_dout[first_i][28 * first_n +: 14],
+                       expected[27:14], expected[13:0]));
+    endfunction
+
+    function automatic int gen_top();
+        return (gen_limit < gen_count - 1) ? gen_limit : gen_count - 1;
+    endfunction
+
+    // Check the buffered words of one frame against the trim sets in force
+    function automatic void flush_frame();
+        int chosen;
+        bit zero_too;
+        if (buffer_count == 0)
+            return;
+        chosen = -1;
+        /* verilator unroll_disable */
+        for (int g = gen_cur; (g <= gen_top() || g == gen_cur) && chosen < 0; g++)
+            if (frame_matches(g))
+                chosen = g;
+        if (chosen >= 0) begin
+            if (chosen != gen_cur)
+                gen_switch_cycle = core_cycle;
+            gen_cur = chosen;
+            frames_ok = frames_ok + 1;
+            if (discriminate_armed) begin
+                zero_too = 1'b1;
+                /* verilator unroll_disable */
+                for (int i = 0; i < buffer_count; i++)
+                    if (!lane_matches(i, discriminate_lane, 0))
+                        zero_too = 1'b0;
+                if (zero_too)
+                    fail($sformatf("first frame after the reset of lane %0d matches zero trims as well, so the trim check does not bite",
+                                   discriminate_lane));
+                discriminate_armed = 1'b0;
+            end
+        end else begin
+            frames_bad = frames_bad + 1;
+            report_frame(gen_cur);
+        end
+        buffer_count = 0;
+    endfunction
+
+    function automatic void store_word(longint w, logic [111:0] got);
+        longint q;
+        int h;
+        int i;
+        real latency;
+        realtime captured;
+        q = w / 2;
+        h = int'(w % 2);
+        if (buffer_count > 0 && buffer_word[buffer_count - 1] != w - 1)
+            flush_frame();
+        if (w % 32 == 0) begin
+            flush_frame();
+            frame_start_next = core_cycle + 32;
+        end
+        i = buffer_count;
+        buffer_count = buffer_count + 1;
+        buffer_dout[i] = got;
+        buffer_word[i] = w;
+        buffer_time[i] = core_edge_time;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            for (int k = 0; k < 2; k++) begin
+                buffer_history[i][n][k] = history[n][2 * h + k];
+                history[n][2 * h + k] = q;
+            end
+            buffer_fresh[i][n] = fresh[n] && (w % 32 < 2);
+            if (w % 32 == 1)
+                fresh[n] = 1'b0;
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            captured = ring_capture[n][q % RING];
+            latency = (core_edge_time - captured) / period_ns;
+            if (latency > LATENCY_LIMIT + 0.001)
+                fail($sformatf("lane %0d latency %0.3f core cycles at word %0d, limit %0.0f", n, latency, w, LATENCY_LIMIT));
+            if (latency > latency_max[n])
+                latency_max[n] = latency;
+            if (latency < latency_min[n])
+                latency_min[n] = latency;
+            if (latency_skew_check && n != 1) begin
+                real expected_difference;
+                real difference;
+                expected_difference = 2.0 * real'(lane_skew[1] - lane_skew[n]);
+                difference = latency - (core_edge_time - ring_capture[1][q % RING]) / period_ns;
+                if (difference - expected_difference > 0.02 || expected_difference - difference > 0.02)
+                    fail($sformatf("lane %0d latency differs from lane 1 by %0.3f core cycles, skew gives %0.1f",
+                                   n, difference, expected_difference));
+            end
+        end
+        if (w % 32 == 31)
+            flush_frame();
+    endfunction
+
+    // Set the history for a frame start after a gap
+    function automatic void resume_at(longint w, int shortened_pairs);
+        longint q;
+        longint last_even;
+        longint last_odd;
+        q = w / 2;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int p = 0; p < 4; p++)
+                history[n][p] = q - 1;
+        if (shortened_pairs > 0) begin
+            last_even = q - 16 + (shortened_pairs - 1) / 2;
+            last_odd = q - 16 + (shortened_pairs - 2) / 2;
+            /* verilator unroll_disable */
+            for (int n = 0; n < 4; n++) begin
+                history[n][0] = last_even;
+                history[n][1] = last_even;
+                history[n][2] = last_odd;
+                history[n][3] = last_odd;
+            end
+        end
+    endfunction
+
+    function automatic void take_word(logic [111:0] got);
+        longint w;
+        longint start;
+        int continuation_total;
+        int start_total;
+        int continuation_bad;
+        longint delta;
+        valid_words = valid_words + 1;
+        if (first_valid_cycle < 0)
+            first_valid_cycle = core_cycle;
+        last_valid_cycle = core_cycle;
+        if (reset_gap && !gap_since_reset && $realtime > reset_deadline)
+            fail("dout_valid stayed high after a reset");
+        if (!locked) begin
+            start = find_frame_start(got, 0);
+            if (start < 0) begin
+                unplaced_words = unplaced_words + 1;
+                if (unplaced_words == 1)
+                    fail("first valid output word is no frame start of the driven samples");
+                last_valid = 1'b1;
+                return;
+            end
+            flush_frame();
+            resume_at(start, 0);
+            if (gen_floor > gen_cur)
+                gen_cur = gen_floor;
+            locked = 1'b1;
+            reset_gap = 1'b0;
+            resumes = resumes + 1;
+            resume_cycle = core_cycle;
+            w = start;
+        end else if (last_valid) begin
+            w = next_word;
+        end else begin
+            continuation_bad = word_distance(next_word, got, 1'b1, continuation_total);
+            start = find_frame_start(got, (next_word + 31) / 32);
+            if (start >= 0)
+                void'(word_distance(start, got, 1'b0, start_total));
+            if (continuation_bad == 0 && (start < 0 || start == next_word || continuation_total <= start_total)) begin
+                w = next_word;
+                if (reset_gap)
+                    fail($sformatf("output continued at word %0d across a reset", next_word % 32));
+                else if (gap_cycles != MOVE_GAP)
+                    fail($sformatf("gap of %0d cycles inside the sample sequence at frame %0d word %0d",
+                                   gap_cycles, next_word / 32, next_word % 32));
+                else
+                    moves_seen = moves_seen + 1;
+            end else if (start >= 0) begin
+                w = start;
+                samples_missed = samples_missed + 8 * (start - next_word);
+                flush_frame();
+                if (reset_gap) begin
+                    resume_at(start, 0);
+                    if (gen_floor > gen_cur)
+                        gen_cur = gen_floor;
+                    reset_gap = 1'b0;
+                    resumes = resumes + 1;
+                    resume_cycle = core_cycle;
+                    if (discriminate_lane >= 0)
+                        discriminate_armed = 1'b1;
+                end else begin
+                    delta = frame_start_next - core_cycle;
+                    if (start / 32 != (next_word - 1) / 32 + 1 || delta <= 0 || delta >= 32) begin
+                        fail($sformatf("%0d samples lost: output resumed at frame %0d after frame %0d word %0d with no re-placement",
+                                       8 * (start - next_word), start / 32, next_word / 32, next_word % 32));
+                        resume_at(start, 0);
+                    end else begin
+                        replacements_seen = replacements_seen + 1;
+                        skip_expected = skip_expected + 8 * gap_cycles;
+                        phase($sformatf("tick re-placed %0d cycles earlier: %0d cycles withheld, %0d samples skipped",
+                                        delta, gap_cycles, 8 * (start - next_word)));
+                        resume_at(start, 32 - int'(delta));
+                    end
+                end
+            end else begin
+                fail($sformatf("word after a gap of %0d cycles is neither the next word (frame %0d word %0d) nor a frame start",
+                               gap_cycles, next_word / 32, next_word % 32));
+                flush_frame();
+                locked = 1'b0;
+                last_valid = 1'b1;
+                return;
+            end
+        end
+        store_word(w, got);
+        next_word = w + 1;
+        last_valid = 1'b1;
+    endfunction
+
+    // PRBS checker
+
+    function automatic bit dither_relaxed();
+        return dither_off_window || (rst_core_n !== 1'b1) || ($realtime < core_release_time + 80.0);
+    endfunction
+
+    function automatic void prbs_check(int n);
+        logic [55:0] expected;
+        logic [30:0] state;
+        if (rst_lane_n[n] !== 1'b1) begin
+            prbs_locked[n] = 1'b0;
+            prbs_wait[n] = 0;
+            prbs_relaxed_seen[n] = 1'b0;
+            return;
+        end
+        if (!prbs_locked[n]) begin
+            if (dither_relaxed())
+                prbs_relaxed_seen[n] = 1'b1;
+            state = prbs_seed(n);
+            /* verilator unroll_disable */
+            for (int c = 0; c < 32; c++) begin
+                expected = prbs_word(state);
+                state = prbs_after(state);
+                if (adc_prbs[n] === expected && (c == 0 || prbs_relaxed_seen[n])) begin
+                    prbs_locked[n] = 1'b1;
+                    prbs_held[n] = 1'b1;
+                    prbs_last[n] = expected;
+                    prbs_state[n] = state;
+                    prbs_words[n] = prbs_words[n] + 1;
+                    return;
+                end
+            end
+            prbs_wait[n] = prbs_wait[n] + 1;
+            if (prbs_wait[n] == 24)
+                fail($sformatf("lane %0d: PRBS word 0 not seen within 24 lane cycles of its reset", n));
+            return;
+        end
+        // The first word may stay while the lane's reset synchronizer lets go
+        if (prbs_held[n] && adc_prbs[n] === prbs_last[n]) begin
+            prbs_wait[n] = prbs_wait[n] + 1;
+            if (prbs_wait[n] == 24)
+                fail($sformatf("lane %0d: adc_prbs stays at one word after its reset", n));
+            return;
+        end
+        prbs_held[n] = 1'b0;
+        expected = prbs_word(prbs_state[n]);
+        prbs_state[n] = prbs_after(prbs_state[n]);
+        if (adc_prbs[n] === expected) begin
+            prbs_words[n] = prbs_words[n] + 1;
+        end else if (adc_prbs[n] === 56'h0 && dither_relaxed()) begin
+            prbs_zero_words[n] = prbs_zero_words[n] + 1;
+        end else begin
+            prbs_errors[n] = prbs_errors[n] + 1;
+            if (prbs_errors[n] <= 2)
+                fail($sformatf("lane %0d: adc_prbs %h, expected %h", n, adc_prbs[n], expected));
+        end
+    endfunction
+
+    // Vectors and the reference check
+
+    task automatic load_vectors();
+        string suffix;
+        suffix = (num_bins == 4) ? "" : (num_bins == 3) ? "_nb3" : "_nb2";
+        /* verilator unroll_disable */
+        for (int i = 0; i < 2104; i++) begin
+            corr_vectors_nb4[i] = '1;
+            corr_vectors_nb3[i] = '1;
+            corr_vectors_nb2[i] = '1;
+        end
+        update_vectors[1102] = '1;
+        prbs_vectors[1023] = '1;
+        stream_words[1535] = '1;
+        lane_trim_words[255] = '1;
+        image_words[255] = '1;
+        corr_trims[255] = '1;
+        dout_trim[767] = '1;
+        dout_trim_start[47] = '1;
+        dout_zero[767] = '1;
+        dout_zero_start[47] = '1;
+        feed_trim[767] = '1;
+        feed_trim_start[95] = '1;
+        feed_zero[767] = '1;
+        feed_zero_start[95] = '1;
+        $readmemh("tests/cases/corr_vectors.hex", corr_vectors_nb4);
+        $readmemh("tests/cases/corr_vectors_nb3.hex", corr_vectors_nb3);
+        $readmemh("tests/cases/corr_vectors_nb2.hex", corr_vectors_nb2);
+        $readmemh("tests/cases/corr_trims.hex", corr_trims);
+        $readmemh("tests/cases/update_vectors.hex", update_vectors);
+        $readmemh("tests/cases/image_words.hex", image_words);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            $readmemh($sformatf("tests/cases/prbs_lane%0d.hex", n), prbs_vectors, 256 * n, 256 * n + 255);
+            $readmemh($sformatf("tests/cases/stream_lane%0d.hex", n), stream_words, 384 * n, 384 * n + 383);
+            $readmemh($sformatf("tests/cases/lane_trims_%0d.hex", n), lane_trim_words, 64 * n, 64 * n + 63);
+        end
+        $readmemh({"tests/cases/dout_trim", suffix, ".hex"}, dout_trim);
+        $readmemh({"tests/cases/dout_trim_start", suffix, ".hex"}, dout_trim_start);
+        $readmemh("tests/cases/dout_zero.hex", dout_zero);
+        $readmemh("tests/cases/dout_zero_start.hex", dout_zero_start);
+        $readmemh({"tests/cases/feed_trim", suffix, ".hex"}, feed_trim);
+        $readmemh({"tests/cases/feed_trim_start", suffix, ".hex"}, feed_trim_start);
+        $readmemh({"tests/cases/feed_zero", suffix, ".hex"}, feed_zero);
+        $readmemh({"tests/cases/feed_zero_start", suffix, ".hex"}, feed_zero_start);
+        if (&corr_vectors_nb4[2103] || &corr_vectors_nb3[2103] || &corr_vectors_nb2[2103] || &update_vectors[1102]
+            || &prbs_vectors[1023] || &stream_words[1535] || &lane_trim_words[255] || &image_words[255]
+            || &corr_trims[255] || &dout_trim[767] || &dout_trim_start[47] || &dout_zero[767] || &dout_zero_start[47]
+            || &feed_trim[767] || &feed_trim_start[95] || &feed_zero[767] || &feed_zero_start[95])
+            fail("a vector file in tests/cases is missing or short");
+    endtask
+
+    function automatic int check_corrector_vectors(int bin_count);
+        logic [119:0] vector;
+        logic [447:0] trims;
+        logic [13:0] y;
+        logic [15:0] r;
+        logic [27:0] bin_field;
+        logic [17:0] v;
+        int bad;
+        bad = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 2104; i++) begin
+            vector = (bin_count == 4) ? corr_vectors_nb4[i] : (bin_count == 3) ? corr_vectors_nb3[i] : corr_vectors_nb2[i];
+            /* verilator unroll_disable */
+            for (int j = 0; j < 14; j++)
+                trims[32 * j +: 32] = corr_trims[16 * int'(vector[119:116]) + j];
+            correct(vector[109:96], vector[93:80], vector[113:112], vector[114], trims, bin_count, y, r, bin_field, v);
+            if (bin_field != vector[79:52] || y != vector[49:36] || r != vector[35:20] || v != vector[17:0]) begin
+                bad = bad + 1;
+                if (bad <= 3)
+                    fail($sformatf("corrector vector %0d (NUM_BINS %0d): bins %h y %h r %h v %h, model %h %h %h %h", i, bin_count,
+                                   bin_field, y, r, v, vector[79:52], vector[49:36], vector[35:20], vector[17:0]));
+            end
+        end
+        return bad;
+    endfunction
+
+    // Expected dout word and feed word of the model's stream, lanes running from frame 0 or starting at frame f
+    function automatic logic [111:0] stream_dout(int f, int m, bit start, bit zero);
+        logic [111:0] word;
+        logic [115:0] entry;
+        logic [115:0] earlier;
+        logic [447:0] trims;
+        logic [13:0] y;
+        logic [15:0] r;
+        logic [27:0] bin_field;
+        logic [17:0] v;
+        logic [1:0] previous;
+        int q;
+        int p;
+        q = 16 * f + m / 2;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            entry = stream_words[384 * n + q];
+            for (int k = 0; k < 2; k++) begin
+                p = 2 * (m % 2) + k;
+                previous = 2'b00;
+                if (q > 0 && !(start && m < 2)) begin
+                    earlier = stream_words[384 * n + q - 1];
+                    previous = earlier[14 * p +: 2];
+                end
+                /* verilator unroll_disable */
+                for (int j = 0; j < 14; j++)
+                    trims[32 * j +: 32] = zero ? 32'h0 : lane_trim_words[64 * n + 16 * p + j];
+                correct(entry[14 * p +: 14], entry[56 + 14 * p +: 14], previous, 1'b1, trims, num_bins, y, r, bin_field, v);
+                word[28 * n + 14 * k +: 14] = y;
+            end
+        end
+        return word;
+    endfunction
+
+    function automatic logic [63:0] stream_feed(int f, int k, int n, bit start, bit zero);
+        logic [115:0] entry;
+        logic [115:0] earlier;
+        logic [447:0] trims;
+        logic [13:0] y;
+        logic [15:0] r;
+        logic [27:0] bin_field;
+        logic [17:0] v;
+        logic [1:0] previous;
+        int q;
+        int p;
+        q = 16 * f + (9 * k) / 4;
+        p = (9 * k) % 4;
+        entry = stream_words[384 * n + q];
+        previous = 2'b00;
+        if (q > 0 && !(start && k == 0)) begin
+            earlier = stream_words[384 * n + q - 1];
+            previous = earlier[14 * p +: 2];
+        end
+        /* verilator unroll_disable */
+        for (int j = 0; j < 14; j++)
+            trims[32 * j +: 32] = zero ? 32'h0 : lane_trim_words[64 * n + 16 * p + j];
+        correct(entry[14 * p +: 14], entry[56 + 14 * p +: 14], previous, 1'b1, trims, num_bins, y, r, bin_field, v);
+        return {2'b00, p[1:0], r, bin_field, 2'b00, entry[56 + 14 * p +: 14]};
+    endfunction
+
+    task automatic check_reference();
+        int bad;
+        int checked;
+        logic [91:0] u;
+        logic [11:0] t_new;
+        logic [30:0] state;
+        logic [55:0] word;
+        logic [11:0] t12;
+        phase("reference check against the model's vectors");
+        bad = check_corrector_vectors(4) + check_corrector_vectors(3) + check_corrector_vectors(2);
+        checked = 3 * 2104;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 1103; i++) begin
+            u = update_vectors[i];
+            t_new = sign_sign(u[91:80], u[79:48], u[47:16], u[15:12]);
+            if (t_new != u[11:0]) begin
+                bad = bad + 1;
+                if (bad <= 3)
+                    fail($sformatf("update vector %0d: T_new %h, model %h", i, t_new, u[11:0]));
+            end
+        end
+        checked = checked + 1103;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            state = prbs_seed(n);
+            /* verilator unroll_disable */
+            for (int c = 0; c < 256; c++) begin
+                word = prbs_word(state);
+                state = prbs_after(state);
+                if (word != prbs_vectors[256 * n + c]) begin
+                    bad = bad + 1;
+                    if (bad <= 3)
+                        fail($sformatf("PRBS lane id %0d word %0d: %h, model %h", n, c, word, prbs_vectors[256 * n + c]));
+                end
+            end
+        end
+        checked = checked + 1024;
+        /* verilator unroll_disable */
+        for (int f = 0; f < 24; f++)
+            for (int m = 0; m < 32; m++) begin
+                if (stream_dout(f, m, 1'b0, 1'b0) != dout_trim[32 * f + m] || stream_dout(f, m, 1'b0, 1'b1) != dout_zero[32 * f + m]) begin
+                    bad = bad + 1;
+                    if (bad <= 3)
+                        fail($sformatf("stream dout frame %0d word %0d differs from the model", f, m));
+                end
+                if (m < 2 && (stream_dout(f, m, 1'b1, 1'b0) != dout_trim_start[2 * f + m]
+                              || stream_dout(f, m, 1'b1, 1'b1) != dout_zero_start[2 * f + m])) begin
+                    bad = bad + 1;
+                    if (bad <= 3)
+                        fail($sformatf("stream dout frame %0d word %0d, lanes starting, differs from the model", f, m));
+                end
+            end
+        /* verilator unroll_disable */
+        for (int f = 0; f < 24; f++)
+            for (int k = 0; k < 8; k++)
+                for (int n = 0; n < 4; n++) begin
+                    if (stream_feed(f, k, n, 1'b0, 1'b0) != feed_trim[32 * f + 4 * k + n]
+                        || stream_feed(f, k, n, 1'b0, 1'b1) != feed_zero[32 * f + 4 * k + n]) begin
+                        bad = bad + 1;
+                        if (bad <= 3)
+                            fail($sformatf("stream feed frame %0d slot %0d lane %0d differs from the model", f, k, n));
+                    end
+                    if (k == 0 && (stream_feed(f, k, n, 1'b1, 1'b0) != feed_trim_start[4 * f + n]
+                                   || stream_feed(f, k, n, 1'b1, 1'b1) != feed_zero_start[4 * f + n])) begin
+                        bad = bad + 1;
+                        if (bad <= 3)
+                            fail($sformatf("stream feed frame %0d lane %0d, lanes starting, differs from the model", f, n));
+                    end
+                end
+        checked = checked + 2 * 768 + 2 * 48 + 2 * 768 + 2 * 96;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 256; k++)
+            for (int b = 0; b < 4; b++) begin
+                t12 = image_words[k][12 * b +: 12];
+                if ((k % 16) < 14 && t12[11:4] != lane_trim_words[k][8 * b +: 8]) begin
+                    bad = bad + 1;
+                    if (bad <= 3)
+                        fail($sformatf("image word %0d bin %0d does not give lane trim %h", k, b, lane_trim_words[k][8 * b +: 8]));
+                end
+            end
+        if (bad == 0)
+            phase($sformatf("reference agrees with %0d model vectors", checked));
+    endtask
+
+    // APB master
+
+    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+        rdata = 32'h0;
+        error = 1'b0;
+        waits = 0;
+        aborted = 1'b0;
+        @(posedge pclk);
+        #1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = wdata;
+        @(posedge pclk);
+        #1;
+        apb_penable = 1'b1;
+        forever begin
+            @(posedge pclk);
+            if (presetn !== 1'b1) begin
+                aborted = 1'b1;
+                break;
+            end
+            if (apb_pready === 1'b1) begin
+                rdata = apb_prdata;
+                error = apb_pslverr;
+                break;
+            end
+            waits = waits + 1;
+            if (waits >= APB_TIMEOUT) begin
+                fail($sformatf("APB access to 0x%03h took more than %0d wait states", addr, APB_TIMEOUT));
+                aborted = 1'b1;
+                break;
+            end
+        end
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+    endtask
+
+    task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        apb_access(1'b1, addr, data, rdata, error, waits, aborted);
+        if (error || aborted)
+            fail($sformatf("APB write of %h to 0x%03h: pslverr %0d, aborted %0d", data, addr, error, aborted));
+    endtask
+
+    task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+        bit error;
+        int waits;
+        bit aborted;
+        apb_access(1'b0, addr, 32'h0, data, error, waits, aborted);
+        if (error || aborted)
+            fail($sformatf("APB read of 0x%03h: pslverr %0d, aborted %0d", addr, error, aborted));
+    endtask
+
+    task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+        logic [31:0] data;
+        reg_read(addr, data);
+        if ((data & mask) != value)
+            fail($sformatf("%s: 0x%03h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+    endtask
+
+    // Accesses just after a core reset may still see the reset
+    task automatic reg_write_retry(input logic [11:0] addr, input logic [31:0] data);
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+            apb_access(1'b1, addr, data, rdata, error, waits, aborted);
+            if (!error && !aborted)
+                return;
+        end
+        fail($sformatf("APB write of %h to 0x%03h kept failing after the reset", data, addr));
+    endtask
+
+    task automatic reg_read_retry(input logic [11:0] addr, output logic [31:0] data);
+        bit error;
+        int waits;
+        bit aborted;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+            apb_access(1'b0, addr, 32'h0, data, error, waits, aborted);
+            if (!error && !aborted)
+                return;
+        end
+        fail($sformatf("APB read of 0x%03h kept failing after the reset", addr));
+    endtask
+
+    task automatic image_write(input int k, input logic [47:0] value);
+        reg_write(ADDR_IMAGE + 12'(8 * k), value[31:0]);
+        reg_write(ADDR_IMAGE + 12'(8 * k + 4), {16'h0, value[47:32]});
+        image_model[k] = value;
+    endtask
+
+    task automatic image_read(input int k, output logic [47:0] value);
+        logic [31:0] low;
+        logic [31:0] high;
+        reg_read(ADDR_IMAGE + 12'(8 * k), low);
+        reg_read(ADDR_IMAGE + 12'(8 * k + 4), high);
+        if (high[31:16] != 16'h0)
+            fail($sformatf("IMAGE word %0d high half reads %h, bits 31:16 must be 0", k, high));
+        value = {high[15:0], low};
+    endtask
+
+    // Write the model's image words for the given bits of every lane and slice
+    task automatic load_image(input logic [15:0] bits);
+        int count;
+        count = 0;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 256; k++)
+            if (bits[k % 16] && (k % 16) < 14) begin
+                image_write(k, image_words[k][47:0]);
+                count = count + 1;
+            end
+        phase($sformatf("wrote %0d IMAGE words", count));
+    endtask
+
+    task automatic reload_trims(input logic [31:0] ctrl);
+        int g;
+        g = gen_from_image();
+        reg_write(ADDR_CTRL, ctrl | 32'h100);
+        wait_gen(g, 4000, "trim reload");
+    endtask
+
+    task automatic wait_not_busy(input int limit);
+        logic [31:0] status;
+        /* verilator unroll_disable */
+        for (int i = 0; i < limit; i++) begin
+            reg_read(ADDR_STATUS, status);
+            if (!status[9])
+                return;
+        end
+        fail("STATUS.BUSY stayed high");
+    endtask
+
+    // Waits
+
+    task automatic run_cycles(input int cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task automatic wait_frames(input int count, input int timeout, input string what);
+        int target;
+        int i;
+        target = frames_ok + frames_bad + count;
+        for (i = 0; i < timeout && frames_ok + frames_bad < target; i++)
+            @(posedge clk_core);
+        if (frames_ok + frames_bad < target)
+            fail($sformatf("%s: fewer than %0d checked frames within %0d core cycles", what, count, timeout));
+    endtask
+
+    task automatic wait_gen(input int g, input int timeout, input string what);
+        int i;
+        for (i = 0; i < timeout && gen_cur < g; i++)
+            @(posedge clk_core);
+        if (gen_cur < g)
+            fail($sformatf("%s: output never used trim set %0d within %0d core cycles (still %0d)", what, g, timeout, gen_cur));
+    endtask
+
+    task automatic wait_resume(input int old_resumes, input int timeout, input string what);
+        int i;
+        for (i = 0; i < timeout && resumes == old_resumes; i++)
+            @(posedge clk_core);
+        if (resumes == old_resumes)
+            fail($sformatf("%s: output did not resume within %0d core cycles", what, timeout));
+        wait_frames(1, 200, what);
+    endtask
+
+    // Resets
+
+    function automatic void note_reset(logic [3:0] lanes, bit core);
+        reset_gap = 1'b1;
+        gap_since_reset = !last_valid;
+        reset_deadline = $realtime + 12.0 * period_ns;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (lanes[n] || core)
+                fresh[n] = 1'b1;
+        if (core) begin
+            gen_floor = gen_add();
+            gen_limit = 1 << 20;
+            moves_seen = 0;
+            replacements_seen = 0;
+            skip_expected = 0;
+        end
+    endfunction
+
+    task automatic lane_reset_pulse(input int n, input int cycles);
+        note_reset(4'b0001 << n, 1'b0);
+        rst_lane_n[n] = 1'b0;
+        #(cycles * period_ns);
+        rst_lane_n[n] = 1'b1;
+    endtask
+
+    task automatic core_reset_pulse(input int cycles);
+        phase("rst_core_n asserted");
+        note_reset(4'b0000, 1'b1);
+        rst_core_n = 1'b0;
+        #(cycles * period_ns);
+        rst_core_n = 1'b1;
+        core_release_time = $realtime;
+    endtask
+
+    task automatic all_resets_pulse();
+        note_reset(4'b1111, 1'b1);
+        rst_core_n = 1'b0;
+        rst_lane_n = 4'b0000;
+        presetn = 1'b0;
+        fork
+            begin
+                #(8 * period_ns);
+                rst_lane_n = 4'b1111;
+            end
+            begin
+                #(30.0);
+                presetn = 1'b1;
+            end
+            begin
+                #(32 * period_ns);
+                rst_core_n = 1'b1;
+                core_release_time = $realtime;
+            end
+        join
+    endtask
+
+    // Start the clocks with every reset asserted, then release them
+    task automatic power_up(input bit least);
+        clock_enable = 1'b1;
+        #(2.0);
+        if (least) begin
+            all_resets_pulse();
+        end else begin
+            note_reset(4'b1111, 1'b1);
+            #(60.0);
+            presetn = 1'b1;
+            #(20.0);
+            rst_lane_n = 4'b1111;
+            #(20.0);
+            rst_core_n = 1'b1;
+            core_release_time = $realtime;
+        end
+    endtask
+
+    task automatic lane_phases(input bit common);
+        longint lane_period_fs;
+        longint offset;
+        lane_period_fs = 4 * core_half_fs;
+        offset = longint'(random32() % 1000) * lane_period_fs / 1000;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            if (!common)
+                offset = longint'(random32() % 1000) * lane_period_fs / 1000;
+            lane_start_fs[n] = offset;
+        end
+    endtask
+
+    task automatic drift(input real core_cycles, input int lane_cycles);
+        longint step;
+        step = longint'(core_cycles * real'(2 * core_half_fs) / real'(lane_cycles));
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            lane_step_fs[n] = step;
+        run_cycles(2 * lane_cycles);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            lane_step_fs[n] = 0;
+    endtask
+
+    function automatic real drift_cycles();
+        return real'(lane_drift_fs[0]) / real'(2 * core_half_fs);
+    endfunction
+
+    // Runs
+
+    task automatic bring_up(input logic [31:0] ctrl);
+        power_up(1'b0);
+        wait_frames(2, 4000, "first output after reset");
+        reg_write(ADDR_CTRL, ctrl);
+    endtask
+
+    task automatic run_workload();
+        phase("workload: sine input, model image loaded through IMAGE, updates off");
+        lane_phases(1'b0);
+        bring_up(32'h13);
+        load_image(16'h3FFF);
+        reg_expect(ADDR_IMAGE + 12'(8 * 77), 32'hFFFFFFFF, image_words[77][31:0], "IMAGE read back");
+        reg_expect(ADDR_IMAGE + 12'(8 * 77 + 4), 32'hFFFFFFFF, {16'h0, image_words[77][47:32]}, "IMAGE read back");
+        reload_trims(32'h13);
+        phase("trims in use, sustained traffic");
+        wait_frames(400, 400 * 40, "workload traffic");
+    endtask
+
+    task automatic run_latency();
+        phase("latency: no skew, one phase on every lane");
+        lane_phases(1'b1);
+        bring_up(32'h13);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            latency_max[n] = -1.0;
+            latency_min[n] = 1.0e9;
+        end
+        wait_frames(24, 24 * 40, "latency traffic");
+    endtask
+
+    task automatic run_skew(input bit early);
+        real moved;
+        lane_skew[0] = -2;
+        lane_skew[3] = 2;
+        latency_skew_check = 1'b1;
+        lane_phases(1'b1);
+        bring_up(32'h13);
+        wait_frames(8, 8 * 40, "skewed traffic");
+        if (!early) begin
+            phase("common drift later by 3.5 core cycles");
+            drift(3.5, 16 * 120);
+        end else begin
+            phase("common drift earlier by 4 core cycles");
+            drift(-4.0, 16 * 120);
+        end
+        wait_frames(8, 8 * 40, "traffic after the drift");
+        moved = drift_cycles();
+        phase($sformatf("lanes drifted %0.3f core cycles: %0d late moves, %0d re-placements seen",
+                        moved, moves_seen, replacements_seen));
+        if (!early) begin
+            if (real'(moves_seen) < moved - 1.0 || real'(moves_seen) > moved + 1.0 || moves_seen == 0)
+                fail($sformatf("%0d late tick moves for a drift of %0.3f core cycles", moves_seen, moved));
+            if (replacements_seen != 0)
+                fail($sformatf("%0d re-placements while drifting later", replacements_seen));
+        end else begin
+            if (real'(replacements_seen) < -moved - 1.0 || real'(replacements_seen) > -moved + 1.0 || replacements_seen == 0)
+                fail($sformatf("%0d re-placements for a drift of %0.3f core cycles", replacements_seen, moved));
+            if (skip_expected == 0)
+                fail("no output samples were withheld by a re-placement");
+        end
+    endtask
+
+    task automatic run_reset_lane();
+        int old_resumes;
+        longint started;
+        lane_phases(1'b0);
+        bring_up(32'h13);
+        phase("load non-zero trims for bits 4, 9, 12 and 13");
+        load_image(16'h3210);
+        reload_trims(32'h13);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            run_cycles(64 + random_below(64));
+            #(real'(random_below(1000)) * period_ns / 1000.0);
+            phase($sformatf("rst_lane%0d_n for 8 core cycles", n));
+            old_resumes = resumes;
+            discriminate_lane = n;
+            started = core_cycle;
+            lane_reset_pulse(n, 8);
+            wait_resume(old_resumes, 3000, $sformatf("rejoin of lane %0d", n));
+            phase($sformatf("lane %0d rejoined, output back after %0d core cycles", n, resume_cycle - started));
+            discriminate_lane = -1;
+        end
+        wait_frames(8, 8 * 40, "traffic after the lane resets");
+    endtask
+
+    task automatic run_reset_core();
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        bit done_before;
+        realtime asserted;
+        realtime completed;
+        int old_resumes;
+        int windows_before;
+        int windows_after;
+        int updates;
+        int g;
+        logic [31:0] count;
+        logic [47:0] word;
+        int t;
+        bit matched;
+        lane_phases(1'b0);
+        bring_up(32'h13);
+        load_image(16'h3800);
+        reload_trims(32'h13);
+
+        // pending write cancelled by the reset
+        phase("rst_core_n for 32 core cycles with a CTRL write pending");
+        old_resumes = resumes;
+        fork
+            begin
+                apb_access(1'b1, ADDR_CTRL, 32'hB3, rdata, error, waits, aborted);
+                completed = $realtime;
+            end
+            begin
+                wait (apb_penable === 1'b1);
+                #(real'(random_below(8000)) / 1000.0);
+                asserted = $realtime;
+                core_reset_pulse(32);
+            end
+        join
+        if (completed < asserted)
+            fail("the CTRL write completed before the core reset, so the cancel was not exercised");
+        else if (!error)
+            fail("CTRL write pending at the core reset completed without pslverr");
+        apb_access(1'b0, ADDR_CTRL, 32'h0, rdata, error, waits, aborted);
+        if (aborted || (!error && rdata != CTRL_RESET) || (error && rdata != 32'h0))
+            fail($sformatf("first CTRL read after the core reset: data %h, pslverr %0d", rdata, error));
+        reg_read_retry(ADDR_CTRL, rdata);
+        if (rdata != CTRL_RESET)
+            fail($sformatf("CTRL reads %h after the core reset, the cancelled write must not land", rdata));
+        wait_resume(old_resumes, 3000, "output after the first core reset");
+        reg_write(ADDR_CTRL, 32'h13);
+
+        // stale bank words must not survive the next reset
+        phase("fill the banks with large residues, then switch to small ones");
+        load_image(16'h3800);
+        reload_trims(32'h13);
+        set_mode(MODE_FILL);
+        wait_frames(16, 16 * 40, "bank fill traffic");
+        set_mode(MODE_PROBE);
+        wait_frames(3, 3 * 40, "probe traffic");
+
+        phase("rst_core_n for 32 core cycles with an access during it and one right after");
+        old_resumes = resumes;
+        fork
+            core_reset_pulse(32);
+            begin
+                #(10.0);
+                apb_access(1'b0, ADDR_WIN_LEN, 32'h0, rdata, error, waits, aborted);
+                if (aborted || !error || waits != 0 || rdata != 32'h0)
+                    fail($sformatf("WIN_LEN read during the core reset: pslverr %0d, %0d wait states, data %h", error, waits, rdata));
+            end
+        join
+        /* verilator unroll_disable */
+        gen_limit = gen_floor;
+        for (int k = 0; k < 8; k++)
+            g = gen_from_probe(k + 1, 1);
+        reg_write_retry(ADDR_WIN_LEN, 32'd1025);
+        reg_read(ADDR_CTRL, rdata);
+        if (rdata != CTRL_RESET)
+            fail($sformatf("CTRL reads %h after the second core reset", rdata));
+        wait_resume(old_resumes, 3000, "output after the second core reset");
+
+        // two windows of probe data on cleared banks
+        count = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 200 && count < 2; i++) begin
+            reg_read(ADDR_WIN_CNT, count);
+            gen_limit = gen_floor + int'(count) + 2;
+        end
+        windows_before = int'(count);
+        reg_write(ADDR_CTRL, 32'h13);
+        wait_not_busy(50);
+        reg_read(ADDR_WIN_CNT, count);
+        windows_after = int'(count);
+        gen_limit = gen_floor + windows_after;
+        phase($sformatf("%0d windows after the reset, checking the image", windows_before));
+        if (windows_before < 2)
+            fail("fewer than two windows completed after the core reset");
+        updates = -1;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 9; j < 14; j++) begin
+                    image_read(n * 64 + s * 16 + j, word);
+                    if (updates < 0) begin
+                        /* verilator unroll_disable */
+                        for (int u = windows_before; u <= windows_after && updates < 0; u++) begin
+                            matched = 1'b1;
+                            /* verilator unroll_disable */
+                            for (int b = 0; b < 4; b++) begin
+                                t = probe_trim(j, b, u, 1);
+                                if (word[12 * b +: 12] != t[11:0])
+                                    matched = 1'b0;
+                            end
+                            if (matched)
+                                updates = u;
+                        end
+                        if (updates < 0) begin
+                            fail($sformatf("IMAGE word %0d reads %h, which is no probe update after %0d..%0d windows",
+                                           n * 64 + s * 16 + j, word, windows_before, windows_after));
+                            updates = windows_before;
+                        end
+                    end else begin
+                        /* verilator unroll_disable */
+                        for (int b = 0; b < 4; b++) begin
+                            t = probe_trim(j, b, updates, 1);
+                            if (word[12 * b +: 12] != t[11:0])
+                                fail($sformatf("IMAGE lane %0d slice %0d bit %0d bin %0d reads %h, expected %h after %0d windows on cleared banks",
+                                               n, s, j, b, word[12 * b +: 12], t[11:0], updates));
+                        end
+                    end
+                end
+        wait_frames(8, 8 * 40, "traffic after the image check");
+    endtask
+
+    task automatic run_reset_all();
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        int old_resumes;
+        phase("every reset at its least length from a random state");
+        lane_phases(1'b0);
+        clock_enable = 1'b1;
+        #(2.0);
+        fork
+            all_resets_pulse();
+            begin
+                #(30.0);
+                apb_access(1'b0, ADDR_CTRL, 32'h0, rdata, error, waits, aborted);
+                if (aborted || (!error && rdata != CTRL_RESET))
+                    fail($sformatf("first access after the resets: CTRL %h, pslverr %0d, aborted %0d", rdata, error, aborted));
+            end
+        join
+        reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID after the resets");
+        wait_frames(2, 4000, "first output after the resets");
+        reg_write(ADDR_CTRL, 32'h13);
+        load_image(16'h2000);
+        reload_trims(32'h13);
+
+        phase("every reset together during a WIN_LEN write");
+        old_resumes = resumes;
+        fork
+            apb_access(1'b1, ADDR_WIN_LEN, 32'h1234, rdata, error, waits, aborted);
+            begin
+                wait (apb_penable === 1'b1);
+                #(real'(random_below(20000)) / 1000.0);
+                all_resets_pulse();
+            end
+        join
+        apb_access(1'b0, ADDR_ID, 32'h0, rdata, error, waits, aborted);
+        if (aborted || error || rdata != ID_VALUE)
+            fail($sformatf("ID read right after the resets: %h, pslverr %0d, aborted %0d", rdata, error, aborted));
+        reg_read_retry(ADDR_WIN_LEN, rdata);
+        if (rdata != WIN_LEN_RESET)
+            fail($sformatf("WIN_LEN reads %h after the core reset", rdata));
+        wait_resume(old_resumes, 4000, "output after the resets");
+
+        phase("presetn alone during a WIN_LEN write");
+        fork
+            apb_access(1'b1, ADDR_WIN_LEN, 32'h12345, rdata, error, waits, aborted);
+            begin
+                wait (apb_penable === 1'b1);
+                #(real'(random_below(30000)) / 1000.0);
+                presetn = 1'b0;
+
+                // Offer an access once the master has let go, and allow the synchronizer two edges
+                @(posedge pclk);
+                #(2.0);
+                apb_psel = 1'b1;
+                apb_penable = 1'b1;
+                apb_pwrite = 1'b0;
+                apb_paddr = ADDR_ID;
+                /* verilator unroll_disable */
+                for (int edge_count = 2; edge_count <= 6; edge_count++) begin
+                    @(posedge pclk);
+                    if (edge_count >= 4 && apb_pready === 1'b1)
+                        fail($sformatf("apb_pready high %0d PCLK edges into presetn", edge_count));
+                end
+                #(1.0);
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+                presetn = 1'b1;
+            end
+        join
+        apb_access(1'b0, ADDR_ID, 32'h0, rdata, error, waits, aborted);
+        if (aborted || error || rdata != ID_VALUE)
+            fail($sformatf("ID read right after presetn: %h, pslverr %0d, aborted %0d", rdata, error, aborted));
+        reg_read(ADDR_WIN_LEN, rdata);
+        if (rdata != WIN_LEN_RESET && rdata != 32'h12345)
+            fail($sformatf("WIN_LEN reads %h after presetn during its write", rdata));
+        reg_write(ADDR_WIN_LEN, WIN_LEN_RESET);
+        reg_expect(ADDR_WIN_LEN, 32'hFFFFFFFF, WIN_LEN_RESET, "WIN_LEN after presetn");
+        wait_frames(8, 8 * 40, "traffic after presetn");
+    endtask
+
+    task automatic run_apb();
+        logic [31:0] rdata;
+        logic [31:0] status;
+        bit error;
+        int waits;
+        bit aborted;
+        int g;
+        logic [11:0] unmapped [8];
+        logic [11:0] read_only [6];
+        phase("apb: reset values");
+        lane_phases(1'b0);
+        power_up(1'b0);
+        reg_read_retry(ADDR_STATUS, rdata);
+        if (rdata != 32'h0)
+            fail($sformatf("STATUS reads %h right after the core reset, reset value 0", rdata));
+        reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID reset value");
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, CTRL_RESET, "CTRL reset value");
+        reg_expect(ADDR_WIN_LEN, 32'hFFFFFFFF, WIN_LEN_RESET, "WIN_LEN reset value");
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT reset value");
+        reg_expect(ADDR_TICK_MOVE_CNT, 32'hFFFFFFFF, 32'h0, "TICK_MOVE_CNT reset value");
+        reg_expect(ADDR_SKIP_CNT, 32'hFFFFFFFF, 32'h0, "SKIP_CNT reset value");
+        reg_expect(ADDR_DROP_CNT, 32'hFFFFFFFF, 32'h0, "DROP_CNT reset value");
+        reg_expect(ADDR_WIN_CNT, 32'hFFFFFFFF, 32'h0, "WIN_CNT reset value");
+        reg_expect(ADDR_IMAGE + 12'h10, 32'hFFFFFFFF, 32'h0, "IMAGE after reset");
+        wait_frames(2, 4000, "first output after reset");
+        reg_expect(ADDR_STATUS, 32'h00000DFF, 32'h000009FF, "STATUS in operation");
+
+        phase("apb: read and write");
+        reg_write(ADDR_CTRL, 32'h000000F3);
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h000000F3, "CTRL read back");
+        reg_write(ADDR_CTRL, 32'hFFFFFEFF);
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h000000F7, "CTRL unused bits");
+        reg_write(ADDR_CTRL, 32'h13);
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000013, "CTRL read back");
+        reg_write(ADDR_WIN_LEN, 32'hFFFFFFFF);
+        reg_expect(ADDR_WIN_LEN, 32'hFFFFFFFF, 32'h00FFFFFF, "WIN_LEN width");
+        reg_write(ADDR_WIN_LEN, 32'd10);
+        reg_expect(ADDR_WIN_LEN, 32'hFFFFFFFF, 32'd10, "WIN_LEN below 64");
+        reg_write(ADDR_WIN_LEN, WIN_LEN_RESET);
+        reg_expect(ADDR_ID + 12'h1, 32'hFFFFFFFF, ID_VALUE, "byte address bits ignored");
+        reg_expect(ADDR_CTRL + 12'h3, 32'hFFFFFFFF, 32'h00000013, "byte address bits ignored");
+
+        phase("apb: read-only registers ignore writes");
+        read_only[0] = ADDR_ID;
+        read_only[1] = ADDR_ALIGN_ERR_CNT;
+        read_only[2] = ADDR_TICK_MOVE_CNT;
+        read_only[3] = ADDR_SKIP_CNT;
+        read_only[4] = ADDR_DROP_CNT;
+        read_only[5] = ADDR_WIN_CNT;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 6; i++) begin
+            apb_access(1'b1, read_only[i], 32'hFFFFFFFF, rdata, error, waits, aborted);
+            if (error || aborted)
+                fail($sformatf("write to read-only 0x%03h gave pslverr", read_only[i]));
+        end
+        apb_access(1'b1, ADDR_STATUS, 32'h0, rdata, error, waits, aborted);
+        if (error || aborted)
+            fail("write to STATUS gave pslverr");
+        reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+        /* verilator unroll_disable */
+        for (int i = 1; i < 6; i++)
+            reg_expect(read_only[i], 32'hFFFFFFFF, 32'h0, "counter after a write");
+        reg_expect(ADDR_STATUS, 32'h00000DFF, 32'h000009FF, "STATUS after a write");
+
+        phase("apb: unmapped addresses");
+        unmapped[0] = 12'h024;
+        unmapped[1] = 12'h028;
+        unmapped[2] = 12'h03C;
+        unmapped[3] = 12'h100;
+        unmapped[4] = 12'h3FC;
+        unmapped[5] = 12'hC00;
+        unmapped[6] = 12'hC04;
+        unmapped[7] = 12'hFFC;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 8; i++) begin
+            apb_access(1'b0, unmapped[i], 32'h0, rdata, error, waits, aborted);
+            if (!error || rdata != 32'h0 || aborted)
+                fail($sformatf("read of unmapped 0x%03h: data %h, pslverr %0d", unmapped[i], rdata, error));
+            apb_access(1'b1, unmapped[i], 32'hDEADBEEF, rdata, error, waits, aborted);
+            if (!error || aborted)
+                fail($sformatf("write to unmapped 0x%03h without pslverr", unmapped[i]));
+        end
+        reg_expect(ADDR_IMAGE, 32'hFFFFFFFF, 32'h0, "IMAGE word 0 after unmapped writes");
+        reg_expect(ADDR_IMAGE + 12'h4, 32'hFFFFFFFF, 32'h0, "IMAGE word 0 after unmapped writes");
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000013, "CTRL after unmapped writes");
+
+        phase("apb: IMAGE read back");
+        reg_write(ADDR_IMAGE + 12'(8 * 0), 32'h12345678);
+        reg_write(ADDR_IMAGE + 12'(8 * 0 + 4), 32'hFFFFABCD);
+        image_model[0] = 48'hABCD_12345678;
+        reg_write(ADDR_IMAGE + 12'(8 * 77), 32'h9ABCDEF0);
+        reg_write(ADDR_IMAGE + 12'(8 * 77 + 4), 32'h00001357);
+        image_model[77] = 48'h1357_9ABCDEF0;
+        reg_write(ADDR_IMAGE + 12'(8 * 255), 32'hFFFFFFFF);
+        reg_write(ADDR_IMAGE + 12'(8 * 255 + 4), 32'hFFFFFFFF);
+        image_model[255] = 48'hFFFF_FFFFFFFF;
+        reg_expect(ADDR_IMAGE + 12'(8 * 0), 32'hFFFFFFFF, 32'h12345678, "IMAGE word 0 low");
+        reg_expect(ADDR_IMAGE + 12'(8 * 0 + 4), 32'hFFFFFFFF, 32'h0000ABCD, "IMAGE word 0 high");
+        reg_expect(ADDR_IMAGE + 12'(8 * 77), 32'hFFFFFFFF, 32'h9ABCDEF0, "IMAGE word 77 low");
+        reg_expect(ADDR_IMAGE + 12'(8 * 77 + 4), 32'hFFFFFFFF, 32'h00001357, "IMAGE word 77 high");
+        reg_expect(ADDR_IMAGE + 12'(8 * 255), 32'hFFFFFFFF, 32'hFFFFFFFF, "IMAGE word 255 low");
+        reg_expect(ADDR_IMAGE + 12'(8 * 255 + 4), 32'hFFFFFFFF, 32'h0000FFFF, "IMAGE word 255 high");
+
+        phase("apb: IMAGE access while the engine reloads");
+        g = gen_from_image();
+        reg_write(ADDR_CTRL, 32'h113);
+        reg_read(ADDR_STATUS, status);
+        if (!status[9])
+            fail($sformatf("STATUS.BUSY low right after CTRL.RELOAD (STATUS %h)", status));
+        apb_access(1'b0, ADDR_IMAGE + 12'(8 * 77), 32'h0, rdata, error, waits, aborted);
+        if (error || aborted || rdata != 32'h9ABCDEF0)
+            fail($sformatf("IMAGE read during the reload: %h, pslverr %0d", rdata, error));
+        phase($sformatf("IMAGE read during the reload took %0d wait states", waits));
+        wait_gen(g, 4000, "reload of the written image");
+
+        phase("apb: DITHER_EN off and on again");
+        dither_off_window = 1'b1;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            prbs_zero_words[n] = 0;
+        reg_write(ADDR_CTRL, 32'h12);
+        run_cycles(80);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (prbs_zero_words[n] == 0)
+                fail($sformatf("lane %0d PRBS outputs did not go to 0 with DITHER_EN low", n));
+        reg_write(ADDR_CTRL, 32'h13);
+        run_cycles(80);
+        dither_off_window = 1'b0;
+        wait_frames(8, 8 * 40, "traffic after the register checks");
+    endtask
+
+    // Window data and an image check after many windows, with WIN_LEN one cycle off the frame
+    task automatic window_setup(input int windows);
+        int g;
+        lane_phases(1'b0);
+        mode_before = MODE_WINDOW;
+        mode_after = MODE_WINDOW;
+        power_up(1'b0);
+        gen_limit = gen_floor + 1;
+        /* verilator unroll_disable */
+        for (int k = 1; k <= windows + 4; k++)
+            g = gen_from_window(k, 2);
+        reg_write_retry(ADDR_WIN_LEN, 32'd513);
+        reg_write(ADDR_CTRL, 32'h27);
+    endtask
+
+    task automatic wait_windows(input int windows, input int timeout_reads);
+        logic [31:0] count;
+        count = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < timeout_reads && count < windows; i++) begin
+            reg_read(ADDR_WIN_CNT, count);
+            gen_limit = gen_floor + int'(count) + 2;
+        end
+        if (count < windows)
+            fail($sformatf("only %0d windows completed, %0d expected", count, windows));
+    endtask
+
+    task automatic check_window_image(input int lanes_mask, input int windows_low, input int windows_high, input bit compare_lanes,
+                                      output int updates);
+        logic [47:0] word;
+        logic [11:0] seen [4][4][14][4];
+        int t;
+        int value;
+        bit known;
+        // take the number of updates from a word that moves in every window
+        updates = -1;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4 && updates < 0; n++)
+            if (lanes_mask[n]) begin
+                image_read(n * 64 + 16, word);
+                value = int'($signed(word[11:0]));
+                updates = (value < 0 ? -value : value) / 2;
+                if (updates < windows_low || updates > windows_high) begin
+                    fail($sformatf("image trim %0d after %0d..%0d windows of step 2", value, windows_low, windows_high));
+                    updates = windows_low;
+                end
+            end
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            if (!lanes_mask[n])
+                continue;
+            /* verilator unroll_disable */
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 16; j++) begin
+                    if (j >= 14 && !(n == 3 && s == 3))
+                        continue;
+                    image_read(n * 64 + s * 16 + j, word);
+                    /* verilator unroll_disable */
+                    for (int b = 0; b < 4; b++) begin
+                        if (j < 14)
+                            seen[n][s][j][b] = word[12 * b +: 12];
+                        known = window_trim(s, j, b, updates, 2, t);
+                        if (j >= 14) begin
+                            if (word[12 * b +: 12] != 12'h0)
+                                fail($sformatf("unused IMAGE word %0d bin %0d reads %h", n * 64 + s * 16 + j, b, word[12 * b +: 12]));
+                        end else if (known) begin
+                            if (word[12 * b +: 12] != t[11:0])
+                                fail($sformatf("IMAGE lane %0d slice %0d bit %0d bin %0d reads %h, sign-sign update gives %h after %0d windows",
+                                               n, s, j, b, word[12 * b +: 12], t[11:0], updates));
+                        end else begin
+                            value = int'($signed(word[12 * b +: 12]));
+                            if (value % 2 != 0 || value > 2 * updates || value < -2 * updates)
+                                fail($sformatf("IMAGE lane %0d slice %0d bit %0d bin %0d reads %0d, beyond %0d windows of step 2",
+                                               n, s, j, b, value, updates));
+                        end
+                    end
+                end
+        end
+        if (compare_lanes)
+            for (int n = 1; n < 4; n++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++)
+                        if (seen[n][0][j][b] != seen[0][0][j][b])
+                            fail($sformatf("slice 0 bit %0d bin %0d: lane %0d trim %h, lane 0 trim %h; a feed word was lost (bypass at the window swap)",
+                                           j, b, n, seen[n][0][j][b], seen[0][0][j][b]));
+    endtask
+
+    task automatic run_window();
+        logic [31:0] count;
+        logic [31:0] drops;
+        int windows_before;
+        int windows_after;
+        int updates;
+        phase("window: WIN_LEN 513, UPD_STEP 2, window data on every lane");
+        window_setup(32);
+        wait_frames(2, 4000, "first output after reset");
+        phase("32 windows, so the window swap meets every feed slot");
+        wait_windows(32, 2000);
+        reg_read(ADDR_WIN_CNT, count);
+        windows_before = int'(count);
+        reg_write(ADDR_CTRL, 32'h23);
+        wait_not_busy(50);
+        reg_read(ADDR_WIN_CNT, count);
+        windows_after = int'(count);
+        gen_limit = gen_floor + windows_after + 1;
+        phase($sformatf("updates stopped after %0d windows, checking the image", windows_before));
+        check_window_image(4'b1111, windows_before, windows_after, 1'b1, updates);
+        reg_read(ADDR_DROP_CNT, drops);
+        reg_read(ADDR_WIN_CNT, count);
+        phase($sformatf("DROP_CNT %0d after %0d drained windows", drops, count));
+        if (drops < 60 * count || drops > 68 * (count + 1))
+            fail($sformatf("DROP_CNT %0d after %0d windows; a drain takes the bank ports for 64 cycles, one feed word each",
+                           drops, count));
+        wait_frames(8, 8 * 40, "traffic after the image check");
+    endtask
+
+    task automatic run_rejoin();
+        logic [31:0] status;
+        logic [31:0] count;
+        int n;
+        int old_resumes;
+        int updates;
+        int windows_before;
+        int windows_after;
+        longint busy_seen;
+        n = 1 + random_below(3);
+        phase("rejoin: window data, a lane reset while an update loads trims");
+        window_setup(12);
+        wait_frames(2, 4000, "first output after reset");
+        wait_windows(3, 600);
+        status = 32'h200;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 100 && status[9]; i++)
+            reg_read(ADDR_STATUS, status);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 100 && !status[9]; i++)
+            reg_read(ADDR_STATUS, status);
+        busy_seen = core_cycle;
+        run_cycles(60);
+        phase($sformatf("rst_lane%0d_n for 8 core cycles, %0d core cycles after BUSY was seen", n, core_cycle - busy_seen));
+        old_resumes = resumes;
+        discriminate_lane = n;
+        lane_reset_pulse(n, 8);
+        wait_resume(old_resumes, 4000, $sformatf("rejoin of lane %0d", n));
+        discriminate_lane = -1;
+        reg_read(ADDR_WIN_CNT, count);
+        wait_windows(int'(count) + 3, 600);
+        reg_read(ADDR_WIN_CNT, count);
+        windows_before = int'(count);
+        reg_write(ADDR_CTRL, 32'h23);
+        wait_not_busy(50);
+        reg_read(ADDR_WIN_CNT, count);
+        windows_after = int'(count);
+        gen_limit = gen_floor + windows_after + 1;
+        phase($sformatf("updates stopped after %0d windows, checking lane %0d's image", windows_before, n));
+        check_window_image(4'b0001 << n, windows_before, windows_after, 1'b0, updates);
+        wait_frames(8, 8 * 40, "traffic after the rejoin");
+    endtask
+
+    // Verdict
+
+    task automatic finish_run();
+        logic [31:0] value;
+        real spc;
+        bit equal;
+        string prefix;
+        phase("final register and stream checks");
+        flush_frame();
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFF, 32'h0, "ALIGN_ERR_CNT");
+        reg_read(ADDR_TICK_MOVE_CNT, value);
+        if (value != moves_seen)
+            fail($sformatf("TICK_MOVE_CNT %0d, the output showed %0d late moves", value, moves_seen));
+        reg_read(ADDR_SKIP_CNT, value);
+        if (value != skip_expected)
+            fail($sformatf("SKIP_CNT %0d, the output withheld %0d samples (%0d samples missing)", value, skip_expected, samples_missed));
+        reg_expect(ADDR_STATUS, 32'h000009FF, 32'h000009FF, "STATUS at the end");
+        if (frames_ok == 0)
+            fail("no output frame was checked");
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (prbs_words[n] < 16)
+                fail($sformatf("lane %0d: only %0d PRBS words were checked", n, prbs_words[n]));
+        phase($sformatf("%0d frames checked, %0d wrong, %0d valid words, %0d resumes, %0d PRBS words on lane 0",
+                        frames_ok, frames_bad, valid_words, resumes, prbs_words[0]));
+        if (test_name == "workload") begin
+            spc = 8.0 * real'(valid_words) / real'(last_valid_cycle - first_valid_cycle + 1);
+            $display("FIGURE samples_per_cycle %0.3f", spc);
+            if (valid_words == 0 || last_valid_cycle - first_valid_cycle + 1 != valid_words)
+                fail($sformatf("%0d valid words over %0d cycles, the output must be continuous",
+                               valid_words, last_valid_cycle - first_valid_cycle + 1));
+        end
+        if (test_name == "latency" || test_name == "skew" || test_name == "drift_early") begin
+            if (test_name == "skew")
+                prefix = "skew_";
+            else if (test_name == "drift_early")
+                prefix = "drift_";
+            /* verilator unroll_disable */
+            for (int n = 0; n < 4; n++)
+                $display("FIGURE %slatency_lane%0d %0.2f", prefix, n, latency_max[n]);
+            if (test_name == "latency") begin
+                equal = 1'b1;
+                /* verilator unroll_disable */
+                for (int n = 1; n < 4; n++)
+                    if (latency_max[n] - latency_max[0] > 0.01 || latency_max[0] - latency_max[n] > 0.01)
+                        equal = 1'b0;
+                if (!equal)
+                    fail("lane latencies differ with no skew");
+            end
+        end
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d checks failed, first: %s", failures, first_failure);
+            $error("%0d checks failed", failures);
+        end
+        $finish;
+    endtask
+
+    // Start
+
+    task automatic init_state();
+        clock_enable = 1'b0;
+        rst_core_n = 1'b0;
+        rst_lane_n = 4'b0000;
+        presetn = 1'b0;
+        core_release_time = 0.0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'h0;
+        apb_pwdata = 32'h0;
+        scan_en = 1'b0;
+        scan_in = 10'h0;
+        adc_frame = 4'b0000;
+        dither_off_window = 1'b0;
+        failures = 0;
+        first_failure = "";
+        core_cycle = 0;
+        core_edge_time = 0.0;
+        locked = 1'b0;
+        last_valid = 1'b0;
+        gap_cycles = 0;
+        next_word = 0;
+        valid_words = 0;
+        first_valid_cycle = -1;
+        last_valid_cycle = -1;
+        unplaced_words = 0;
+        reset_gap = 1'b0;
+        gap_since_reset = 1'b0;
+        reset_deadline = 0.0;
+        moves_seen = 0;
+        replacements_seen = 0;
+        skip_expected = 0;
+        samples_missed = 0;
+        frame_start_next = 0;
+        latency_skew_check = 1'b0;
+        frames_ok = 0;
+        frames_bad = 0;
+        discriminate_lane = -1;
+        discriminate_armed = 1'b0;
+        resumes = 0;
+        resume_cycle = 0;
+        buffer_count = 0;
+        gen_count = 0;
+        gen_cur = 0;
+        gen_limit = 1 << 20;
+        gen_floor = 0;
+        gen_switch_cycle = 0;
+        mode_before = MODE_STREAM;
+        mode_after = MODE_STREAM;
+        mode_switch_frame = 0;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            adc_dec[n] = 56'h0;
+            adc_dith[n] = 56'h0;
+            lane_start_fs[n] = 0;
+            lane_step_fs[n] = 0;
+            lane_edges[n] = -1;
+            lane_presented[n] = -1;
+            lane_captured[n] = -1;
+            lane_skew[n] = 0;
+            fresh[n] = 1'b1;
+            latency_max[n] = -1.0;
+            latency_min[n] = 1.0e9;
+            prbs_locked[n] = 1'b0;
+            prbs_wait[n] = 0;
+            prbs_relaxed_seen[n] = 1'b0;
+            prbs_held[n] = 1'b0;
+            prbs_last[n] = 56'h0;
+            prbs_state[n] = 31'h0;
+            prbs_words[n] = 0;
+            prbs_zero_words[n] = 0;
+            prbs_errors[n] = 0;
+            /* verilator unroll_disable */
+            for (int p = 0; p < 4; p++)
+                history[n][p] = -1;
+            /* verilator unroll_disable */
+            for (int i = 0; i < RING; i++) begin
+                ring_q[n][i] = -1;
+                ring_dec[n][i] = 56'h0;
+                ring_dith[n][i] = 56'h0;
+                ring_capture[n][i] = 0.0;
+            end
+        end
+        /* verilator unroll_disable */
+        for (int k = 0; k < 256; k++)
+            image_model[k] = 48'h0;
+        void'(gen_add());
+    endtask
+
+    initial begin
+        init_state();
+        test_name = "workload";
+        period_ns = 0.941176;
+        num_bins = 4;
+        seed = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("num_bins=%d", num_bins));
+        void'($value$plusargs("seed=%d", seed));
+        core_half_fs = longint'(period_ns * 1.0e6 / 2.0 + 0.5);
+        random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+        if (random_state == 0)
+            random_state = 1;
+        phase($sformatf("test %s, clk_core %0.6f ns, NUM_BINS %0d, seed %0d", test_name, period_ns, num_bins, seed));
+        load_vectors();
+        check_reference();
+        case (test_name)
+            "workload": run_workload();
+            "latency": run_latency();
+            "skew": run_skew(1'b0);
+            "drift_early": run_skew(1'b1);
+            "reset_lane": run_reset_lane();
+            "reset_core": run_reset_core();
+            "reset_all": run_reset_all();
+            "apb": run_apb();
+            "window": run_window();
+            "rejoin": run_rejoin();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+    // Watchdog
+    initial begin
+        #(1.0e6);
+        fail("watchdog: the run did not finish within 1 ms of simulated time");
+        $display("BENCH FAIL %0d checks failed, first: %s", failures, first_failure);
+        $error("watchdog");
+        $finish;
+    end
+
+endmodule
