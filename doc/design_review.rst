@@ -5,7 +5,7 @@ The plan was reviewed twice, against the requirements, before the RTL was
 written. Each finding below was shown by a concrete failing case. The table
 gives the fix that the specification now carries and the test or run that
 covers it. A finding whose covering test has not passed yet is also listed in
-the testbench's or the sign-off's pending list.
+the sign-off's pending list.
 
 First review
 ------------

@@ -448,6 +448,51 @@ enable on ``scan_en``.
 Sizing
 ------
 
-``NUM_BINS`` is 2, 3 or 4. It is set from the first synthesis of each level
-to come nearest 21,000 cells per lane, and the top's own count is reported
-against its 17,000-cell estimate.
+``NUM_BINS`` is 2, 3 or 4, and it is 4. The first synthesis of the lane at
+the SS corner gave 10,201 cells at 2 bins, 12,935 at 3 and 13,746 at 4, so 4
+comes nearest the 21,000-cell estimate. The top's own logic came to 17,589
+cells against its 17,000-cell estimate. No function was added or cut to
+reach a count.
+
+The lane is 99.8 x 51.8 um, sized from the scan netlist at 56% starting
+utilisation with a 2:1 aspect. The top is 433.7 x 136.1 um: the four lanes
+in a row with 10.8 um channels, a 6.5 um strip for the converter port
+buffers below them, and 75.6 um above them for the macros and the shared
+logic.
+
+Budgets
+-------
+
+Port budgets are set in the SDC of each level and mode. Every input is
+driven by a BUFx4 (``BUFx4_ASAP7_75t_L``) and every output carries 5 fF at the
+top and 3 fF at the lane. The lane's timing views are written without the
+driving cells, so that the top times its own drivers.
+
+===========================  ==================  ========================================
+ports                        level               budget outside the block
+===========================  ==================  ========================================
+``adc*`` inputs              top                 0 to 750 ps after the LCLK pin
+``adc*_prbs``                top                 0 to 850 ps after the LCLK pin
+``adc_*`` inputs, outputs    lane                800 and 900 ps: the top's 750 and 850 ps
+                                                 and 50 ps for the top's wiring
+``dout``, ``dout_valid``     top                 470 ps, against the mean CLK_CORE arrival
+``apb_*``                    top                 5 ns in and out of PCLK
+core-side lane ports         lane                565 ps (60% of the period) outside, so
+                                                 the lane keeps 40%
+``scan_in``, ``scan_out``    both, shift mode    40% of the 10 ns shift period outside
+``scan_en``                  both, function      750 ps from the top's port to every pin,
+                                                 300 ps of it inside the lane
+===========================  ==================  ========================================
+
+The CLK_CORE tree reaches every register and macro clock pin 595 ps after
+the ``clk_core`` port, to match the downconverter, with at most 100 ps of
+skew across the top and the four lanes. Each lane builds its own tree, and
+the top drives each lane's ``clk_core`` pin at 595 ps less the lane's own
+insertion, delaying its own tree to the same arrival. Each LCLK tree stays
+in its lane's south band with at most 350 ps of insertion and 80 ps of
+skew, and the capture flops hang on a short branch so that the hold padding
+at the converter inputs stays small.
+
+The static IR drop of 3% per rail is shared as 1% inside a lane and 2% at
+the top, because the drops of the two levels add. The macros are taken at
+2.5 mW for each 128x64 and 2 mW for each 256x64.

@@ -1751,8 +1751,8 @@ module adccal_tb;
                     fail($sformatf("WIN_LEN read during the core reset: pslverr %0d, %0d wait states, data %h", error, waits, rdata));
             end
         join
-        /* verilator unroll_disable */
         gen_limit = gen_floor;
+        /* verilator unroll_disable */
         for (int k = 0; k < 8; k++)
             g = gen_from_probe(k + 1, 1);
         reg_write_retry(ADDR_WIN_LEN, 32'd1025);

@@ -12,7 +12,7 @@ with 16 SRAMs.
 
 The design is **not signed off**. Both levels are placed at the target
 clocks; clock trees, routing, GDS and the full sign-off runs are not done
-yet. The open items are listed in `signoff/pending` and `tb/pending`.
+yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ yet. The open items are listed in `signoff/pending` and `tb/pending`.
 | setup at SS, placed, top CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +69.5 ps (LCLK0..3 +520 ps or more) | r04, 7859eb2 |
 | `scan_en` bound at SS, placed | 750 ps flat (lane 300, top 450) | met: +14.9 ps lane, +69.5 ps or more top | r04, 7859eb2 |
 | hold at FF, placed | 0 | +10.8 ps lane, +8.9 ps top | r04, 7859eb2 |
-| samples per core cycle on `dout` | 8 | RESULT_SPC | bench `workload`, COMMIT |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | RESULT_LAT | bench `latency`, `skew`, COMMIT |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, 75841e1 |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.14 on every lane with no skew; 21.98 early lane at -2/+2 lane cycles (differences equal the skew); 22.03 after a common early drift | bench `latency`, `skew`, `drift_early`, 75841e1 |
 | SLVT share of cells | at most 35% | 8.4% lane, 4.9% top | r04, 7859eb2 |
 | lane cells (estimate 21,000) | none | 13,768 at NUM_BINS 4, the largest setting | r04 synthesis, 7859eb2 |
 | top's own cells (estimate 17,000) | none | 17,589 | r04 synthesis, 7859eb2 |
