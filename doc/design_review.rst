@@ -34,8 +34,9 @@ First review
        written and replays 32 samples.
      - high
      - Tick one cycle after the latest visible marker, placed from the
-       previous frame, moved one lane cycle later when a marker falls in the
-       guard.
+       previous frame, moved later when a marker falls in the guard (one
+       core cycle, where the plan had one lane cycle, so that an early lane
+       at full skew keeps a margin of 9).
      - buffer and alignment model; ``skew`` run
    * - R3
      - The latency table left out the second sample pair of an entry, the
