@@ -48,8 +48,10 @@ module lane_corr #(
     always @(posedge clk) begin
         if (!rst_n || !running)
             history <= 4'd0;
+        else if (sample_read && half)
+            history[3:2] <= decisions[1:0];
         else if (sample_read)
-            history[2*half +: 2] <= decisions[1:0];
+            history[1:0] <= decisions[1:0];
     end
 
     // Register the sample read from the buffer

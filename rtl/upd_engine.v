@@ -135,10 +135,14 @@ module upd_engine (
         end
     end
 
+    integer collect_slot;
+
     always @(posedge clk) begin
-        if (decision_valid) begin
-            positive_bins[14*collect_bin +: 14] <= decision_positive;
-            negative_bins[14*collect_bin +: 14] <= decision_negative;
+        for (collect_slot = 0; collect_slot < 4; collect_slot = collect_slot + 1) begin
+            if (decision_valid && collect_bin == collect_slot) begin
+                positive_bins[14*collect_slot +: 14] <= decision_positive;
+                negative_bins[14*collect_slot +: 14] <= decision_negative;
+            end
         end
     end
 
