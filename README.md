@@ -31,6 +31,8 @@ yet. The open items are listed in `signoff/pending`.
 | skew and insertion, CLK_CORE and LCLK | 100/595 ps, 80/350 ps | not measured: no clock tree yet | |
 | Gray-bus spread and launch | 120 ps, 750 ps | not measured: no routed layout yet | |
 | static IR drop | 1% lane, 2% top | not measured | |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off `mutants`, baa7d5c |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20 | sign-off `mutants`, baa7d5c |
 | sign-off | SIGNOFF PASS at both levels | not run in full | |
 
 ## Using it
@@ -44,7 +46,7 @@ package) for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design and bench checks on both levels, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
+| `make ci` | sign-off's lock, design, bench and mutant checks on both levels, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
 | `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level, databases in `build/LEVEL/` |
 | `make bench` | every run of the testbench in Verilator |
 | `make model` | the Murphi models of the buffer protocol and the bank pipeline |
