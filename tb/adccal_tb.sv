@@ -134,6 +134,7 @@ module adccal_tb;
     longint      history [4][4];
     bit          fresh [4];
     bit          reset_gap;
+    bit          core_gap;
     bit          gap_since_reset;
     realtime     reset_deadline;
     int          moves_seen;
@@ -144,12 +145,15 @@ module adccal_tb;
     real         latency_max [4];
     real         latency_min [4];
     bit          latency_skew_check;
+    bit          latency_frozen;
     int          frames_ok;
     int          frames_bad;
     int          discriminate_lane;
     bit          discriminate_armed;
     int          resumes;
     longint      resume_cycle;
+    longint      marker_fault_frame;
+    int          align_err_expected;
     int          buffer_count;
     logic [111:0] buffer_dout [32];
     longint      buffer_word [32];
@@ -168,6 +172,7 @@ module adccal_tb;
     longint      prbs_zero_words [4];
     int          prbs_errors [4];
     bit          dither_off_window;
+    bit          dither_settled;
 
     // Verdict
     int          failures;
@@ -538,6 +543,21 @@ module adccal_tb;
         end
     endfunction
 
+    // Move markers from frame F on. An extra lane 0 marker two entries late moves the tick one cycle later, and
+    // lane 0's next marker comes one entry early, so it is out of order at the moved tick. An extra lane 1 marker
+    // moves the next tick as well, where lane 0 is out of order once more and takes up its own frames again.
+    function automatic bit marker_fault(int n, longint q, bit marker);
+        longint f;
+        f = marker_fault_frame;
+        if (n == 0 && (q == 16 * f + 2 || q == 16 * f + 15))
+            return 1'b1;
+        if (n == 0 && q == 16 * f + 16)
+            return 1'b0;
+        if (n == 1 && q == 16 * f + 18)
+            return 1'b1;
+        return marker;
+    endfunction
+
     function automatic void present_lane(int n, longint q);
         logic [55:0] dec;
         logic [55:0] dith;
@@ -550,6 +570,8 @@ module adccal_tb;
         adc_dec[n] = dec;
         adc_dith[n] = dith;
         adc_frame[n] = (q % 16 == 0);
+        if (marker_fault_frame > 0)
+            adc_frame[n] = marker_fault(n, q, adc_frame[n]);
         lane_presented[n] = q;
     endfunction
 
@@ -740,6 +762,8 @@ module adccal_tb;
         for (int n = 0; n < 4; n++) begin
             h0 = use_history ? history[n][2 * int'(w % 2)] : q - 1;
             h1 = use_history ? history[n][2 * int'(w % 2) + 1] : q - 1;
+            if (lane_skipped(w, n))
+                continue;
             field = lane_expect(n, w, h0, h1, gen_cur, 1'b0);
             for (int k = 0; k < 2; k++) begin
                 err = int'(field[14 * k +: 14]) - int'(got[28 * n + 14 * k +: 14]);
@@ -786,8 +810,15 @@ module adccal_tb;
         return best;
     endfunction
 
+    // Lane 0 reads the frame after the first misplaced marker one entry early, and the frame after it with a stale history
+    function automatic bit lane_skipped(longint w, int n);
+        return n == 0 && marker_fault_frame > 0 && w / 32 >= marker_fault_frame + 1 && w / 32 <= marker_fault_frame + 2;
+    endfunction
+
     function automatic bit lane_matches(int i, int n, int g);
         logic [27:0] got;
+        if (lane_skipped(buffer_word[i], n))
+            return 1'b1;
         got = buffer_dout[i][28 * n +: 28];
         if (lane_expect(n, buffer_word[i], buffer_history[i][n][0], buffer_history[i][n][1], g, 1'b0) == got)
             return 1'b1;
@@ -844,7 +875,7 @@ module adccal_tb;
         chosen = -1;
         /* verilator unroll_disable */
         for (int g = gen_cur; (g <= gen_top() || g == gen_cur) && chosen < 0; g++)
-            if (frame_matches(g))
+            if ((g == gen_cur || !core_gap || g < gen_floor) && frame_matches(g))
                 chosen = g;
         if (chosen >= 0) begin
             if (chosen != gen_cur)
@@ -904,9 +935,9 @@ module adccal_tb;
             latency = (core_edge_time - captured) / period_ns;
             if (latency > LATENCY_LIMIT + 0.001)
                 fail($sformatf("lane %0d latency %0.3f core cycles at word %0d, limit %0.0f", n, latency, w, LATENCY_LIMIT));
-            if (latency > latency_max[n])
+            if (latency > latency_max[n] && !latency_frozen)
                 latency_max[n] = latency;
-            if (latency < latency_min[n])
+            if (latency < latency_min[n] && !latency_frozen)
                 latency_min[n] = latency;
             if (latency_skew_check && n != 1) begin
                 real expected_difference;
@@ -973,6 +1004,7 @@ module adccal_tb;
                 gen_cur = gen_floor;
             locked = 1'b1;
             reset_gap = 1'b0;
+            core_gap = 1'b0;
             resumes = resumes + 1;
             resume_cycle = core_cycle;
             w = start;
@@ -1001,6 +1033,7 @@ module adccal_tb;
                     if (gen_floor > gen_cur)
                         gen_cur = gen_floor;
                     reset_gap = 1'b0;
+                    core_gap = 1'b0;
                     resumes = resumes + 1;
                     resume_cycle = core_cycle;
                     if (discriminate_lane >= 0)
@@ -1035,9 +1068,16 @@ module adccal_tb;
 
     // PRBS checker
 
+    // Zero dither is allowed at power-up until the first core reset has settled, and while DITHER_EN is low.
+    // A later core reset leaves DITHER_EN at its reset value of 1, so the dither must run on through it.
     function automatic bit dither_relaxed();
-        return dither_off_window || (rst_core_n !== 1'b1) || ($realtime < core_release_time + 80.0);
+        return dither_off_window || !dither_settled;
     endfunction
+
+    always @(posedge clk_core) begin
+        if (!dither_settled && rst_core_n === 1'b1 && core_release_time > 0.0 && $realtime > core_release_time + 80.0)
+            dither_settled = 1'b1;
+    end
 
     function automatic void prbs_check(int n);
         logic [55:0] expected;
@@ -1493,6 +1533,8 @@ module adccal_tb;
 
     function automatic void note_reset(logic [3:0] lanes, bit core);
         reset_gap = 1'b1;
+        if (core)
+            core_gap = 1'b1;
         gap_since_reset = !last_valid;
         reset_deadline = $realtime + 12.0 * period_ns;
         /* verilator unroll_disable */
@@ -1614,6 +1656,7 @@ module adccal_tb;
     endtask
 
     task automatic run_latency();
+        logic [31:0] value;
         phase("latency: no skew, one phase on every lane");
         lane_phases(1'b1);
         bring_up(32'h13);
@@ -1623,6 +1666,21 @@ module adccal_tb;
             latency_min[n] = 1.0e9;
         end
         wait_frames(24, 24 * 40, "latency traffic");
+
+        // Keep the figures of the clean traffic, because the two late moves add two cycles on every lane
+        latency_frozen = 1'b1;
+        marker_fault_frame = lane_presented[1] / 16 + 3;
+        phase($sformatf("misplaced markers on lanes 0 and 1 from frame %0d", marker_fault_frame));
+        wait_frames(8, 8 * 40, "traffic around the misplaced markers");
+        align_err_expected = 2;
+        reg_read(ADDR_ALIGN_ERR_CNT, value);
+        phase($sformatf("ALIGN_ERR_CNT %0d, %0d late moves after the misplaced markers", value, moves_seen));
+        if (value != 32'(align_err_expected))
+            fail($sformatf("ALIGN_ERR_CNT %0d after lane 0 read two frames out of order, expected 2", value));
+        if (moves_seen != 2)
+            fail($sformatf("%0d late tick moves for two markers in the guard cycle, expected 2", moves_seen));
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the misplaced markers");
+        wait_frames(4, 4 * 40, "traffic after the misplaced markers");
     endtask
 
     task automatic run_skew(input bit early);
@@ -1690,6 +1748,8 @@ module adccal_tb;
         realtime asserted;
         realtime completed;
         int old_resumes;
+        int frames_bad_before;
+        int prbs_errors_before;
         int windows_before;
         int windows_after;
         int updates;
@@ -1703,12 +1763,15 @@ module adccal_tb;
         load_image(16'h3800);
         reload_trims(32'h13);
 
-        // pending write cancelled by the reset
-        phase("rst_core_n for 32 core cycles with a CTRL write pending");
+        // Write 0x44 to clear DITHER_EN and TRIM_EN. If the cancelled write lands in the core before the reset
+        // reaches it, adc_prbs goes to zero and dout loses its trims for a few cycles, which the checkers see.
+        phase("rst_core_n for 32 core cycles with a CTRL write of 0x44 pending");
         old_resumes = resumes;
+        frames_bad_before = frames_bad;
+        prbs_errors_before = prbs_errors[0] + prbs_errors[1] + prbs_errors[2] + prbs_errors[3];
         fork
             begin
-                apb_access(1'b1, ADDR_CTRL, 32'hB3, rdata, error, waits, aborted);
+                apb_access(1'b1, ADDR_CTRL, 32'h44, rdata, error, waits, aborted);
                 completed = $realtime;
             end
             begin
@@ -1729,6 +1792,8 @@ module adccal_tb;
         if (rdata != CTRL_RESET)
             fail($sformatf("CTRL reads %h after the core reset, the cancelled write must not land", rdata));
         wait_resume(old_resumes, 3000, "output after the first core reset");
+        if (frames_bad != frames_bad_before || prbs_errors[0] + prbs_errors[1] + prbs_errors[2] + prbs_errors[3] != prbs_errors_before)
+            fail("the CTRL write answered with pslverr reached the lanes before the core reset (dout without trims or adc_prbs at zero)");
         reg_write(ADDR_CTRL, 32'h13);
 
         // stale bank words must not survive the next reset
@@ -2117,9 +2182,13 @@ module adccal_tb;
     task automatic run_window();
         logic [31:0] count;
         logic [31:0] drops;
+        logic [47:0] word;
         int windows_before;
         int windows_after;
         int updates;
+        int t;
+        longint started;
+        longint elapsed;
         phase("window: WIN_LEN 513, UPD_STEP 2, window data on every lane");
         window_setup(32);
         wait_frames(2, 4000, "first output after reset");
@@ -2140,6 +2209,36 @@ module adccal_tb;
         if (drops < 60 * count || drops > 68 * (count + 1))
             fail($sformatf("DROP_CNT %0d after %0d windows; a drain takes the bank ports for 64 cycles, one feed word each",
                            drops, count));
+
+        // WIN_LEN 10 acts as 64. With updates off each drain runs inside the next window, and IMAGE reads
+        // may hold a swap back only while they are served. The lower bound allows four times that.
+        phase("WIN_LEN 10 with updates off, IMAGE reads while the windows run");
+        reg_write(ADDR_WIN_LEN, 32'd10);
+        windows_before = int'(count);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 100 && int'(count) < windows_before + 2; i++)
+            reg_read(ADDR_WIN_CNT, count);
+        windows_before = int'(count);
+        started = core_cycle;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+            image_read(16 + i % 14, word);
+            /* verilator unroll_disable */
+            for (int b = 0; b < 4; b++)
+                if (window_trim(1, i % 14, b, updates, 2, t) && word[12 * b +: 12] != t[11:0])
+                    fail($sformatf("IMAGE lane 0 slice 1 bit %0d bin %0d reads %h with updates off, expected %h",
+                                   i % 14, b, word[12 * b +: 12], t[11:0]));
+        end
+        reg_read(ADDR_WIN_CNT, count);
+        windows_after = int'(count);
+        elapsed = core_cycle - started;
+        phase($sformatf("%0d windows in %0d core cycles of IMAGE reads", windows_after - windows_before, elapsed));
+        if (longint'(windows_after - windows_before) < elapsed / 256)
+            fail($sformatf("only %0d windows of 64 cycles in %0d core cycles of IMAGE reads",
+                           windows_after - windows_before, elapsed));
+        if (longint'(windows_after - windows_before) > elapsed / 64 + 1)
+            fail($sformatf("%0d windows in %0d core cycles, shorter than 64 cycles each", windows_after - windows_before, elapsed));
+        reg_write(ADDR_WIN_LEN, 32'd513);
         wait_frames(8, 8 * 40, "traffic after the image check");
     endtask
 
@@ -2195,7 +2294,7 @@ module adccal_tb;
         string prefix;
         phase("final register and stream checks");
         flush_frame();
-        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFF, 32'h0, "ALIGN_ERR_CNT");
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'(align_err_expected), "ALIGN_ERR_CNT");
         reg_read(ADDR_TICK_MOVE_CNT, value);
         if (value != moves_seen)
             fail($sformatf("TICK_MOVE_CNT %0d, the output showed %0d late moves", value, moves_seen));
@@ -2262,6 +2361,7 @@ module adccal_tb;
         scan_in = 10'h0;
         adc_frame = 4'b0000;
         dither_off_window = 1'b0;
+        dither_settled = 1'b0;
         failures = 0;
         first_failure = "";
         core_cycle = 0;
@@ -2275,6 +2375,7 @@ module adccal_tb;
         last_valid_cycle = -1;
         unplaced_words = 0;
         reset_gap = 1'b0;
+        core_gap = 1'b0;
         gap_since_reset = 1'b0;
         reset_deadline = 0.0;
         moves_seen = 0;
@@ -2283,10 +2384,13 @@ module adccal_tb;
         samples_missed = 0;
         frame_start_next = 0;
         latency_skew_check = 1'b0;
+        latency_frozen = 1'b0;
         frames_ok = 0;
         frames_bad = 0;
         discriminate_lane = -1;
         discriminate_armed = 1'b0;
+        marker_fault_frame = -1;
+        align_err_expected = 0;
         resumes = 0;
         resume_cycle = 0;
         buffer_count = 0;
