@@ -161,8 +161,11 @@ two ``trim_apply`` before one boundary          one copy
 APB access during ``rst_core_n``                core registers and ``IMAGE``: completes in its first
                                                 access cycle, ``apb_pslverr`` high, read data 0;
                                                 ``ID`` answers normally
-APB request pending when ``rst_core_n`` comes   cancelled: it completes with ``apb_pslverr`` high,
-                                                and a write is not performed
+APB request pending when ``rst_core_n`` comes   not yet performed by the core when its reset takes
+                                                effect: cancelled, it completes with
+                                                ``apb_pslverr`` high and a write is not performed;
+                                                already performed: it completes normally, and the
+                                                reset then returns the register to its reset value
 APB access during ``presetn``                   not accepted; ``apb_pready`` is low
 lane reset during a trim load                   the lane ignores the writes; the reload after its
                                                 reset rewrites all 56 words

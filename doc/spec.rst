@@ -425,8 +425,13 @@ A reset of one domain alone does the following:
   so does the LCLK side of every buffer (through ``reset_sync``), so the two
   sides of each buffer restart together. The PRBS and capture registers keep
   running. APB accesses to core registers during the reset complete in their
-  first access cycle with ``apb_pslverr`` high; a request that was pending
-  when the reset came is cancelled. The engine then initializes the banks and
+  first access cycle with ``apb_pslverr`` high. A request that the core has
+  not performed when its reset takes effect is cancelled, with
+  ``apb_pslverr`` high. One that the core has already performed completes
+  normally, because the core's answer is kept through its reset and the APB
+  block waits two PCLK cycles for it before it cancels. A write performed so
+  is in force only until the reset clears the register, two core cycles
+  after ``rst_core_n`` falls. The engine then initializes the banks and
   images as above.
 * ``presetn`` alone: the APB block returns to idle. A request already handed
   to the core completes there, and its answer is discarded.

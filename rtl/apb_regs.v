@@ -81,6 +81,19 @@ module apb_regs (
 
     wire access = apb_psel & ~apb_pready & ~waiting;
 
+    // Cancel a waiting request two cycles after the core reset is seen. An
+    // answer the core gave just before its reset is then already through
+    // acknowledge_sync, so a performed access is never answered with an error.
+    reg [1:0] cancel_count;
+    wire      cancel_due = cancel_count == 2'd2;
+
+    always @(posedge pclk) begin
+        if (!presetn || !waiting || core_ready_pclk)
+            cancel_count <= 2'd0;
+        else if (!cancel_due)
+            cancel_count <= cancel_count + 2'd1;
+    end
+
     always @(posedge pclk) begin
         if (!presetn) begin
             waiting <= 1'b0;
@@ -93,17 +106,17 @@ module apb_regs (
             apb_pslverr <= 1'b0;
 
             if (waiting) begin
-                if (!core_ready_pclk) begin
+                if (acknowledge_pclk) begin
+                    waiting <= 1'b0;
+                    request <= 1'b0;
+                    apb_pready <= 1'b1;
+                    apb_prdata <= answer_data;
+                end else if (cancel_due) begin
                     waiting <= 1'b0;
                     request <= 1'b0;
                     apb_pready <= 1'b1;
                     apb_pslverr <= 1'b1;
                     apb_prdata <= 32'd0;
-                end else if (acknowledge_pclk) begin
-                    waiting <= 1'b0;
-                    request <= 1'b0;
-                    apb_pready <= 1'b1;
-                    apb_prdata <= answer_data;
                 end
             end else if (access) begin
                 if (addr_id) begin
@@ -206,7 +219,8 @@ module apb_regs (
             core_state <= CORE_IDLE;
             armed <= 1'b0;
             abandoned <= 1'b0;
-            acknowledge <= 1'b0;
+            if (!request_core)
+                acknowledge <= 1'b0;
             image_request <= 1'b0;
             reload_request <= 1'b0;
             dither_enable <= 1'b1;

@@ -97,7 +97,10 @@ module lane_align (
     wire       read_fail = reading && (read_ahead == 4'd0 || read_ahead > 4'd6);
 
     wire frame_start = tick && (state == WAIT || state == RUN);
-    wire order_fail = frame_start && state == RUN && frame_done && marker_next != read_entry + 4'd1;
+    // At a regular tick the last pair is read in the tick's own cycle, before
+    // frame_done is set, so that cycle counts as the end of the frame too.
+    wire frame_end = frame_done || (reading && pair_index == 5'd31);
+    wire order_fail = frame_start && state == RUN && frame_end && marker_next != read_entry + 4'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin

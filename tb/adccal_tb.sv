@@ -153,6 +153,7 @@ module adccal_tb;
     int          resumes;
     longint      resume_cycle;
     longint      marker_fault_frame;
+    longint      marker_steady_frame;
     int          align_err_expected;
     int          buffer_count;
     logic [111:0] buffer_dout [32];
@@ -160,6 +161,9 @@ module adccal_tb;
     realtime     buffer_time [32];
     longint      buffer_history [32][4][2];
     bit          buffer_fresh [32][4];
+    bit          buffer_loose [32];
+    bit          trim_loss_open;
+    int          trimless_fields;
 
     // PRBS checker
     bit          prbs_locked [4];
@@ -558,6 +562,17 @@ module adccal_tb;
         return marker;
     endfunction
 
+    // Lane 0's marker of frame G+1 one entry early, with no tick move, so the order check acts at regular ticks
+    function automatic bit marker_steady_fault(int n, longint q, bit marker);
+        longint g;
+        g = marker_steady_frame;
+        if (n == 0 && q == 16 * g + 15)
+            return 1'b1;
+        if (n == 0 && q == 16 * g + 16)
+            return 1'b0;
+        return marker;
+    endfunction
+
     function automatic void present_lane(int n, longint q);
         logic [55:0] dec;
         logic [55:0] dith;
@@ -572,6 +587,8 @@ module adccal_tb;
         adc_frame[n] = (q % 16 == 0);
         if (marker_fault_frame > 0)
             adc_frame[n] = marker_fault(n, q, adc_frame[n]);
+        if (marker_steady_frame > 0)
+            adc_frame[n] = marker_steady_fault(n, q, adc_frame[n]);
         lane_presented[n] = q;
     endfunction
 
@@ -810,21 +827,51 @@ module adccal_tb;
         return best;
     endfunction
 
-    // Lane 0 reads the frame after the first misplaced marker one entry early, and the frame after it with a stale history
+    // Lane 0 reads the frame after an early marker one entry early, and the frame after it with a stale history
     function automatic bit lane_skipped(longint w, int n);
-        return n == 0 && marker_fault_frame > 0 && w / 32 >= marker_fault_frame + 1 && w / 32 <= marker_fault_frame + 2;
+        if (n != 0)
+            return 1'b0;
+        if (marker_fault_frame > 0 && w / 32 >= marker_fault_frame + 1 && w / 32 <= marker_fault_frame + 2)
+            return 1'b1;
+        return marker_steady_frame > 0 && w / 32 >= marker_steady_frame + 1 && w / 32 <= marker_steady_frame + 2;
+    endfunction
+
+    // Fields of lane n in word i that match neither trim set g nor zero trims; only loose words may take zero trims
+    function automatic int lane_misses(int i, int n, int g, bit count_trimless);
+        logic [27:0] got;
+        logic [27:0] trimmed;
+        logic [27:0] trimless;
+        int misses;
+        got = buffer_dout[i][28 * n +: 28];
+        trimmed = lane_expect(n, buffer_word[i], buffer_history[i][n][0], buffer_history[i][n][1], g, 1'b0);
+        if (!buffer_loose[i])
+            return (trimmed == got) ? 0 : 2;
+        trimless = lane_expect(n, buffer_word[i], buffer_history[i][n][0], buffer_history[i][n][1], 0, 1'b0);
+        misses = 0;
+        for (int k = 0; k < 2; k++)
+            if (trimmed[14 * k +: 14] != got[14 * k +: 14])
+                misses = misses + ((count_trimless || trimless[14 * k +: 14] != got[14 * k +: 14]) ? 1 : 0);
+        return misses;
     endfunction
 
     function automatic bit lane_matches(int i, int n, int g);
-        logic [27:0] got;
         if (lane_skipped(buffer_word[i], n))
             return 1'b1;
-        got = buffer_dout[i][28 * n +: 28];
-        if (lane_expect(n, buffer_word[i], buffer_history[i][n][0], buffer_history[i][n][1], g, 1'b0) == got)
+        if (lane_misses(i, n, g, 1'b0) == 0)
             return 1'b1;
-        if (buffer_fresh[i][n] && lane_expect(n, buffer_word[i], -1, -1, g, 1'b1) == got)
+        if (buffer_fresh[i][n] && lane_expect(n, buffer_word[i], -1, -1, g, 1'b1) == buffer_dout[i][28 * n +: 28])
             return 1'b1;
         return 1'b0;
+    endfunction
+
+    // Count the fields of a checked frame that were corrected without trims
+    function automatic void count_trimless(int g);
+        /* verilator unroll_disable */
+        for (int i = 0; i < buffer_count; i++)
+            if (buffer_loose[i])
+                for (int n = 0; n < 4; n++)
+                    if (!lane_skipped(buffer_word[i], n))
+                        trimless_fields = trimless_fields + lane_misses(i, n, g, 1'b1);
     endfunction
 
     function automatic bit frame_matches(int g);
@@ -882,6 +929,7 @@ module adccal_tb;
                 gen_switch_cycle = core_cycle;
             gen_cur = chosen;
             frames_ok = frames_ok + 1;
+            count_trimless(chosen);
             if (discriminate_armed) begin
                 zero_too = 1'b1;
                 /* verilator unroll_disable */
@@ -919,6 +967,7 @@ module adccal_tb;
         buffer_dout[i] = got;
         buffer_word[i] = w;
         buffer_time[i] = core_edge_time;
+        buffer_loose[i] = trim_loss_open;
         /* verilator unroll_disable */
         for (int n = 0; n < 4; n++) begin
             for (int k = 0; k < 2; k++) begin
@@ -1541,9 +1590,13 @@ module adccal_tb;
         for (int n = 0; n < 4; n++)
             if (lanes[n] || core)
                 fresh[n] = 1'b1;
+        // The engine writes 0 to both images after a core reset
         if (core) begin
             gen_floor = gen_add();
             gen_limit = 1 << 20;
+            /* verilator unroll_disable */
+            for (int k = 0; k < 256; k++)
+                image_model[k] = 48'h0;
             moves_seen = 0;
             replacements_seen = 0;
             skip_expected = 0;
@@ -1681,6 +1734,22 @@ module adccal_tb;
             fail($sformatf("%0d late tick moves for two markers in the guard cycle, expected 2", moves_seen));
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the misplaced markers");
         wait_frames(4, 4 * 40, "traffic after the misplaced markers");
+
+        // An early marker raises align_err at the next regular tick, and again at the one after it, because
+        // lane 0 has then read its frame one entry early and the following marker is not the next entry
+        marker_steady_frame = lane_presented[1] / 16 + 3;
+        phase($sformatf("lane 0 marker one entry early at the regular tick of frame %0d", marker_steady_frame + 1));
+        wait_frames(8, 8 * 40, "traffic around the early marker");
+        align_err_expected = 4;
+        reg_read(ADDR_ALIGN_ERR_CNT, value);
+        phase($sformatf("ALIGN_ERR_CNT %0d after the early marker at a regular tick, %0d late moves", value, moves_seen));
+        if (value != 32'(align_err_expected))
+            fail($sformatf("ALIGN_ERR_CNT %0d after lane 0 read two more frames out of order at regular ticks, expected 4",
+                           value));
+        if (moves_seen != 2)
+            fail($sformatf("%0d late tick moves after an early marker, which must not move the tick", moves_seen));
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the early marker");
+        wait_frames(4, 4 * 40, "traffic after the early marker");
     endtask
 
     task automatic run_skew(input bit early);
@@ -1739,17 +1808,118 @@ module adccal_tb;
         wait_frames(8, 8 * 40, "traffic after the lane resets");
     endtask
 
-    task automatic run_reset_core();
+    function automatic int prbs_error_total();
+        return prbs_errors[0] + prbs_errors[1] + prbs_errors[2] + prbs_errors[3];
+    endfunction
+
+    function automatic longint prbs_zero_total();
+        return prbs_zero_words[0] + prbs_zero_words[1] + prbs_zero_words[2] + prbs_zero_words[3];
+    endfunction
+
+    // Write 0x44 to CTRL with rst_core_n falling delay_ns after PSEL rises. The write clears DITHER_EN and
+    // TRIM_EN, so a write the core performs shows as zero adc_prbs words and dout fields without trims. Both are
+    // accepted from the start of the access until 12 core cycles after the fall, and only for a write that
+    // completes without apb_pslverr.
+    task automatic pending_write(input int index, input string where, input real delay_ns,
+                                 inout int cancelled, inout int performed);
         logic [31:0] rdata;
         bit error;
         int waits;
         bit aborted;
-        bit done_before;
+        realtime selected;
         realtime asserted;
         realtime completed;
         int old_resumes;
         int frames_bad_before;
         int prbs_errors_before;
+        longint zero_before;
+        longint zero_words;
+        int trimless_before;
+        int trimless;
+        logic [31:0] read_data;
+        bit read_error;
+        int read_waits;
+        bit read_aborted;
+        string outcome;
+
+        // Load trims, so that a write that lands shows on dout
+        load_image(16'h2000);
+        reload_trims(32'h13);
+        old_resumes = resumes;
+        frames_bad_before = frames_bad;
+        prbs_errors_before = prbs_error_total();
+        zero_before = prbs_zero_total();
+        trimless_before = trimless_fields;
+
+        // Issue the write and the reset
+        dither_off_window = 1'b1;
+        trim_loss_open = 1'b1;
+        fork
+            begin
+                apb_access(1'b1, ADDR_CTRL, 32'h44, rdata, error, waits, aborted);
+                completed = $realtime;
+            end
+            begin
+                wait (apb_psel === 1'b1);
+                selected = $realtime;
+                #(delay_ns);
+                asserted = $realtime;
+                fork
+                    core_reset_pulse(32);
+                    begin
+                        #(12.0 * period_ns);
+                        dither_off_window = 1'b0;
+                        trim_loss_open = 1'b0;
+                    end
+                join
+            end
+        join
+
+        // CTRL must read its reset value in either outcome
+        apb_access(1'b0, ADDR_CTRL, 32'h0, read_data, read_error, read_waits, read_aborted);
+        if (read_aborted || (!read_error && read_data != CTRL_RESET) || (read_error && read_data != 32'h0))
+            fail($sformatf("write %0d: first CTRL read after the core reset: data %h, pslverr %0d", index, read_data, read_error));
+        reg_read_retry(ADDR_CTRL, read_data);
+        if (read_data != CTRL_RESET)
+            fail($sformatf("write %0d: CTRL reads %h after the core reset, reset value %h", index, read_data, CTRL_RESET));
+        wait_resume(old_resumes, 3000, $sformatf("output after the core reset of write %0d", index));
+
+        // Sort the write into one of the two outcomes
+        zero_words = prbs_zero_total() - zero_before;
+        trimless = trimless_fields - trimless_before;
+        outcome = "none";
+        if (aborted) begin
+            fail($sformatf("write %0d was aborted", index));
+        end else if (completed < asserted) begin
+            fail($sformatf("write %0d completed before the core reset, so it was not pending", index));
+        end else if (error) begin
+            outcome = "cancelled";
+            cancelled = cancelled + 1;
+            if (zero_words != 0 || trimless != 0)
+                fail($sformatf("write %0d answered with apb_pslverr reached the lanes: %0d zero adc_prbs words, %0d dout fields without trims",
+                               index, zero_words, trimless));
+        end else begin
+            outcome = "performed";
+            performed = performed + 1;
+        end
+        if (frames_bad != frames_bad_before || prbs_error_total() != prbs_errors_before)
+            fail($sformatf("write %0d (%s): dout or adc_prbs wrong around the core reset", index, outcome));
+        phase($sformatf("write %0d, reset %s: rst_core_n %0.3f ns after PSEL, answer %0.3f ns after PSEL with %0d wait states: %s, %0d zero adc_prbs words, %0d dout fields without trims",
+                        index, where, asserted - selected, completed - selected, waits, outcome, zero_words, trimless));
+    endtask
+
+    task automatic run_reset_core();
+        logic [31:0] rdata;
+        bit error;
+        int waits;
+        bit aborted;
+        realtime selected;
+        realtime completed;
+        real span;
+        real latest;
+        int cancelled;
+        int performed;
+        int old_resumes;
         int windows_before;
         int windows_after;
         int updates;
@@ -1760,40 +1930,43 @@ module adccal_tb;
         bit matched;
         lane_phases(1'b0);
         bring_up(32'h13);
-        load_image(16'h3800);
-        reload_trims(32'h13);
 
-        // Write 0x44 to clear DITHER_EN and TRIM_EN. If the cancelled write lands in the core before the reset
-        // reaches it, adc_prbs goes to zero and dout loses its trims for a few cycles, which the checkers see.
-        phase("rst_core_n for 32 core cycles with a CTRL write of 0x44 pending");
-        old_resumes = resumes;
-        frames_bad_before = frames_bad;
-        prbs_errors_before = prbs_errors[0] + prbs_errors[1] + prbs_errors[2] + prbs_errors[3];
+        // Time an undisturbed CTRL write from PSEL to its answer
         fork
             begin
-                apb_access(1'b1, ADDR_CTRL, 32'h44, rdata, error, waits, aborted);
+                apb_access(1'b1, ADDR_CTRL, 32'h13, rdata, error, waits, aborted);
                 completed = $realtime;
             end
             begin
-                wait (apb_penable === 1'b1);
-                #(real'(random_below(8000)) / 1000.0);
-                asserted = $realtime;
-                core_reset_pulse(32);
+                wait (apb_psel === 1'b1);
+                selected = $realtime;
             end
         join
-        if (completed < asserted)
-            fail("the CTRL write completed before the core reset, so the cancel was not exercised");
-        else if (!error)
-            fail("CTRL write pending at the core reset completed without pslverr");
-        apb_access(1'b0, ADDR_CTRL, 32'h0, rdata, error, waits, aborted);
-        if (aborted || (!error && rdata != CTRL_RESET) || (error && rdata != 32'h0))
-            fail($sformatf("first CTRL read after the core reset: data %h, pslverr %0d", rdata, error));
-        reg_read_retry(ADDR_CTRL, rdata);
-        if (rdata != CTRL_RESET)
-            fail($sformatf("CTRL reads %h after the core reset, the cancelled write must not land", rdata));
-        wait_resume(old_resumes, 3000, "output after the first core reset");
-        if (frames_bad != frames_bad_before || prbs_errors[0] + prbs_errors[1] + prbs_errors[2] + prbs_errors[3] != prbs_errors_before)
-            fail("the CTRL write answered with pslverr reached the lanes before the core reset (dout without trims or adc_prbs at zero)");
+        span = completed - selected;
+        latest = span - 15.0;
+        phase($sformatf("CTRL write answered %0.3f ns after PSEL with %0d wait states", span, waits));
+        if (error || aborted || latest < 15.0) begin
+            fail($sformatf("undisturbed CTRL write: pslverr %0d, aborted %0d, %0.3f ns", error, aborted, span));
+            latest = 15.0;
+        end
+
+        // Place the reset in the setup phase, before the core can have seen the request, then late in the wait,
+        // after the core has served it, then early in the access phase, then anywhere. The latest fall leaves
+        // more than one PCLK cycle before the answer of an undisturbed write.
+        phase("CTRL writes of 0x44 with rst_core_n for 32 core cycles at four times");
+        cancelled = 0;
+        performed = 0;
+        pending_write(0, "in the setup phase", 0.5 + real'(random_below(7500)) / 1000.0, cancelled, performed);
+        pending_write(1, "late in the wait", 14.0 + real'(random_below(int'((latest - 14.0) * 1000.0))) / 1000.0,
+                      cancelled, performed);
+        pending_write(2, "early in the access phase", 9.0 + real'(random_below(5000)) / 1000.0, cancelled, performed);
+        pending_write(3, "anywhere", 0.5 + real'(random_below(int'((latest - 0.5) * 1000.0))) / 1000.0,
+                      cancelled, performed);
+        phase($sformatf("pending CTRL writes: %0d cancelled, %0d performed", cancelled, performed));
+        if (cancelled == 0)
+            fail("no pending write was cancelled, so the cancel was not exercised");
+        if (performed == 0)
+            fail("no pending write was performed before the core reset, so that outcome was not exercised");
         reg_write(ADDR_CTRL, 32'h13);
 
         // stale bank words must not survive the next reset
@@ -2390,6 +2563,9 @@ module adccal_tb;
         discriminate_lane = -1;
         discriminate_armed = 1'b0;
         marker_fault_frame = -1;
+        marker_steady_frame = -1;
+        trim_loss_open = 1'b0;
+        trimless_fields = 0;
         align_err_expected = 0;
         resumes = 0;
         resume_cycle = 0;
