@@ -29,6 +29,7 @@ endef
 
 .PHONY: all lane top abstract model bench ci ci-flow check-floorplan
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-place)
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-route $(level)-final) views lane-final top-final
 
 all: top
 
@@ -40,6 +41,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-pdn: build/$(level)/3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/4_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/5_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/5_grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/6_final.odb))
+lane-final: $(LANE)-final
+top-final: $(TOP)-final
 
 # Stages, each reading the database before it
 build/$(LANE)/1_synth.v: $(LANE_RTL)
@@ -63,14 +70,44 @@ build/%/4_place_gp.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(
 build/%/4_place.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) flow/%.cfg.tcl
 	$(call openroad_stage,4_place,place)
 
-# The top reads the lane as a hard block, one timing view per corner, typical for sign-off
-build/$(LANE)/$(LANE).lef: build/$(LANE)/4_place.odb flow/abstract.tcl $(COMMON) flow/$(LANE).cfg.tcl
-	@echo "== $(LANE): abstract and timing views"
+# Clock trees, routing and the final layout, each reading the database before it
+SDC = constraints/%.func.sdc constraints/%.ports.sdc
+build/%/5_cts.odb: build/%/4_place.odb flow/cts.tcl $(COMMON) flow/%.cfg.tcl $(SDC)
+	$(call openroad_stage,5_cts,cts)
+
+build/%/5_grt.odb: build/%/5_cts.odb flow/route.tcl $(COMMON) flow/%.cfg.tcl $(SDC)
+	$(call openroad_stage,5_grt,route,ROUTE_STEP=global)
+
+build/%/5_route.odb: build/%/5_grt.odb flow/route.tcl $(COMMON) flow/%.cfg.tcl $(SDC)
+	$(call openroad_stage,5_route,route,ROUTE_STEP=detailed)
+
+build/%/6_final.odb: build/%/5_route.odb flow/final.tcl $(COMMON) flow/%.cfg.tcl $(SDC)
+	$(call openroad_stage,6_final,final)
+
+# The final stage also writes the GDS, DEF, netlist, parasitics and clock figures
+build/%/6_final.gds build/%/6_final.def build/%/6_final.v build/%/6_final.clocks.tcl: build/%/6_final.odb ;
+
+# The top reads the lane as a hard block: its abstract, one timing view and SPEF per corner, typical for
+# sign-off, its clock insertion and GDS. The constraints of both modes are handed off with them.
+LANE_VIEWS := build/$(LANE)/$(LANE).lef \
+  $(foreach corner,ss tt ff,build/$(LANE)/$(LANE)_$(corner).lib build/$(LANE)/$(LANE)_$(corner).spef) \
+  $(foreach mode,func shift,build/$(LANE)/$(LANE).$(mode).sdc)
+build/$(LANE)/$(LANE).lef: build/$(LANE)/6_final.odb flow/abstract.tcl $(COMMON) flow/$(LANE).cfg.tcl \
+  constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
+	@echo "== $(LANE): abstract, timing views and hand-off constraints"
 	@for corner in ss tt ff; do \
 	  LEVEL=$(LANE) CORNER=$$corner $(OPENROAD) flow/abstract.tcl > build/$(LANE)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 build/$(LANE)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+	@for mode in func shift; do \
+	  LEVEL=$(LANE) MODE=$$mode $(OPENROAD) flow/abstract.tcl > build/$(LANE)/logs/abstract_$$mode.log 2>&1 \
+	    || { tail -20 build/$(LANE)/logs/abstract_$$mode.log; exit 1; }; \
+	done
+$(filter-out %.lef,$(LANE_VIEWS)): build/$(LANE)/$(LANE).lef ;
+views: $(LANE_VIEWS)
 
+build/$(TOP)/5_cts.odb: build/$(LANE)/6_final.clocks.tcl
+build/$(TOP)/6_final.odb: build/$(LANE)/6_final.gds
 build/$(TOP)/2_floorplan.odb: build/$(LANE)/$(LANE).lef
 
 # Checks on a placed database
@@ -115,7 +152,7 @@ bench: $(BENCH)/obj/V$(BENCH_TOP)
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -d "+" | tr " " ","); \
 	  $(BENCH)/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) > "$(BENCH)/$$name.log" 2>&1 < /dev/null; \
-	  if [ "$$(tail -1 "$(BENCH)/$$name.log")" = "BENCH PASS" ]; then \
+	  if [ "$$(grep "^BENCH" "$(BENCH)/$$name.log" | tail -1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "bench: $$name passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "bench: $$name FAILED"; tail -5 "$(BENCH)/$$name.log"; \
@@ -139,4 +176,100 @@ ci:
 	step $(MAKE) --no-print-directory check-floorplan CHECK_ODB=build/$(LANE)/4_place_gp.odb; \
 	for item in "$${failed[@]}"; do echo "ci: failed step: $$item"; done; \
 	echo "ci: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Own checks: what the sign-off command does not measure
+# OWN_STAGE=final judges the final databases, netlists and SPEF, and fails where they are missing.
+# OWN_STAGE=place runs on the placed databases, with netlists and SPEF estimated from placement and ideal clocks in the flat view.
+OWN_STAGE ?= final
+OWN := build/own-checks
+ifeq ($(OWN_STAGE),place)
+OWN_LANE_ODB ?= build/$(LANE)/4_place.odb
+OWN_TOP_ODB ?= build/$(TOP)/4_place.odb
+OWN_LANE_NETLIST ?= $(OWN)/netlists/$(LANE).v
+OWN_TOP_NETLIST ?= $(OWN)/netlists/$(TOP).v
+OWN_LANE_SPEF ?= $(OWN)/netlists/$(LANE)_{corner}.spef
+OWN_TOP_SPEF ?= $(OWN)/netlists/$(TOP)_{corner}.spef
+OWN_LANE_ODB_SPEF ?= estimate
+OWN_TOP_ODB_SPEF ?= estimate
+OWN_CLOCKS ?= ideal
+OWN_VIEWS := own-placed-views
+else
+OWN_LANE_ODB ?= build/$(LANE)/6_final.odb
+OWN_TOP_ODB ?= build/$(TOP)/6_final.odb
+OWN_LANE_NETLIST ?= build/$(LANE)/6_final.v
+OWN_TOP_NETLIST ?= build/$(TOP)/6_final.v
+OWN_LANE_SPEF ?= build/$(LANE)/6_final_{corner}.spef
+OWN_TOP_SPEF ?= build/$(TOP)/6_final_{corner}.spef
+OWN_LANE_ODB_SPEF ?= $(OWN_LANE_SPEF)
+OWN_TOP_ODB_SPEF ?= $(OWN_TOP_SPEF)
+OWN_CLOCKS ?= propagated
+OWN_VIEWS :=
+endif
+OWN_CHECKS := slvt_share utilization clock_report gray_report flat_timing latency_sim scan_shift_sim reset_xsim
+
+.PHONY: own-checks own-checks-test own-placed-views
+
+# The placed databases are read as they stand, never rebuilt from here
+own-placed-views:
+	@scripts/placed_views.sh
+
+# Each check runs even after an earlier one failed; its full output is in build/own-checks/NAME.log
+own-checks: $(OWN_VIEWS)
+	@mkdir -p $(OWN); \
+	passed=0; failed=(); \
+	check() { \
+	  name=$$1; shift; echo "== own-checks: $$name"; \
+	  "$$@" > $(OWN)/$$name.log 2>&1; status=$$?; \
+	  grep "^$$name:" $(OWN)/$$name.log; \
+	  if [ $$status -eq 0 ] && [ "$$(grep "^$$name: \(PASS\|FAIL\)" $(OWN)/$$name.log | tail -1)" = "$$name: PASS" ]; then \
+	    passed=$$((passed + 1)); else failed+=("$$name"); fi; \
+	}; \
+	check slvt_share env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) $(OPENROAD) scripts/slvt_share.tcl; \
+	check utilization env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) $(OPENROAD) scripts/utilization.tcl; \
+	check clock_report $(PYTHON) scripts/clock_report.py --lane-odb $(OWN_LANE_ODB) --top-odb $(OWN_TOP_ODB) \
+	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-spef "$(OWN_TOP_ODB_SPEF)"; \
+	check gray_report env CLOCKS=$(OWN_CLOCKS) $(PYTHON) scripts/gray_report.py --lane-odb $(OWN_LANE_ODB) \
+	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-netlist $(OWN_TOP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
+	  --top-spef "$(OWN_TOP_SPEF)" --flat-lane-spef "$(OWN_LANE_SPEF)"; \
+	check flat_timing env CLOCKS=$(OWN_CLOCKS) $(PYTHON) scripts/flat_timing.py --top-netlist $(OWN_TOP_NETLIST) \
+	  --lane-netlist $(OWN_LANE_NETLIST) --top-spef "$(OWN_TOP_SPEF)" --lane-spef "$(OWN_LANE_SPEF)"; \
+	check latency_sim $(PYTHON) scripts/latency_sim.py --threads $(THREADS); \
+	check scan_shift_sim $(PYTHON) scripts/scan_shift_sim.py --lane-odb $(OWN_LANE_ODB) --top-odb $(OWN_TOP_ODB) \
+	  --threads $(THREADS); \
+	check reset_xsim $(PYTHON) scripts/reset_xsim.py; \
+	for name in "$${failed[@]}"; do echo "own-checks: failed: $$name"; done; \
+	echo "own-checks: $$passed passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ]
+
+# Every check must fail on its bad input
+own-checks-test:
+	@mkdir -p $(OWN); \
+	passed=0; failed=(); \
+	for name in $(OWN_CHECKS); do \
+	  echo "== own-checks-test: $$name"; \
+	  if scripts/test_$$name.sh > $(OWN)/test_$$name.log 2>&1; then passed=$$((passed + 1)); else failed+=("$$name"); fi; \
+	  grep "^test_$$name:\|passed, .* failed$$" $(OWN)/test_$$name.log; \
+	done; \
+	for name in "$${failed[@]}"; do echo "own-checks-test: failed: $$name"; done; \
+	echo "own-checks-test: $$passed passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ]
+
+# Full sign-off run
+# Both levels are rebuilt from the sources to GDS, then the sign-off command and the own checks run.
+# It takes hours, so it stays out of CI; each step runs even after an earlier one failed.
+.PHONY: signoff
+signoff:
+	@rm -rf build/$(LANE) build/$(TOP) build/signoff build/own-checks
+	@failed=(); \
+	steps=0; \
+	step() { steps=$$((steps + 1)); echo "== signoff: $$*"; "$$@" || { echo "signoff: failed: $$*"; failed+=("$$*"); }; }; \
+	step $(MAKE) --no-print-directory $(TOP)-final views THREADS=$(THREADS); \
+	step signoff run signoff/$(LANE).toml --record; \
+	step signoff run signoff/$(TOP).toml --record; \
+	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \
+	step $(MAKE) --no-print-directory own-checks-test THREADS=$(THREADS); \
+	for item in "$${failed[@]}"; do echo "signoff: failed step: $$item"; done; \
+	echo "signoff: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

@@ -63,10 +63,11 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Scan
 for {set lane 0} {$lane < 4} {incr lane} {
-    set_input_delay -clock LCLK$lane -max [expr {0.4 * $lane_period}] [get_ports "scan_in\[[expr {2 * $lane}]\]"]
-    set_input_delay -clock LCLK$lane -min 0 [get_ports "scan_in\[[expr {2 * $lane}]\]"]
-    set_output_delay -clock LCLK$lane -max [expr {0.4 * $lane_period}] [get_ports "scan_out\[[expr {2 * $lane}]\]"]
-    set_output_delay -clock LCLK$lane -min 0 [get_ports "scan_out\[[expr {2 * $lane}]\]"]
+    set lane_outside [at_mean_arrival LCLK$lane]
+    set_input_delay {*}$lane_outside -max [expr {0.4 * $lane_period}] [get_ports "scan_in\[[expr {2 * $lane}]\]"]
+    set_input_delay {*}$lane_outside -min 0 [get_ports "scan_in\[[expr {2 * $lane}]\]"]
+    set_output_delay {*}$lane_outside -max [expr {0.4 * $lane_period}] [get_ports "scan_out\[[expr {2 * $lane}]\]"]
+    set_output_delay {*}$lane_outside -min 0 [get_ports "scan_out\[[expr {2 * $lane}]\]"]
 }
 set core_chains [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8]}]
 set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $core_chains

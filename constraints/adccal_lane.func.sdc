@@ -55,10 +55,11 @@ set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_in
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[1]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock LCLK -max [expr {0.4 * $lane_period}] [get_ports {scan_in[0]}]
-set_input_delay -clock LCLK -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock LCLK -max [expr {0.4 * $lane_period}] [get_ports {scan_out[0]}]
-set_output_delay -clock LCLK -min 0 [get_ports {scan_out[0]}]
+set lane_outside [at_mean_arrival LCLK]
+set_input_delay {*}$lane_outside -max [expr {0.4 * $lane_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$lane_outside -max [expr {0.4 * $lane_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$lane_outside -min 0 [get_ports {scan_out[0]}]
 
 # Crossings
 set first_stages [get_pins *stage_first*/D]

@@ -50,3 +50,33 @@ set m6_m7_cut_pitch {0.34 0.08}
 set place_density 0.5
 set hold_margin_ps 10
 set setup_margin_ps 0
+
+# cts
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set delay_buffer BUFx2_ASAP7_75t_L
+
+# Scan paths between clock gates' subtrees lose about 8 ps of hold to the derates once the tree is built,
+# so most of them need a hold buffer to keep the 10 ps margin.
+set hold_buffer_percent 40
+set core_clock CLK_CORE
+set core_clock_port clk_core
+set capture_clock ""
+
+# Every CLK_CORE register, SRAM clock pin and lane register arrives this late, to match the downconverter
+set core_insertion_ps 595
+set sram_clock_pins {clk wclk rclk}
+set lane_core_clock_pins {clk_core}
+set lane_clock_buffer BUFx8_ASAP7_75t_L
+set buffered_clock_ports {lclk0 lclk1 lclk2 lclk3}
+
+# route
+set route_adjustment 0.25
+set route_iterations 64
+
+# final
+# Fill and decap masters without their flavour, which filler_placement needs for every flavour in the rows
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set supply_volts 0.63

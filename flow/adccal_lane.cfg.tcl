@@ -52,3 +52,37 @@ set place_density 0.64
 # Hold inside the lane reads a few ps worse in flat timing of the whole chip, so the lane keeps a margin.
 set hold_margin_ps 10
 set setup_margin_ps 0
+
+# cts
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set delay_buffer BUFx2_ASAP7_75t_L
+
+# Scan paths between clock gates' subtrees lose about 8 ps of hold to the derates once the tree is built,
+# so most of them need a hold buffer to keep the 10 ps margin.
+set hold_buffer_percent 40
+set core_clock CLK_CORE
+set core_clock_port clk_core
+set sram_clock_pins {}
+set lane_core_clock_pins {}
+set buffered_clock_ports {}
+set lane_clock_buffer BUFx8_ASAP7_75t_L
+
+# Converter input registers on a branch of their own, arriving ahead of the rest of LCLK
+# The lead cuts the hold padding on the converter inputs and stays inside the 80 ps skew.
+set capture_clock LCLK
+set capture_flops {^rx\.}
+set capture_group_size 16
+set capture_leaf_buffer BUFx6f_ASAP7_75t_L
+set capture_lead_ps 45
+
+# route
+set route_adjustment 0.25
+set route_iterations 64
+
+# final
+# Fill and decap masters without their flavour, which filler_placement needs for every flavour in the rows
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set supply_volts 0.63

@@ -103,3 +103,116 @@ proc check_supplies {} {
 proc stage_seconds {} {
   return [expr {[clock seconds] - $::stage_start}]
 }
+
+# Slack and total negative slack at one corner, in ps
+proc worst_slack_ps {corner side} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+
+proc total_slack_ps {corner side} {
+  return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e12}]
+}
+
+# Rising clock arrival of a clock at a pin and corner, midway between early and late, in ps
+proc clock_arrival_ps {pin corner {clock ""}} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] eq $corner && [string match "*(clock prop)*" $tag]
+          && ($clock eq "" || [lindex $tag 3] eq $clock)} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {$times eq "" && $clock ne ""} {
+    return ""
+  }
+  if {$times eq ""} {
+    error "no propagated clock arrival at [get_full_name $pin] for $corner"
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  return [expr {($low + $high) / 2 * 1e12}]
+}
+
+# Clock pins of the registers and macros on a clock, clock gates left out
+proc clock_sink_pins {clock {kind all}} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set macro [$master isBlock]
+    if {($kind eq "registers" && $macro) || ($kind eq "macros" && !$macro)} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Minimum, mean and maximum clock arrival over pins, in ps
+proc arrival_range {pins corner {clock ""}} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    lappend times {*}[clock_arrival_ps $pin $corner $clock]
+  }
+  if {$times eq ""} {
+    error "no propagated arrival of $clock at $corner on [llength $pins] pins"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+# Write one line per clock and corner with its insertion and skew
+proc report_clock_insertion {channel} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [clock_sink_pins $clock]
+    if {$pins eq ""} continue
+    foreach corner $::corners {
+      lassign [arrival_range $pins $corner $name] low mean high
+      puts $channel [format "clock %s %s: %d pins, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
+        $name $corner [llength $pins] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+}
+
+# Write worst and total slack at both corners
+proc report_slack {channel} {
+  foreach corner $::corners {
+    foreach side {max min} {
+      set kind [dict get {max setup min hold} $side]
+      puts $channel [format "%s %s: wns %.1f ps, tns %.1f ps" $kind $corner \
+        [worst_slack_ps $corner $side] [total_slack_ps $corner $side]]
+    }
+  }
+}
+
+# Write cell count, standard cell area and utilisation outside the blocks
+proc report_area {channel} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set block_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set size [expr {[$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set block_area [expr {$block_area + $size}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $block_area}]
+  puts $channel [format "cells %d, area %.1f um2, utilisation %.1f%% of the core outside blocks" \
+    $cells $area [expr {100.0 * $area / $free}]]
+}
