@@ -166,8 +166,8 @@ ci:
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== ci: $$*"; "$$@" || { echo "ci: failed: $$*"; failed+=("$$*"); }; }; \
-	step signoff run signoff/$(LANE).toml --only lock,design,bench,mutants; \
-	step signoff run signoff/$(TOP).toml --only lock,design,bench,mutants; \
+	step signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage; \
+	step signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage; \
 	step $(PYTHON) -m pytest -q tests; \
 	step $(MAKE) --no-print-directory ci-flow; \
 	step signoff run signoff/$(LANE).toml --early build/$(LANE)/4_place_gp.odb; \

@@ -18,6 +18,17 @@ check_placement
 global_connect
 check_supplies
 
+# Rename inner nets that carry a port's name without reaching the port
+# Scan stitching leaves the tie net of an RTL scan output under that output's name, and the netlist
+# writer would then print the port for it.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  set name [$net getName]
+  $net rename ${name}_inner
+  puts "final: net $name renamed ${name}_inner"
+}
+
 # Save the database, DEF and netlist
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
