@@ -3,8 +3,9 @@ Runs
 
 Each row is one build of a level from the commit named, with 8 threads. WNS
 and TNS are setup at the SS corner, hold is the worst hold slack at FF, all
-with ideal clocks until the clock tree exists. Overflow and DRC count are
-given once routing exists. A record of each run that decided something is
+with ideal clocks until the clock tree exists and with extracted parasitics
+and propagated clocks after routing. Overflow is that of global routing and
+the DRC count that of the router and the kit's deck. A record of each run that decided something is
 beside this table.
 
 .. list-table::
@@ -100,3 +101,23 @@ beside this table.
      - not routed
      - not routed
      - 2682 cells, die 433.7 x 136.1
+   * - r05
+     - e29267a
+     - adccal_lane
+     - sign-off (SIGNOFF PASS)
+     - +18.4 (all groups, extracted)
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 3392.8 um2 of cells, 20,610 cells, 69.4%
+   * - r06
+     - e29267a
+     - adccal
+     - sign-off (SIGNOFF FAIL: slack, clocks, ir)
+     - -4.0 (three SRAM write-data endpoints)
+     - -4.3
+     - -10.4
+     - 0
+     - 0
+     - 3641.8 um2 of cells, 31,205 cells, 51.6% with the macros

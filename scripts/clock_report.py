@@ -4,44 +4,28 @@
 import argparse
 import os
 import statistics
-import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sessions import ROOT, failures, results, run_sessions
+from own_check import ROOT, Check, add_view, results, session_problem
 
-NAME = "clock_report"
 CORNERS = ("ss", "ff")
 LANES = 4
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check("clock_report")
 
 
 def read_sinks(path):
     sinks = []
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if len(words) != 4:
-                fail(f"unparsed line in {path}: {line.strip()!r}")
-            clock, pin, early, late = words
-            sinks.append((clock, pin, (float(early) + float(late)) / 2))
+    for match in check.read_lines(path, r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)"):
+        clock, pin, early, late = match.groups()
+        sinks.append((clock, pin, (float(early) + float(late)) / 2))
     return sinks
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lane-odb", default=os.environ.get("LANE_ODB", "build/adccal_lane/6_final.odb"))
-    parser.add_argument("--top-odb", default=os.environ.get("TOP_ODB", "build/adccal/6_final.odb"))
-    parser.add_argument("--lane-spef", default=os.environ.get("LANE_SPEF", "build/adccal_lane/6_final_{corner}.spef"),
-                        help="SPEF per corner ({corner} is replaced), or estimate")
-    parser.add_argument("--top-spef", default=os.environ.get("TOP_SPEF", "build/adccal/6_final_{corner}.spef"))
+    add_view(parser, "lane-odb")
+    add_view(parser, "top-odb")
+    add_view(parser, "lane-spef", help="SPEF per corner ({corner} is replaced), or estimate")
+    add_view(parser, "top-spef")
     parser.add_argument("--core-insertion", type=float, default=595.0)
     parser.add_argument("--core-skew", type=float, default=100.0)
     parser.add_argument("--lane-insertion", type=float, default=350.0)
@@ -58,13 +42,14 @@ def main():
                          {"LEVEL": level, "ODB": odb, "CORNER": corner, "SPEF": spef.format(corner=corner),
                           "OUT": os.path.join(out, f"{level}_{corner}.sinks")},
                          os.path.join(out, f"{level}_{corner}.log")))
-    outcome = run_sessions(NAME, jobs)
+    outcome = check.run_sessions(jobs)
     for tag, (status, lines) in sorted(outcome.items()):
-        if status != 0 or not results(lines):
-            fail(f"{tag}: " + ("; ".join(failures(lines)) or f"session ended with exit {status}"))
+        problem = session_problem(tag, status, lines)
+        if problem:
+            check.fail(problem)
         fanout = int(results(lines)[0][3])
         if fanout > 64:
-            say(f"{tag}: a clock net drives {fanout} pins, so this database has no clock tree")
+            check.say(f"{tag}: a clock net drives {fanout} pins, so this database has no clock tree")
 
     # Each lane's sinks at the arrival of its clock pin in the top
     # Insertion is judged at SS, where the tree is balanced to 595 ps; the tolerance is half the
@@ -83,13 +68,13 @@ def main():
             if pin.startswith("u_lane"):
                 continue
             if clock not in domains:
-                fail(f"top sink {pin} on unexpected clock {clock}")
+                check.fail(f"top sink {pin} on unexpected clock {clock}")
             domains[clock].append((pin, latency))
         for lane_index in range(LANES):
             for lane_clock, top_clock, port in (("CLK_CORE", "CLK_CORE", "clk_core"), ("LCLK", f"LCLK{lane_index}", "lclk")):
                 key = f"u_lane{lane_index}/{port}"
                 if key not in entry:
-                    fail(f"no clock arrival at {key} in the top at {corner}")
+                    check.fail(f"no clock arrival at {key} in the top at {corner}")
                 for clock, pin, latency in lane:
                     if clock == lane_clock:
                         domains[top_clock].append((f"u_lane{lane_index}/{pin}", entry[key] + latency))
@@ -109,17 +94,17 @@ def main():
             earliest = min(sinks, key=lambda sink: sink[1])[0]
             latest = max(sinks, key=lambda sink: sink[1])[0]
             summary.append((clock, corner, len(values), low, mean, high, skew))
-            say(f"{clock} {corner}: {len(values)} sinks, insertion {low:.1f} to {high:.1f} ps (mean {mean:.1f}), "
-                f"skew {skew:.1f} ps, earliest {earliest}, latest {latest}")
+            check.say(f"{clock} {corner}: {len(values)} sinks, insertion {low:.1f} to {high:.1f} ps "
+                      f"(mean {mean:.1f}), skew {skew:.1f} ps, earliest {earliest}, latest {latest}")
             if clock == "PCLK":
                 continue
             if clock == "CLK_CORE":
                 if skew > args.core_skew:
                     problems.append(f"CLK_CORE skew {skew:.1f} ps at {corner}, over {args.core_skew:g}")
                 if corner == "ss":
-                    say(f"CLK_CORE ss: mean deviation {mean - args.core_insertion:+.1f} ps from "
-                        f"{args.core_insertion:g} ps, sinks {low - args.core_insertion:+.1f} to "
-                        f"{high - args.core_insertion:+.1f} ps, tolerance +/-{tolerance:g} ps")
+                    check.say(f"CLK_CORE ss: mean deviation {mean - args.core_insertion:+.1f} ps from "
+                              f"{args.core_insertion:g} ps, sinks {low - args.core_insertion:+.1f} to "
+                              f"{high - args.core_insertion:+.1f} ps, tolerance +/-{tolerance:g} ps")
                     if low < args.core_insertion - tolerance or high > args.core_insertion + tolerance:
                         problems.append(f"CLK_CORE insertion {low:.1f} to {high:.1f} ps at ss, outside "
                                         f"{args.core_insertion:g} +/- {tolerance:g}")
@@ -129,12 +114,10 @@ def main():
                 if skew > args.lane_skew:
                     problems.append(f"{clock} skew {skew:.1f} ps at {corner}, over {args.lane_skew:g}")
 
-    print(f"{NAME}: {'clock':<9} {'corner':<6} {'sinks':>6} {'min ps':>8} {'mean ps':>8} {'max ps':>8} {'skew ps':>8}")
+    check.say(f"{'clock':<9} {'corner':<6} {'sinks':>6} {'min ps':>8} {'mean ps':>8} {'max ps':>8} {'skew ps':>8}")
     for clock, corner, count, low, mean, high, skew in summary:
-        print(f"{NAME}: {clock:<9} {corner:<6} {count:6d} {low:8.1f} {mean:8.1f} {high:8.1f} {skew:8.1f}")
-    if problems:
-        fail("; ".join(problems[:6]))
-    print(f"{NAME}: PASS")
+        check.say(f"{clock:<9} {corner:<6} {count:6d} {low:8.1f} {mean:8.1f} {high:8.1f} {skew:8.1f}")
+    check.finish(problems, most=6)
 
 
 if __name__ == "__main__":

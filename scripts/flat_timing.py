@@ -3,32 +3,20 @@
 
 import argparse
 import os
-import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sessions import ROOT, failures, results, run_sessions
+from own_check import ROOT, Check, add_view, session_rows
 
-NAME = "flat_timing"
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check("flat_timing")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-netlist", default=os.environ.get("TOP_NETLIST", "build/adccal/6_final.v"))
-    parser.add_argument("--lane-netlist", default=os.environ.get("LANE_NETLIST", "build/adccal_lane/6_final.v"))
-    parser.add_argument("--top-spef", default=os.environ.get("TOP_SPEF", "build/adccal/6_final_{corner}.spef"),
-                        help="SPEF per corner ({corner} is replaced), or none")
-    parser.add_argument("--lane-spef", default=os.environ.get("LANE_SPEF", "build/adccal_lane/6_final_{corner}.spef"))
+    add_view(parser, "top-netlist")
+    add_view(parser, "lane-netlist")
+    add_view(parser, "top-spef", help="SPEF per corner ({corner} is replaced), or none")
+    add_view(parser, "lane-spef")
     parser.add_argument("--min-slack", type=float, default=0.0, help="least slack in ps")
     parser.add_argument("--out", default="build/own-checks/flat_timing")
     args = parser.parse_args()
@@ -43,25 +31,19 @@ def main():
                           "LANE_NETLIST": args.lane_netlist, "TOP_SPEF": args.top_spef.format(corner=corner),
                           "LANE_SPEF": args.lane_spef.format(corner=corner), "OUT": out},
                          os.path.join(out, f"{mode}_{corner}.log")))
-    outcome = run_sessions(NAME, jobs)
+    outcome = check.run_sessions(jobs)
 
     problems = []
-    print(f"{NAME}: {'mode':<6} {'corner':<6} {'setup ps':>9} {'hold ps':>9}")
-    for tag, (status, lines) in sorted(outcome.items()):
-        rows = results(lines)
-        if status != 0 or not rows:
-            problems.append(f"{tag}: " + ("; ".join(failures(lines)) or f"session ended with exit {status}"))
-            continue
+    check.say(f"{'mode':<6} {'corner':<6} {'setup ps':>9} {'hold ps':>9}")
+    for rows in session_rows(outcome, problems):
         mode, corner, _, setup, _, hold = rows[0]
         setup, hold = float(setup), float(hold)
-        print(f"{NAME}: {mode:<6} {corner:<6} {setup:9.1f} {hold:9.1f}")
+        check.say(f"{mode:<6} {corner:<6} {setup:9.1f} {hold:9.1f}")
         for kind, slack in (("setup", setup), ("hold", hold)):
             if slack < args.min_slack:
                 problems.append(f"{kind} {slack:.1f} ps in {mode} at {corner}")
-    say(f"paths in {args.out}/MODE_CORNER.txt, least slack allowed {args.min_slack:g} ps")
-    if problems:
-        fail("; ".join(problems))
-    print(f"{NAME}: PASS")
+    check.say(f"paths in {args.out}/MODE_CORNER.txt, least slack allowed {args.min_slack:g} ps")
+    check.finish(problems)
 
 
 if __name__ == "__main__":

@@ -5,22 +5,11 @@ import argparse
 import glob
 import os
 import re
-import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sessions import ROOT, failures, results, run_sessions
+from own_check import ROOT, Check, add_view, session_rows
 
-NAME = "gray_report"
 CORNERS = ("ss", "ff")
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check("gray_report")
 
 
 # Multi-bit synchronizers in the RTL, each of which must carry a Gray code
@@ -39,14 +28,12 @@ def rtl_buses():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lane-odb", default=os.environ.get("LANE_ODB", "build/adccal_lane/6_final.odb"))
-    parser.add_argument("--lane-spef", default=os.environ.get("LANE_SPEF", "build/adccal_lane/6_final_{corner}.spef"),
-                        help="SPEF per corner ({corner} is replaced), or estimate")
-    parser.add_argument("--top-netlist", default=os.environ.get("TOP_NETLIST", "build/adccal/6_final.v"))
-    parser.add_argument("--lane-netlist", default=os.environ.get("LANE_NETLIST", "build/adccal_lane/6_final.v"))
-    parser.add_argument("--top-spef", default=os.environ.get("TOP_SPEF", "build/adccal/6_final_{corner}.spef"),
-                        help="SPEF per corner, or none")
-    parser.add_argument("--flat-lane-spef", default=os.environ.get("FLAT_LANE_SPEF", "build/adccal_lane/6_final_{corner}.spef"))
+    add_view(parser, "lane-odb")
+    add_view(parser, "lane-spef", help="SPEF per corner ({corner} is replaced), or estimate")
+    add_view(parser, "top-netlist")
+    add_view(parser, "lane-netlist")
+    add_view(parser, "top-spef", help="SPEF per corner, or none")
+    add_view(parser, "flat-lane-spef", view="lane-spef")
     parser.add_argument("--max-spread", type=float, default=120.0)
     parser.add_argument("--max-launch", type=float, default=750.0)
     parser.add_argument("--out", default="build/own-checks/gray_report")
@@ -55,14 +42,14 @@ def main():
     # Gray buses in the RTL
     buses = rtl_buses()
     if not buses:
-        fail("no multi-bit synchronizer in rtl/")
+        check.fail("no multi-bit synchronizer in rtl/")
     for module, instance, data, width in buses:
-        say(f"RTL: {module}.{instance} takes {data}, {width} bits")
+        check.say(f"RTL: {module}.{instance} takes {data}, {width} bits")
         if "gray" not in data.lower():
-            fail(f"{module}.{instance} synchronizes {data}, which is not a Gray-coded bus")
+            check.fail(f"{module}.{instance} synchronizes {data}, which is not a Gray-coded bus")
     in_lane = sum(1 for module, *_ in buses if module.startswith("lane_") or module == "adccal_lane")
     at_top = len(buses) - in_lane
-    say(f"{in_lane} bus(es) inside each lane, {at_top} in the top's own logic, so {4 * in_lane + at_top} flat")
+    check.say(f"{in_lane} bus(es) inside each lane, {at_top} in the top's own logic, so {4 * in_lane + at_top} flat")
 
     out = os.path.join(ROOT, args.out)
     os.makedirs(out, exist_ok=True)
@@ -78,30 +65,25 @@ def main():
                      {"CORNER": corner, "MODE": "func", "TOP_NETLIST": args.top_netlist,
                       "LANE_NETLIST": args.lane_netlist, "TOP_SPEF": args.top_spef.format(corner=corner),
                       "LANE_SPEF": args.flat_lane_spef.format(corner=corner), "VIEW": f"adccal_{corner}",
-                      "OUT": os.path.join(out, f"adccal_{corner}.txt"), "CHECK": NAME,
+                      "OUT": os.path.join(out, f"adccal_{corner}.txt"), "CHECK": check.name,
                       "EXPECTED_BUSES": str(4 * in_lane + at_top), "STAGE_PATTERN": "*stage_first* */*stage_first*"},
                      os.path.join(out, f"adccal_{corner}.log")))
-    outcome = run_sessions(NAME, jobs)
+    outcome = check.run_sessions(jobs)
 
     # Judge every bus at every corner
     problems = []
-    print(f"{NAME}: {'view':<16} {'bus':<42} {'spread ps':>10} {'launch ps':>10}")
-    for tag, (status, lines) in sorted(outcome.items()):
-        rows = results(lines)
-        if status != 0 or not rows:
-            problems.append(f"{tag}: " + ("; ".join(failures(lines)) or f"session ended with exit {status}"))
-            continue
+    check.say(f"{'view':<16} {'bus':<42} {'spread ps':>10} {'launch ps':>10}")
+    for rows in session_rows(outcome, problems):
         for view, bus, spread, launch in rows:
             spread, launch = float(spread), float(launch)
-            print(f"{NAME}: {view:<16} {bus:<42} {spread:10.1f} {launch:10.1f}")
+            check.say(f"{view:<16} {bus:<42} {spread:10.1f} {launch:10.1f}")
             if spread > args.max_spread:
                 problems.append(f"{view} {bus} spread {spread:.1f} ps over {args.max_spread:g}")
             if launch > args.max_launch:
                 problems.append(f"{view} {bus} launch {launch:.1f} ps over {args.max_launch:g}")
-    say(f"reports in {args.out}/LEVEL_CORNER.txt; limits {args.max_spread:g} ps spread, {args.max_launch:g} ps launch")
-    if problems:
-        fail("; ".join(problems[:6]))
-    print(f"{NAME}: PASS")
+    check.say(f"reports in {args.out}/LEVEL_CORNER.txt; limits {args.max_spread:g} ps spread, "
+              f"{args.max_launch:g} ps launch")
+    check.finish(problems, most=6)
 
 
 if __name__ == "__main__":

@@ -7,21 +7,12 @@ import json
 import os
 import re
 import subprocess
-import sys
 
-NAME = "latency_sim"
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from own_check import ROOT, Check
+
 RUNS = {"latency": "+test=latency", "skew": "+test=skew"}
 LANES = 4
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check("latency_sim")
 
 
 def bench_sources(design):
@@ -29,7 +20,7 @@ def bench_sources(design):
     for pattern in design["files"] + ["macros/*.v"] + design["bench"]["files"]:
         found = sorted(glob.glob(os.path.join(ROOT, pattern)))
         if not found:
-            fail(f"no file matches {pattern}")
+            check.fail(f"no file matches {pattern}")
         files += found
     return files
 
@@ -40,33 +31,33 @@ def build(design, work, threads):
     sources = bench_sources(design)
     newest = max(os.path.getmtime(path) for path in sources + [os.path.join(ROOT, "design.json")])
     if os.path.exists(binary) and os.path.getmtime(binary) > newest:
-        say(f"bench binary {os.path.relpath(binary, ROOT)} is up to date")
+        check.say(f"bench binary {os.path.relpath(binary, ROOT)} is up to date")
         return binary
-    say(f"building {top} with Verilator, {len(sources)} sources")
+    check.say(f"building {top} with Verilator, {len(sources)} sources")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top,
                "-Wno-fatal", "--timescale", "1ns/1ps", "-Mdir", os.path.join(work, "obj")] + sources
     with open(os.path.join(work, "build.log"), "w") as log:
         status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.exists(binary):
-        fail(f"Verilator build failed (exit {status}), see {os.path.relpath(work, ROOT)}/build.log")
+        check.fail(f"Verilator build failed (exit {status}), see {os.path.relpath(work, ROOT)}/build.log")
     return binary
 
 
 def run(binary, name, plusargs, period, work):
     log_path = os.path.join(work, f"{name}.log")
-    say(f"running {plusargs} +period_ns={period}")
+    check.say(f"running {plusargs} +period_ns={period}")
     with open(log_path, "w") as log:
         status = subprocess.run([binary] + plusargs.split() + [f"+period_ns={period}"], cwd=ROOT,
                                 stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
                                 timeout=600).returncode
-    say(f"{name} run finished with exit {status}")
+    check.say(f"{name} run finished with exit {status}")
     return log_path
 
 
 # Read one run's figures and verdict
 def figures(log_path, prefix):
     if not os.path.exists(log_path):
-        fail(f"no log {log_path}")
+        check.fail(f"no log {log_path}")
     with open(log_path) as log:
         lines = log.read().splitlines()
     values = {}
@@ -75,13 +66,13 @@ def figures(log_path, prefix):
             continue
         match = re.fullmatch(r"FIGURE (\w+) (-?[0-9.]+)", line.strip())
         if not match:
-            fail(f"unparsed figure line in {os.path.basename(log_path)}: {line!r}")
+            check.fail(f"unparsed figure line in {os.path.basename(log_path)}: {line!r}")
         values[match.group(1)] = float(match.group(2))
     lanes = []
     for lane in range(LANES):
         key = f"{prefix}latency_lane{lane}"
         if key not in values:
-            fail(f"{os.path.basename(log_path)} prints no {key}")
+            check.fail(f"{os.path.basename(log_path)} prints no {key}")
         lanes.append(values[key])
     # Verilator prints its own summary after $finish, so the verdict is the last bench line.
     verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
@@ -106,18 +97,17 @@ def main():
     period = design["clocks"][0]["period_ns"]
     for plusargs in RUNS.values():
         if plusargs not in design["bench"]["plusargs"]:
-            fail(f"design.json has no bench run {plusargs}")
+            check.fail(f"design.json has no bench run {plusargs}")
 
     # Build and run, or take earlier logs
     if args.logs:
         work = args.logs
-        say(f"judging the logs in {work}")
+        check.say(f"judging the logs in {work}")
         logs = {name: os.path.join(work, f"{name}.log") for name in RUNS}
     else:
         work = args.work
         os.makedirs(work, exist_ok=True)
-        if subprocess.run(["which", "verilator"], capture_output=True).returncode != 0:
-            fail("verilator is not on PATH")
+        check.require_tools("verilator")
         binary = build(design, work, args.threads)
         logs = {name: run(binary, name, plusargs, period, work) for name, plusargs in RUNS.items()}
 
@@ -125,9 +115,9 @@ def main():
     problems = []
     same, same_verdict = figures(logs["latency"], "")
     skewed, skewed_verdict = figures(logs["skew"], "skew_")
-    print(f"{NAME}: {'run':<8} {'lane 0':>8} {'lane 1':>8} {'lane 2':>8} {'lane 3':>8}  verdict")
+    check.say(f"{'run':<8} {'lane 0':>8} {'lane 1':>8} {'lane 2':>8} {'lane 3':>8}  verdict")
     for name, lanes, verdict in (("latency", same, same_verdict), ("skew", skewed, skewed_verdict)):
-        print(f"{NAME}: {name:<8} " + " ".join(f"{value:8.2f}" for value in lanes) + f"  {verdict}")
+        check.say(f"{name:<8} " + " ".join(f"{value:8.2f}" for value in lanes) + f"  {verdict}")
         if verdict != "BENCH PASS":
             problems.append(f"{name} run ends with '{verdict}'")
         for lane, value in enumerate(lanes):
@@ -136,14 +126,12 @@ def main():
             elif value > args.limit:
                 problems.append(f"{name} lane {lane} latency {value:.2f} over {args.limit:g} core cycles")
     spread = max(same) - min(same)
-    say(f"no skew: lanes within {spread:.2f} core cycles (tolerance {args.tolerance:g})")
+    check.say(f"no skew: lanes within {spread:.2f} core cycles (tolerance {args.tolerance:g})")
     if spread > args.tolerance:
         problems.append(f"lane latencies differ by {spread:.2f} core cycles with no skew")
-    say(f"skew of -2, 0, 0, +2 lane cycles: worst lane {max(skewed):.2f} core cycles, limit {args.limit:g}")
+    check.say(f"skew of -2, 0, 0, +2 lane cycles: worst lane {max(skewed):.2f} core cycles, limit {args.limit:g}")
 
-    if problems:
-        fail("; ".join(problems))
-    print(f"{NAME}: PASS")
+    check.finish(problems)
 
 
 if __name__ == "__main__":

@@ -6,19 +6,11 @@ import glob
 import os
 import re
 import subprocess
-import sys
+
+from own_check import ROOT, Check
 
 NAME = "reset_xsim"
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check(NAME)
 
 
 def main():
@@ -27,31 +19,29 @@ def main():
     parser.add_argument("--work", default="build/own-checks/reset_xsim")
     args = parser.parse_args()
 
-    for tool in ("iverilog", "vvp"):
-        if subprocess.run(["which", tool], capture_output=True).returncode != 0:
-            fail(f"{tool} is not on PATH")
+    check.require_tools("iverilog", "vvp")
     work = os.path.join(ROOT, args.work)
     os.makedirs(work, exist_ok=True)
     sources = sorted(glob.glob(os.path.join(ROOT, "rtl/*.v"))) + sorted(glob.glob(os.path.join(ROOT, "macros/*.v")))
     if not sources:
-        fail("no RTL in rtl/")
+        check.fail("no RTL in rtl/")
     bench = os.path.join(ROOT, "scripts/reset_xsim_tb.v")
 
     # Build and run
-    say(f"compiling {len(sources)} RTL and memory files with Icarus")
+    check.say(f"compiling {len(sources)} RTL and memory files with Icarus")
     binary = os.path.join(work, "sim")
     build = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", f"{NAME}_tb", bench] + sources,
                            cwd=ROOT, capture_output=True, text=True)
     with open(os.path.join(work, "build.log"), "w") as log:
         log.write(build.stdout + build.stderr)
     if build.returncode != 0:
-        fail(f"iverilog failed: {(build.stdout + build.stderr).strip().splitlines()[:3]}")
-    say(f"running{' with ' + args.plusargs if args.plusargs else ''}")
+        check.fail(f"iverilog failed: {(build.stdout + build.stderr).strip().splitlines()[:3]}")
+    check.say(f"running{' with ' + args.plusargs if args.plusargs else ''}")
     try:
         run = subprocess.run(["vvp", "-n", binary] + args.plusargs.split(), cwd=work, capture_output=True,
                              text=True, timeout=600)
     except subprocess.TimeoutExpired:
-        fail("simulation timed out after 600 s")
+        check.fail("simulation timed out after 600 s")
     with open(os.path.join(work, "sim.log"), "w") as log:
         log.write(run.stdout + run.stderr)
     lines = run.stdout.splitlines()
@@ -62,16 +52,16 @@ def main():
     # Judge the verdict and the reads
     verdicts = [line for line in lines if line.startswith("RESET_XSIM ")]
     if run.returncode != 0 or not verdicts:
-        fail(f"no verdict from the simulation (exit {run.returncode})")
+        check.fail(f"no verdict from the simulation (exit {run.returncode})")
     summary = [line for line in lines if re.match(rf"{NAME}: \d+ core cycles checked", line)]
     if not summary:
-        fail("the simulation printed no summary")
+        check.fail("the simulation printed no summary")
     if verdicts[-1] != "RESET_XSIM PASS":
-        fail(verdicts[-1].split(" ", 2)[2])
+        check.fail(verdicts[-1].split(" ", 2)[2])
     match = re.search(r"dout_valid high in (\d+), (\d+) APB reads", summary[0])
     if not match or int(match.group(1)) == 0 or int(match.group(2)) < 2:
-        fail(f"the run did not reach valid output and both reads: {summary[0]}")
-    print(f"{NAME}: PASS")
+        check.fail(f"the run did not reach valid output and both reads: {summary[0]}")
+    check.say("PASS")
 
 
 if __name__ == "__main__":

@@ -6,24 +6,16 @@ import glob
 import os
 import re
 import subprocess
-import sys
+
+from own_check import ROOT, Check, add_view
 
 NAME = "scan_shift_sim"
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LANE = "adccal_lane"
 TOP = "adccal"
 PERIOD_NS = 10
 PATTERN_REPEATS = 16
 WALK_LENGTH = 48
-
-
-def say(text):
-    print(f"{NAME}: {text}", flush=True)
-
-
-def fail(reason):
-    print(f"{NAME}: FAIL {reason}", flush=True)
-    sys.exit(1)
+check = Check(NAME)
 
 
 def run(command, log_path, cwd=ROOT, timeout=1800):
@@ -32,7 +24,7 @@ def run(command, log_path, cwd=ROOT, timeout=1800):
             return subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT,
                                   stdin=subprocess.DEVNULL, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out after {timeout} s, see {os.path.relpath(log_path, ROOT)}")
+            check.fail(f"{command[0]} timed out after {timeout} s, see {os.path.relpath(log_path, ROOT)}")
 
 
 # Write a level's netlist and trace its chains in OpenROAD
@@ -49,21 +41,17 @@ def trace(level, odb, work, lane_chains=""):
                 print(line.rstrip(), flush=True)
     chains_path = os.path.join(work, f"{level}.chains")
     if status != 0 or not os.path.exists(chains_path):
-        fail(f"tracing {level} failed (exit {status}), see {os.path.relpath(log_path, ROOT)}")
+        check.fail(f"tracing {level} failed (exit {status}), see {os.path.relpath(log_path, ROOT)}")
     chains = {}
-    with open(chains_path) as file:
-        for line in file:
-            match = re.fullmatch(r"chain (\d+) (\d+) ([01])", line.strip())
-            if not match:
-                fail(f"unparsed line in {chains_path}: {line.strip()!r}")
-            chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    for match in check.read_lines(chains_path, r"chain (\d+) (\d+) ([01])"):
+        chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
     return chains
 
 
 # Compare with the chain list that the stitching wrote
 def stitched_lengths(level, path):
     if not os.path.exists(path):
-        fail(f"no chain list {path}")
+        check.fail(f"no chain list {path}")
     lengths = {}
     with open(path) as file:
         for line in file:
@@ -71,7 +59,7 @@ def stitched_lengths(level, path):
             if match:
                 lengths[int(match.group(1))] = int(match.group(2))
     if not lengths:
-        fail(f"{path} lists no chain")
+        check.fail(f"{path} lists no chain")
     return lengths
 
 
@@ -83,13 +71,13 @@ def cell_models(work, masters):
         for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
             found = sorted(glob.glob(os.path.join(lib_dir, f"asap7sc7p5t_{group}_{vt}VT_TT_nldm_*.lib*")))
             if not found:
-                fail(f"no TT Liberty for {group} {vt}VT in {lib_dir}")
+                check.fail(f"no TT Liberty for {group} {vt}VT in {lib_dir}")
             libs.append(found[0])
     models = os.path.join(work, "cells.v")
     script = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in libs) + f"; write_verilog -noattr {models}"
     status = run(["yosys", "-q", "-p", script], os.path.join(work, "cells.log"))
     if status != 0 or not os.path.exists(models):
-        fail(f"yosys read_liberty failed (exit {status})")
+        check.fail(f"yosys read_liberty failed (exit {status})")
     with open(models) as file:
         defined = set(re.findall(r"^module (\S+)\(", file.read(), re.M))
 
@@ -107,7 +95,7 @@ endmodule
         elif re.match(r"(TAPCELL|FILLER|DECAP|FILLERxp)", master):
             extra.append(f"module {master} ();\nendmodule\n")
         else:
-            fail(f"no simulation model for {master}")
+            check.fail(f"no simulation model for {master}")
     gates = os.path.join(work, "cells_extra.v")
     with open(gates, "w") as file:
         file.write("\n".join(extra))
@@ -119,7 +107,7 @@ def module_ports(netlist, module):
         text = file.read()
     match = re.search(rf"^module {module} \((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not match:
-        fail(f"no module {module} in {netlist}")
+        check.fail(f"no module {module} in {netlist}")
     ports = {}
     for direction, width, name in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\S+);", match.group(2), re.M):
         ports[name] = (direction, width)
@@ -178,37 +166,33 @@ def simulate(level, work, sources, chains, clocks, threads):
     ports = module_ports(netlist, level)
     for port in ["scan_en", "scan_in", "scan_out"] + clocks:
         if port not in ports:
-            fail(f"{level} netlist has no port {port}")
+            check.fail(f"{level} netlist has no port {port}")
     bench = os.path.join(work, f"{level}_tb.sv")
     pattern = write_bench(bench, level, ports, chains, clocks)
     obj = os.path.join(work, f"obj_{level}")
-    say(f"{level}: building the gate-level simulation with Verilator")
+    check.say(f"{level}: building the gate-level simulation with Verilator")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "-O1", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-initial", "unique", "--top-module", f"{NAME}_tb", "-Mdir", obj,
                "-o", "sim", bench] + sources
     status = run(command, os.path.join(work, f"{level}.build.log"), timeout=3000)
     if status != 0:
-        fail(f"{level}: Verilator build failed (exit {status}), see {level}.build.log")
-    say(f"{level}: shifting {len(pattern)} pattern bits through {len(chains)} chains")
+        check.fail(f"{level}: Verilator build failed (exit {status}), see {level}.build.log")
+    check.say(f"{level}: shifting {len(pattern)} pattern bits through {len(chains)} chains")
     run_dir = os.path.join(work, f"run_{level}")
     os.makedirs(run_dir, exist_ok=True)
     status = run([os.path.join(obj, "sim"), "+verilator+rand+reset+2", "+verilator+seed+7"],
                  os.path.join(work, f"{level}.sim.log"), cwd=run_dir)
     output = os.path.join(run_dir, f"{NAME}.out")
     if status != 0 or not os.path.exists(output):
-        fail(f"{level}: simulation failed (exit {status})")
+        check.fail(f"{level}: simulation failed (exit {status})")
     return pattern, output
 
 
 # Each chain must give back the pattern, inverted where the chain inverts, exactly its length later
 def judge(level, chains, pattern, output, expected, problems):
     samples = {}
-    with open(output) as file:
-        for line in file:
-            match = re.fullmatch(r"(\d+) ([01xz]+)", line.strip())
-            if not match:
-                fail(f"unparsed line in {output}: {line.strip()!r}")
-            samples[int(match.group(1))] = match.group(2)[::-1]
+    for match in check.read_lines(output, r"(\d+) ([01xz]+)"):
+        samples[int(match.group(1))] = match.group(2)[::-1]
 
     def received(index, delay):
         bits = []
@@ -223,7 +207,7 @@ def judge(level, chains, pattern, output, expected, problems):
         wanted = "".join(str(bit ^ inverting) for bit in pattern)
         polarity = "inverting" if inverting else "not inverting"
         if received(index, length) == wanted:
-            say(f"{level} chain {index}: {length} flops, {polarity}, pattern out after exactly {length} cycles")
+            check.say(f"{level} chain {index}: {length} flops, {polarity}, pattern out after exactly {length} cycles")
             continue
         near = [delay for delay in range(length - 8, length + 9) if received(index, delay) == wanted]
         flipped = "".join(str(bit ^ inverting ^ 1) for bit in pattern)
@@ -233,14 +217,14 @@ def judge(level, chains, pattern, output, expected, problems):
             detail = "pattern out inverted"
         else:
             detail = "pattern not seen"
-        say(f"{level} chain {index}: {length} flops, {polarity}, {detail}")
+        check.say(f"{level} chain {index}: {length} flops, {polarity}, {detail}")
         problems.append(f"{level} chain {index}: {detail}, expected after {length} cycles")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lane-odb", default=os.environ.get("LANE_ODB", f"build/{LANE}/6_final.odb"))
-    parser.add_argument("--top-odb", default=os.environ.get("TOP_ODB", f"build/{TOP}/6_final.odb"))
+    add_view(parser, "lane-odb")
+    add_view(parser, "top-odb")
     parser.add_argument("--lane-chains", default=f"build/{LANE}/scan_chains.txt")
     parser.add_argument("--top-chains", default=f"build/{TOP}/scan_chains.txt")
     parser.add_argument("--levels", default=f"{LANE},{TOP}")
@@ -248,18 +232,16 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    for tool in ("openroad", "yosys", "verilator"):
-        if subprocess.run(["which", tool], capture_output=True).returncode != 0:
-            fail(f"{tool} is not on PATH")
+    check.require_tools("openroad", "yosys", "verilator")
     for path in (args.lane_odb, args.top_odb):
         if not os.path.exists(os.path.join(ROOT, path)):
-            fail(f"no database {path}")
+            check.fail(f"no database {path}")
     work = os.path.join(ROOT, args.work)
     os.makedirs(work, exist_ok=True)
     levels = args.levels.split(",")
 
     # Netlists and chains of both levels, the lane first
-    say(f"lane from {args.lane_odb}, top from {args.top_odb}")
+    check.say(f"lane from {args.lane_odb}, top from {args.top_odb}")
     lane_chains = trace(LANE, os.path.join(ROOT, args.lane_odb), work)
     top_chains = trace(TOP, os.path.join(ROOT, args.top_odb), work, os.path.join(work, f"{LANE}.chains"))
     masters = set()
@@ -288,9 +270,7 @@ def main():
         pattern, output = simulate(level, work, sources, chains, clocks, args.threads)
         judge(level, chains, pattern, output, expected, problems)
 
-    if problems:
-        fail("; ".join(problems[:6]))
-    print(f"{NAME}: PASS")
+    check.finish(problems, most=6)
 
 
 if __name__ == "__main__":

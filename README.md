@@ -8,32 +8,44 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level after placement, run r04](runs/img/r04_adccal_place.png)
+![Top level after routing, run r06](runs/img/r06_adccal_final.png)
 
-The design is **not signed off**. Both levels are placed at the target
-clocks; clock trees, routing, GDS and the full sign-off runs are not done
-yet. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The lane partition passes sign-off in full
+(SIGNOFF PASS, run r05). The top is routed with its GDS and four lanes, and
+passes every check but slack, clocks and IR drop (run r06): its CLK_CORE tree
+spreads the top's own registers too far, one scan input lacks hold padding,
+and the static drop is 2.25% against its 2% share. The open items are listed
+in `signoff/pending`.
+
+RTL freeze: commit e29267a. A later RTL change needs a reason from a report,
+a review or a failing test, stated in its commit.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, placed, lane CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +201.0 ps | r04, 7859eb2 |
-| setup at SS, placed, lane LCLK | no worse than -94 ps at placement, 0 at sign-off | +788.0 ps | r04, 7859eb2 |
-| setup at SS, placed, top CLK_CORE | no worse than -47 ps at placement, 0 at sign-off | +69.5 ps (LCLK0..3 +520 ps or more) | r04, 7859eb2 |
-| `scan_en` bound at SS, placed | 750 ps flat (lane 300, top 450) | met: +14.9 ps lane, +69.5 ps or more top | r04, 7859eb2 |
-| hold at FF, placed | 0 | +10.8 ps lane, +8.9 ps top | r04, 7859eb2 |
-| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, 75841e1 |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.14 on every lane with no skew; 21.98 early lane at -2/+2 lane cycles (differences equal the skew); 22.03 after a common early drift | bench `latency`, `skew`, `drift_early`, 75841e1 |
-| SLVT share of cells | at most 35% | 8.4% lane, 4.9% top | r04, 7859eb2 |
-| lane cells (estimate 21,000) | none | 13,768 at NUM_BINS 4, the largest setting | r04 synthesis, 7859eb2 |
-| top's own cells (estimate 17,000) | none | 17,589 | r04 synthesis, 7859eb2 |
-| skew and insertion, CLK_CORE and LCLK | 100/595 ps, 80/350 ps | not measured: no clock tree yet | |
-| Gray-bus spread and launch | 120 ps, 750 ps | not measured: no routed layout yet | |
-| static IR drop | 1% lane, 2% top | not measured | |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off `mutants`, baa7d5c |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 29 of 30, 16 of 20 | sign-off `mutants`, baa7d5c |
-| sign-off | SIGNOFF PASS at both levels | not run in full | |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r05, e29267a |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, clocks, ir; 26 checks pass | r06, e29267a |
+| setup at SS, extracted | 0 | lane +18.4 ps; top -4.0 ps (three SRAM write-data pins) | r05, r06 |
+| hold at FF, extracted | 0 | lane +2.5 ps; top -10.4 ps (`scan_in[2]` into lane 1) | r05, r06 |
+| flat timing, top with lanes | 0 | setup -4.0 ps at SS, hold +3.5 ps at FF | r06 (own check) |
+| CLK_CORE insertion and skew, all levels | 595 ps, 100 ps | 546.0 to 680.1 ps, skew 134.1 ps at SS; 85.0 ps at FF | r06 (own check) |
+| CLK_CORE port registers | 47.1 ps from the mean | 77.6 ps at SS | r06 |
+| LCLK insertion and skew | 350 ps, 80 ps | 177.9 ps, 55.6 ps at SS; 111.6 ps, 41.3 ps at FF | r06 (own check) |
+| clock-pin slew at TT | 60 ps | lane 30.4 ps; top 78.1 ps | r05, r06 |
+| Gray-bus spread and launch | 120 ps, 750 ps | 78.4 ps, 121.5 ps at SS; 39.1 ps, 59.2 ps at FF | r06 (own check) |
+| static IR drop | 1% lane, 2% top | 0.21% lane; 2.25% top | r05, r06 |
+| DRC, LVS, routing | clean | clean at both levels | r05, r06 |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, e29267a |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.14 on every lane with no skew; 21.98 on the early lane at -2/+2 lane cycles; 22.03 after a common early drift | bench and own latency check, e29267a |
+| SLVT share of cells | at most 35% | 7.3% lane, 4.4% top | r05, r06 (own check) |
+| utilization | lane 50 to 72% (sized at 56%) | lane 69.4%, top 11.9% of the core outside the macros | r05, r06 (own check) |
+| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r06 (own check) |
+| no unknown control output after reset | none | none in 1,000 core cycles | four-state reset simulation, e29267a |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, e29267a |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, e29267a |
+| coverage | 90% of lines and branches | top 98.0% and 96.3%, lane 100% | sign-off `coverage`, e29267a |
+| power (workload) | none | lane 5.06 mW, top 163.2 mW | r05, r06 |
 
 ## Using it
 
@@ -46,8 +58,11 @@ package) for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks on both levels, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks on both levels, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
 | `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level, databases in `build/LEVEL/` |
+| `make lane-final`, `make top-final`, `make views` | clock trees, routing and the final layout with its GDS, and the lane's views for the top |
+| `make own-checks`, `make own-checks-test` | the project's own checks on the final layouts, and each check on its bad input |
+| `make signoff` | rebuilds both levels from the sources and runs sign-off and the own checks (hours, outside CI) |
 | `make bench` | every run of the testbench in Verilator |
 | `make model` | the Murphi models of the buffer protocol and the bank pipeline |
 
