@@ -57,6 +57,11 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set delay_buffer BUFx2_ASAP7_75t_L
+set cts_leaf_buffer BUFx8_ASAP7_75t_L
+# Early register leaves are delayed to within this much of the latest
+set register_window_ps 55
+# Clock pin slew at SS above which a register leaf is split, for 60 ps at TT
+set clock_slew_limit_ps 75
 
 # Scan paths between clock gates' subtrees lose about 8 ps of hold to the derates once the tree is built,
 # so most of them need a hold buffer to keep the 10 ps margin.
@@ -68,6 +73,7 @@ set capture_clock ""
 # Every CLK_CORE register, SRAM clock pin and lane register arrives this late, to match the downconverter
 set core_insertion_ps 595
 set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set lane_core_clock_pins {clk_core}
 set lane_clock_buffer BUFx8_ASAP7_75t_L
 set buffered_clock_ports {lclk0 lclk1 lclk2 lclk3}

@@ -40,7 +40,10 @@ proc add_net {name} {
   return $net
 }
 
+# Legalise the new buffers before timing them
+# A chain of delay buffers stacked on one spot spreads out in legalisation, and each of its nets then adds 20 ps.
 proc refresh_timing {} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
@@ -50,6 +53,16 @@ proc mean_arrival {pins} {
   return [lindex [arrival_range $pins ss] 1]
 }
 
+# Put a delay buffer between a buffer and its input net, and return the new buffer
+proc delay_ahead {inst name} {
+  set input [[$inst findITerm A] getNet]
+  set net [add_net $name]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $net
+  lassign [$inst getLocation] x y
+  return [add_buffer $name $::delay_buffer $input $net [um $x] [um $y]]
+}
+
 # Put delay buffers in front of the buffer root until the mean SS arrival at pins reaches the target
 # Each buffer goes between the root's input net and the root, so the branch alone is delayed.
 proc delay_branch {root pins target name} {
@@ -57,12 +70,7 @@ proc delay_branch {root pins target name} {
   set step 0.0
   set arrival [mean_arrival $pins]
   while {$arrival + $step / 2 < $target} {
-    set input [[$root findITerm A] getNet]
-    set net [add_net ${name}_delay_$added]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $net
-    lassign [$root getLocation] x y
-    set root [add_buffer ${name}_delay_$added $::delay_buffer $input $net [um $x] [um $y]]
+    set root [delay_ahead $root ${name}_delay_$added]
     incr added
     refresh_timing
     set previous $arrival
@@ -97,24 +105,81 @@ proc sta_pin {iterm} {
   return $pin
 }
 
-# Walk up a clock net through buffers, and return the net at the top
-proc root_net_of {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
+# Register clock pins of the core clock, by the net that drives them
+proc register_leaves {} {
+  set leaves {}
+  foreach pin [clock_sink_pins [get_clocks $::core_clock] registers] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
   }
+  return $leaves
+}
+
+# Buffer that drives a net whose every load is one of iterms, or nothing
+proc leaf_buffer {net iterms} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || [llength [$net getITerms]] != [llength $iterms] + 1} {
+    return ""
+  }
+  return $driver
+}
+
+# Register clock pins in parts, by x, each within a distance of its first
+proc register_parts {iterms distance} {
+  set parts {}
+  set part {}
+  foreach iterm [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $iterms] {
+    lassign [centre_of [list $iterm]] x y
+    if {$part ne "" && abs($x - $first_x) + abs($y - $first_y) > $distance} {
+      lappend parts $part
+      set part {}
+    }
+    if {$part eq ""} {
+      lassign [list $x $y] first_x first_y
+    }
+    lappend part $iterm
+  }
+  lappend parts $part
+  return $parts
+}
+
+# Keep the first part on a leaf buffer and give each other part a copy of it on the same input net
+proc split_leaf {driver parts} {
+  set master [[$driver getMaster] getName]
+  set input [[$driver findITerm A] getNet]
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    drive_group [$driver getName]_$index $master $input [lindex $parts $index]
+  }
+  lassign [centre_of [lindex $parts 0]] x y
+  $driver setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+}
+
+# Drive groups of SRAM clock pins, sorted by x, through a binary tree of buffers from input
+# Each group is one SRAM's pins and gets a leaf buffer at them; a branch buffer sits below its SRAMs, out of the macros.
+proc sram_tree {name groups input} {
+  set net [add_net $name]
+  set iterms [concat {*}$groups]
+  lassign [centre_of $iterms] x y
+  if {[llength $groups] == 1} {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    add_buffer $name $::sram_clock_buffer $input $net $x $y
+    return
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap iterm $iterms {[[$iterm getInst] getBBox] yMin}]]
+  add_buffer $name $::sram_clock_buffer $input $net $x [expr {[um $bottom] - 2.0}]
+  set half [expr {([llength $groups] + 1) / 2}]
+  sram_tree ${name}_0 [lrange $groups 0 [expr {$half - 1}]] $net
+  sram_tree ${name}_1 [lrange $groups $half end] $net
 }
 
 # Detach what the tree builder must not balance
@@ -156,6 +221,68 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set_propagated_clock [all_clocks]
 refresh_timing
 
+# Balance the register leaves, where the level sets a window for them
+if {[info exists register_window_ps]} {
+  # Split the register leaves that spread wider than a cluster
+  # The tree builder strews a few leaves along the macro row, up to 115 um wide, and their wires make them 60 ps late.
+  # Each part beyond the first gets a copy of the leaf buffer on the same input net. Registers hung straight on an
+  # upper net get leaf buffers of their own, part by part.
+  set split 0
+  dict for {net_name iterms} [register_leaves] {
+    set net [$block findNet $net_name]
+    set driver [leaf_buffer $net $iterms]
+    set parts [register_parts $iterms $cts_cluster_diameter]
+    if {$driver eq ""} {
+      for {set index 0} {$index < [llength $parts]} {incr index} {
+        drive_group leaf_split_${split}_$index $cts_leaf_buffer $net [lindex $parts $index]
+      }
+    } elseif {[llength $parts] > 1} {
+      split_leaf $driver $parts
+    } else {
+      continue
+    }
+    incr split
+  }
+  refresh_timing
+
+  # Split in two the leaves whose registers see a slow clock edge
+  # The clock pins' slew limit binds at TT, which reads about a third faster than SS.
+  dict for {net_name iterms} [register_leaves] {
+    set slew [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [sta_pin $iterm] slew_max_rise}]]
+    if {$slew <= $clock_slew_limit_ps || [llength $iterms] < 2} continue
+    set driver [leaf_buffer [$block findNet $net_name] $iterms]
+    if {$driver eq ""} continue
+    set half [expr {[llength $iterms] / 2}]
+    set ordered [lindex [register_parts $iterms 1e9] 0]
+    split_leaf $driver [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    incr split
+  }
+  puts "cts: $split register leaves split"
+
+  # Delay the early register leaves into a window below the latest
+  # Gated branches come out of the tree builder up to 100 ps apart.
+  refresh_timing
+  set leaf_arrivals {}
+  dict for {net_name iterms} [register_leaves] {
+    dict set leaf_arrivals $net_name [mean_arrival [lmap iterm $iterms {sta_pin $iterm}]]
+  }
+  set floor [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrivals]] - $register_window_ps}]
+  set delayed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set early 0
+    dict for {net_name iterms} [register_leaves] {
+      if {[mean_arrival [lmap iterm $iterms {sta_pin $iterm}]] >= $floor} continue
+      delay_ahead [leaf_buffer [$block findNet $net_name] $iterms] leaf_delay_$delayed
+      incr delayed
+      incr early
+    }
+    if {$early == 0} break
+    refresh_timing
+  }
+  lassign [arrival_range [clock_sink_pins [get_clocks $core_clock] registers] ss $core_clock] low mean high
+  puts [format "cts: %d leaf delay buffers, registers at %.1f to %.1f ps at SS, mean %.1f ps" $delayed $low $high $mean]
+}
+
 # Sort the detached pins by kind
 set sram_pins {}
 set lane_pins {}
@@ -172,90 +299,25 @@ foreach entry $detached {
   }
 }
 
-# Hang each SRAM's clock pins on the register tree, from a leaf buffer of their own
-# The buffer copies the nearest ungated leaf and shares its input, so the SRAM is clocked with the
-# registers around it and no leaf carries the SRAM's pin load on top of its own.
+# Give the SRAM clock pins a tree of their own off the clock port, delayed to the registers' mean
+# Hanging them on the register tree loaded its upper nets and made its leaves late against the clock gates'.
 if {$sram_pins ne ""} {
-  set core_net [$block findNet $core_clock_port]
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $core_net} continue
-    set registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers == 0 || $driver eq "" || [root_net_of $net] ne $core_net} continue
-    lappend leaves [list $driver {*}[centre_of [$net getITerms]]]
-  }
-  if {$leaves eq ""} {
-    error "cts: no ungated leaf on $core_clock_port for the SRAM clock pins"
-  }
+  set target [mean_arrival [clock_sink_pins [get_clocks $core_clock] registers]]
   set srams {}
-  set sram_buffers {}
   foreach entry $sram_pins {
     dict lappend srams [[lindex $entry 0] getInst] [lindex $entry 0]
   }
-  set index 0
-  dict for {sram iterms} $srams {
-    lassign [centre_of $iterms] x y
-    set best ""
-    set distance 1e9
-    foreach leaf $leaves {
-      lassign $leaf driver leaf_x leaf_y
-      set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$here < $distance} {
-        set best $driver
-        set distance $here
-      }
-    }
-    set net [add_net sram_clock_$index]
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    set buffer [add_buffer sram_clock_$index [[$best getMaster] getName] [[$best findITerm A] getNet] $net $x $y]
-    lappend sram_buffers $buffer [lmap iterm $iterms {sta_pin $iterm}]
-    incr index
-  }
-  puts "cts: [llength $sram_pins] SRAM clock pins on $index leaf buffers of their own"
-
-  # Move each SRAM's buffer up the tree while that brings it nearer the registers' mean arrival
-  # A buffer far from its leaf's parent waits on the long wire there, and so clocks the SRAM late.
-  refresh_timing
-  set target [mean_arrival [clock_sink_pins [get_clocks $core_clock] registers]]
-  foreach {buffer pins} $sram_buffers {
-    set input [[$buffer findITerm A] getNet]
-    set best_net $input
-    set best_error [expr {abs([mean_arrival $pins] - $target)}]
-    for {set level 0} {$level < 4} {incr level} {
-      set driver ""
-      foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set input [[$driver findITerm A] getNet]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $input
-      refresh_timing
-      set error [expr {abs([mean_arrival $pins] - $target)}]
-      if {$error < $best_error} {
-        set best_net $input
-        set best_error $error
-      }
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best_net
-  }
-  refresh_timing
+  set groups [lsort -command {apply {{a b} {
+    expr {[[[lindex $a 0] getBBox] xMin] - [[[lindex $b 0] getBBox] xMin]}
+  }}} [dict values $srams]]
+  sram_tree sram_clock $groups [$block findNet $core_clock_port]
+  set sram_root [$block findInst sram_clock]
   set macro_pins [lmap entry $sram_pins {sta_pin [lindex $entry 0]}]
+  refresh_timing
+  delay_branch $sram_root $macro_pins $target sram_clock
   lassign [arrival_range $macro_pins ss $core_clock] low mean high
-  puts [format "cts: SRAM clock pins at %.1f to %.1f ps at SS, registers' mean %.1f ps" $low $high $target]
+  puts [format "cts: %d SRAM clock pins at %.1f to %.1f ps at SS, registers' mean %.1f ps" \
+    [llength $macro_pins] $low $high $target]
 }
 
 # Give the capture flops a short branch that leads the rest of their clock by a set amount
@@ -326,8 +388,9 @@ if {$lane_pins ne ""} {
     add_buffer lane_clock_branch_$branch_index $lane_clock_buffer $trunk $branch $x [expr {$y + 4.0}]
     incr branch_index
   }
-  lassign [centre_of $iterms] x y
-  set lane_root [add_buffer lane_clock_root $lane_clock_buffer $port_net $trunk $x [expr {$y + 6.0}]]
+  # Put the root beside the delay chain, so that its tap loads the chain with a pin and not a long wire
+  lassign [$tree_root getLocation] x y
+  set lane_root [add_buffer lane_clock_root $lane_clock_buffer $port_net $trunk [um $x] [um $y]]
   set lane_clock_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 
   # Tap the lane tree off the delay chain as late as the target allows, then trim it with buffers of its own

@@ -121,3 +121,13 @@ beside this table.
      - 0
      - 0
      - 3641.8 um2 of cells, 31,205 cells, 51.6% with the macros
+   * - r07
+     - d5337fa and the next commit's clock stage
+     - adccal
+     - final, sign-off clocks and slack only (clocks pass, hold fails)
+     - +18.4
+     - 0.0
+     - -9.7
+     - 0
+     - 0 from the router, the kit's deck not run
+     - not measured

@@ -12,9 +12,10 @@ with 16 SRAMs.
 
 The design is **not signed off**. The lane partition passes sign-off in full
 (SIGNOFF PASS, run r05). The top is routed with its GDS and four lanes, and
-passes every check but slack, clocks and IR drop (run r06): its CLK_CORE tree
-spreads the top's own registers too far, one scan input lacks hold padding,
-and the static drop is 2.25% against its 2% share. The open items are listed
+passes every check but slack, clocks and IR drop (run r06). A rebuilt clock
+tree then passed the clocks check and setup (run r07, clocks and slack only),
+but one scan input still lacks hold padding, and the static drop is 2.25%
+against the top's 2% share. The open items are listed
 in `signoff/pending`.
 
 RTL freeze: commit e29267a. A later RTL change needs a reason from a report,
@@ -25,14 +26,14 @@ a review or a failing test, stated in its commit.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r05, e29267a |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, clocks, ir; 26 checks pass | r06, e29267a |
-| setup at SS, extracted | 0 | lane +18.4 ps; top -4.0 ps (three SRAM write-data pins) | r05, r06 |
-| hold at FF, extracted | 0 | lane +2.5 ps; top -10.4 ps (`scan_in[2]` into lane 1) | r05, r06 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, clocks, ir; 26 checks pass (r06); clocks pass, slack fails on hold (r07) | r06, e29267a; r07 |
+| setup at SS, extracted | 0 | lane +18.4 ps; top +18.4 ps | r05, r07 |
+| hold at FF, extracted | 0 | lane +2.5 ps; top -9.7 ps (`scan_in[2]` into lane 1) | r05, r07 |
 | flat timing, top with lanes | 0 | setup -4.0 ps at SS, hold +3.5 ps at FF | r06 (own check) |
-| CLK_CORE insertion and skew, all levels | 595 ps, 100 ps | 546.0 to 680.1 ps, skew 134.1 ps at SS; 85.0 ps at FF | r06 (own check) |
-| CLK_CORE port registers | 47.1 ps from the mean | 77.6 ps at SS | r06 |
+| CLK_CORE insertion and skew, all levels | 595 ps, 100 ps | 534.7 to 603.0 ps, skew 68.2 ps at SS | r07 (own check) |
+| CLK_CORE port registers | 47.1 ps from the mean | 36.7 ps at SS | r07 |
 | LCLK insertion and skew | 350 ps, 80 ps | 177.9 ps, 55.6 ps at SS; 111.6 ps, 41.3 ps at FF | r06 (own check) |
-| clock-pin slew at TT | 60 ps | lane 30.4 ps; top 78.1 ps | r05, r06 |
+| clock-pin slew at TT | 60 ps | lane 30.4 ps; top 31.2 ps | r05, r07 |
 | Gray-bus spread and launch | 120 ps, 750 ps | 78.4 ps, 121.5 ps at SS; 39.1 ps, 59.2 ps at FF | r06 (own check) |
 | static IR drop | 1% lane, 2% top | 0.21% lane; 2.25% top | r05, r06 |
 | DRC, LVS, routing | clean | clean at both levels | r05, r06 |
