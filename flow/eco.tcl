@@ -4,7 +4,12 @@
 set ::env(CORNER) {ss tt ff}
 source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
-read_db $build_dir/5_route.odb
+set eco_script [file normalize [info script]]
+set resume [info exists ::env(ECO_RESUME)]
+if {$resume} {
+  set stage_start $::env(ECO_START)
+}
+read_db $build_dir/[expr {$resume ? "5_eco.cleared" : "5_route"}].odb
 set_wire_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -14,8 +19,10 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
 # Read the route stage's extraction into every corner, then the constraints
 # Extracting here would drop the router's patches before they are saved, so the route stage's SPEF is read.
 # The SDC picks the reference register of the port budgets on the timing it finds, so it must follow the SPEF.
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+if {!$resume} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+  }
 }
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
@@ -77,58 +84,50 @@ if {[info exists eco_delay_flavour]} {
   }
   set lane_mean [list apply {{pins offset} {expr {[mean_arrival $pins] + $offset}}} $lane_pins $lane_insertion]
 
-  # Walk the delay chain from the clock port, split where the lanes' tree taps it
-  set upper {}
-  set lower {}
-  set net [$block findNet $core_clock_port]
-  while {1} {
-    set next ""
-    foreach iterm [net_loads $net] {
-      if {[regexp {^core_clock_(delay_\d+|tree)$} [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
+  if {!$resume} {
+    # Walk the delay chain from the clock port, split where the lanes' tree taps it
+    set upper {}
+    set lower {}
+    set net [$block findNet $core_clock_port]
+    while {1} {
+      set next ""
+      foreach iterm [net_loads $net] {
+        if {[regexp {^core_clock_(delay_\d+|tree)$} [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
       }
+      if {$next eq ""} break
+      if {$lower eq "" && [llength [net_loads $net]] == 1} {
+        lappend upper $next
+      } else {
+        lappend lower $next
+      }
+      set net [[$next findITerm Y] getNet]
     }
-    if {$next eq ""} break
-    if {$lower eq "" && [llength [net_loads $net]] == 1} {
-      lappend upper $next
-    } else {
-      lappend lower $next
+    if {$upper eq "" || [llength [net_loads [[[lindex $upper end] findITerm Y] getNet]]] < 2} {
+      error "eco: no tap of the lanes' tree on the core clock's delay chain"
     }
-    set net [[$next findITerm Y] getNet]
-  }
-  if {$upper eq "" || [llength [net_loads [[[lindex $upper end] findITerm Y] getNet]]] < 2} {
-    error "eco: no tap of the lanes' tree on the core clock's delay chain"
-  }
-  puts "eco: delay chain of [llength $upper] buffers above the lanes' tap and [llength $lower] below it"
-  foreach {label pins} [list registers $registers SRAMs $srams] {
-    lassign [arrival_range $pins ss $core_clock] low mean high
-    puts [format "eco: %s at %.1f to %.1f ps at SS on extracted wires, mean %.1f ps" $label $low $high $mean]
-  }
-  lassign [arrival_range $lane_pins ss $core_clock] low mean high
-  puts [format "eco: lanes' clock pins at %.1f to %.1f ps at SS, with the lanes' own %.1f ps mean %.1f ps" \
-    $low $high $lane_insertion [expr {$mean + $lane_insertion}]]
+    puts "eco: delay chain of [llength $upper] buffers above the lanes' tap and [llength $lower] below it"
+    foreach {label pins} [list registers $registers SRAMs $srams] {
+      lassign [arrival_range $pins ss $core_clock] low mean high
+      puts [format "eco: %s at %.1f to %.1f ps at SS on extracted wires, mean %.1f ps" $label $low $high $mean]
+    }
+    lassign [arrival_range $lane_pins ss $core_clock] low mean high
+    puts [format "eco: lanes' clock pins at %.1f to %.1f ps at SS, with the lanes' own %.1f ps mean %.1f ps" \
+      $low $high $lane_insertion [expr {$mean + $lane_insertion}]]
 
-  # Centre the lanes on the core insertion above their tap, then the registers below it
-  # The clock stage balanced the tree on placement estimates, which read about 30 ps late against extraction.
-  # The SRAMs move with the registers and stay about 15 ps ahead of them, because their read paths have less
-  # setup slack than their write paths.
-  set swaps [delay_group lanes $upper $lane_mean $core_insertion_ps]
-  incr swaps [delay_group registers $lower [list mean_arrival $registers] $core_insertion_ps]
-  lassign [arrival_range $srams ss $core_clock] low mean high
-  puts [format "eco: SRAMs at %.1f to %.1f ps at SS, mean %.1f ps" $low $high $mean]
-  puts "eco: $swaps delay chain buffers swapped to the $eco_delay_flavour flavour"
+    # Centre the lanes on the core insertion above their tap, then the registers below it
+    # The clock stage balanced the tree on placement estimates, which read about 30 ps late against extraction.
+    # The SRAMs move with the registers and stay about 15 ps ahead of them, because their read paths have less
+    # setup slack than their write paths.
+    set swaps [delay_group lanes $upper $lane_mean $core_insertion_ps]
+    incr swaps [delay_group registers $lower [list mean_arrival $registers] $core_insertion_ps]
+    lassign [arrival_range $srams ss $core_clock] low mean high
+    puts [format "eco: SRAMs at %.1f to %.1f ps at SS, mean %.1f ps" $low $high $mean]
+    puts "eco: $swaps delay chain buffers swapped to the $eco_delay_flavour flavour"
+  }
 }
 
-# Repair setup, then hold at every corner, on the extracted wires
-global_route -start_incremental
-if {[worst_slack_ps ss max] < $setup_margin_ps} {
-  repair_timing -setup -setup_margin $setup_margin_ps
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-
-# Upsize drivers over the slew limit, then repair hold again
-# Hold buffers load drivers that the earlier stages sized on estimates, and a few then break the slew limit.
-# repair_design cannot run here: it stops on the new nets, which have no global route yet (RSZ-0074).
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -159,36 +158,50 @@ proc upsize {inst} {
   return 0
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  set violators [slew_violators]
-  if {$violators eq ""} break
-  set upsized 0
-  set drivers {}
-  foreach name $violators {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
+if {!$resume} {
+  # Repair setup, then hold at every corner, on the extracted wires
+  global_route -start_incremental
+  if {[worst_slack_ps ss max] < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps
+
+  # Upsize drivers over the slew limit, then repair hold again
+  # Hold buffers load drivers that the earlier stages sized on estimates, and a few then break the slew limit.
+  # repair_design cannot run here: it stops on the new nets, which have no global route yet (RSZ-0074).
+  for {set round 0} {$round < 3} {incr round} {
+    set violators [slew_violators]
+    if {$violators eq ""} break
+    set upsized 0
+    set drivers {}
+    foreach name $violators {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
       }
     }
+    foreach inst [dict values $drivers] {
+      incr upsized [upsize $inst]
+    }
+    puts "eco: [llength $violators] pins over the slew limit, $upsized drivers upsized"
+    if {$upsized == 0} break
   }
-  foreach inst [dict values $drivers] {
-    incr upsized [upsize $inst]
-  }
-  puts "eco: [llength $violators] pins over the slew limit, $upsized drivers upsized"
-  if {$upsized == 0} break
+  repair_timing -hold -hold_margin $hold_margin_ps
+  report_slack stdout
 }
-repair_timing -hold -hold_margin $hold_margin_ps
-report_slack stdout
 
-# Route the changed nets, or every net again if the router finds a pin without access point
-# The router keeps the access points that unchanged cells had in the first route, and next to a new cell one
-# can be lost (DRT-1231, on a scan flop's SI pin in the lane). Clearing only that net's wires then left 62
-# markers, so every signal wire is cleared and routed again along the kept guides.
+# Route the changed nets, or every net again in a new session if the router finds a pin without access point
+# Next to the changes the router can lose the access point of an unchanged pin (DRT-1231, on a scan flop's SI
+# pin in the lane). Routing every net again in the same session ended with 69 markers that no iteration removed,
+# along the kept guides and also after a global_route call, which did nothing in a session that had routed
+# incrementally. A new session routes globally from scratch and ends clean, so the wires are cleared, the
+# database saved and the stage finished there.
 proc route_changed {block} {
   set log $::build_dir/logs/5_eco.detailed_route.log
   set command [list detailed_route -output_drc $::build_dir/5_eco.drc.rpt -droute_end_iter $::route_iterations -verbose 1]
@@ -198,7 +211,7 @@ proc route_changed {block} {
   set handle [open $log]
   set text [read $handle]
   close $handle
-  if {$result ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+  if {$::resume || $result ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
     error "eco: detailed_route stopped with $result"
   }
   set cleared 0
@@ -207,69 +220,26 @@ proc route_changed {block} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: no access point on $pin, routing all $cleared signal nets again"
-  detailed_route -output_drc $::build_dir/5_eco.drc.rpt -droute_end_iter $::route_iterations -verbose 1
+  puts "eco: no access point on $pin, routing all $cleared signal nets again in a new session"
+  write_db $::build_dir/5_eco.cleared.odb
+  set handle [open $::build_dir/5_eco.cleared.tcl w]
+  puts $handle "set added_count [llength $::added]"
+  puts $handle "set resized_count [llength $::resized]"
+  if {[info exists ::swaps]} {
+    puts $handle "set swaps $::swaps"
+  }
+  close $handle
+  set ::env(ECO_RESUME) 1
+  set ::env(ECO_START) $::stage_start
+  exec openroad -exit -no_init -threads [ord::thread_count] $::eco_script >@ stdout 2>@ stderr
+  exit
 }
 
-# Collect the new and resized cells
-set added {}
-set resized {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend added $inst
-    dict set changed $name 1
-  } elseif {[[$inst getMaster] getWidth] != [[dict get $before $name] getWidth]} {
-    lappend resized $inst
-    dict set changed $name 1
-  }
-}
-puts "eco: [llength $added] cells added, [llength $resized] resized to another width"
-
-if {$added ne "" || $resized ne ""} {
-  # Legalise the new and resized cells around the others, which stay where they are
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  # Pad the new cells by a site on each side, so that none abuts a neighbour's pin and blocks its access
-  set added_names [lmap inst $added {$inst getName}]
-  if {$added_names ne ""} {
-    set_placement_padding -instances $added_names -left 1 -right 1
-  }
-  detailed_placement
-  if {$added_names ne ""} {
-    set_placement_padding -instances $added_names -left 0 -right 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Clear the routes of every net whose pins were added or moved, and route them again
-  set nets {}
-  foreach inst [concat $added $resized] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set nets [dict values $nets]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $build_dir/5_eco.congestion.rpt
+if {$resume} {
+  # Route every net from a new global route, then repair antennas
+  source $build_dir/5_eco.cleared.tcl
+  global_route -congestion_report_file $build_dir/5_eco.congestion.rpt -congestion_iterations 50
   route_changed $block
-
-  # Repair antennas on the new routes
   set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
   if {$antennas > 0} {
     repair_antennas -iterations 3
@@ -277,9 +247,78 @@ if {$added ne "" || $resized ne ""} {
     set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
   }
 } else {
-  global_route -end_incremental
-  file copy -force $build_dir/5_route.drc.rpt $build_dir/5_eco.drc.rpt
-  set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
+  # Collect the new and resized cells
+  set added {}
+  set resized {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added $inst
+      dict set changed $name 1
+    } elseif {[[$inst getMaster] getWidth] != [[dict get $before $name] getWidth]} {
+      lappend resized $inst
+      dict set changed $name 1
+    }
+  }
+  puts "eco: [llength $added] cells added, [llength $resized] resized to another width"
+
+  if {$added ne "" || $resized ne ""} {
+    # Legalise the new and resized cells around the others, which stay where they are
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    # Pad the new cells by a site on each side, so that none abuts a neighbour's pin and blocks its access
+    set added_names [lmap inst $added {$inst getName}]
+    if {$added_names ne ""} {
+      set_placement_padding -instances $added_names -left 1 -right 1
+    }
+    detailed_placement
+    if {$added_names ne ""} {
+      set_placement_padding -instances $added_names -left 0 -right 0
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Clear the routes of every net whose pins were added or moved, and route them again
+    set nets {}
+    foreach inst [concat $added $resized] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    set nets [dict values $nets]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [llength $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $build_dir/5_eco.congestion.rpt
+    route_changed $block
+
+    # Repair antennas on the new routes
+    set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
+    if {$antennas > 0} {
+      repair_antennas -iterations 3
+      route_changed $block
+      set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
+    }
+  } else {
+    global_route -end_incremental
+    file copy -force $build_dir/5_route.drc.rpt $build_dir/5_eco.drc.rpt
+    set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
+  }
+  set added_count [llength $added]
+  set resized_count [llength $resized]
 }
 global_connect
 check_supplies
@@ -293,6 +332,7 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 write_db $build_dir/5_eco.odb
+file delete $build_dir/5_eco.cleared.odb $build_dir/5_eco.cleared.tcl
 
 # Report on the new extraction
 define_process_corner -ext_model_index 0 X
@@ -325,7 +365,7 @@ if {[info exists eco_delay_flavour]} {
   }
   puts $report "delay chain buffers swapped $swaps"
 }
-puts $report "cells added [llength $added], resized [llength $resized]"
+puts $report "cells added $added_count, resized $resized_count"
 puts $report "router markers $markers"
 puts $report "antenna violations $antennas"
 report_area $report
