@@ -287,10 +287,16 @@ Where the RTL was right, only the text was corrected.
        before the lanes copy the last apply, lane 0 takes those words one
        update early.
      - low (medium)
-     - Open, RTL unchanged. The window close must wait until the lanes have
-       copied the last apply. Text states the copy in any state, the bound
-       of one drain on a reload, and the open case.
-     - none; listed as pending
+     - ``upd_engine`` follows each lane's copy from its apply to the next
+       ``frame_tick``. With ``UPD_EN`` high a window closes, and a reload
+       starts, only after the lanes it writes have copied the last apply,
+       32 core cycles after the apply at the regular tick spacing. An
+       assertion in ``lane_trim`` fails on a shadow write between an apply
+       and its copy.
+     - apply copy phase of the ``rejoin`` run (``UPD_STEP`` 15 at
+       ``WIN_LEN`` 64 and two ``CTRL.RELOAD``); on the RTL before the fix 130
+       frames are wrong at ``dout``, from the first update whose window had
+       expired, and with the assertion the run stops there in lane 0
    * - R7
      - A loaded lane that raised ``align_err`` would miss an update's apply
        and rejoin one update behind.

@@ -718,8 +718,6 @@ These rows of ``signoff/pending`` are still open:
      - No model check or run combines phase drift with lane resets, and by reasoning the RTL fails there. Two lanes held in reset while the running lanes drift earlier and are held at margin 10 come back 7 core cycles ahead, their report counts for the previous tick as -15, and the late move of 16 cycles puts the running lanes at 26 with ``align_err``. At 6 cycles ahead the report falls in neither window and the lanes never join (design review R2).
    * - ``wait_join_margin``
      - A waiting lane at margin 12 to 14 passes the join test (7 entries) and raises ``align_err`` at its first read, one false error per rejoin and no further samples lost. A bound at 11 needs a cycle count since the marker, because entries resolve only to two cycles (design review R3).
-   * - ``apply_copy_overlap``
-     - With ``UPD_EN`` high and a window that expires before the lanes have copied the last ``trim_apply`` (a reload of lane 0, or updates at a short ``WIN_LEN``), the next drain writes lane 0's slice 0 shadow words before the copy, and lane 0 takes them one update early. The window close must wait for the copy. No run checks this, because slice 0 trims never reach ``dout`` with the testbench's window data (design review R6).
    * - ``survivor_feed_reset``, ``survivor_tick_reset``, ``survivor_feed_stage``, ``survivor_write_reset``, ``survivor_join_bound``
      - Five mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``tick_next`` of ``align_ctrl`` inverted in reset, ``end_stage`` of ``lane_feed`` without its reset, the first stage of the lane's write-side reset synchronizer held high, and the WAIT join without its bound of 7 entries. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults.
 

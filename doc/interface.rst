@@ -161,9 +161,9 @@ APB ``IMAGE`` write and a later reload          the lanes see the written trims 
                                                 reload (``CTRL.RELOAD``) or update
 trim write and ``trim_apply`` in one cycle      the write lands in the shadow and is in the copy at
                                                 the next frame boundary
-trim write after ``trim_apply``, before the     included in the copy; the engine must never do this,
-boundary                                        but it can at windows shorter than a drain and
-                                                its apply (see the specification)
+trim write after ``trim_apply``, before the     included in the copy; the engine never does this,
+boundary                                        because a reload, and a window close with updates
+                                                on, wait for the lanes' copy
 two ``trim_apply`` before one boundary          one copy
 APB access during ``rst_core_n``                core registers and ``IMAGE``: completes in its first
                                                 access cycle, ``apb_pslverr`` high, read data 0;

@@ -342,15 +342,19 @@ freely at every swap, so the swap falls on every feed phase. The drain reads
 each word of the closed window and clears it in the next cycle. Its first
 read follows the swap at once, as in the RTL, and it can idle for up to 3
 cycles before each later read, which covers the engine's waits for the
-update and for ``IMAGE`` accesses and lets a drain outlast its window.
+update and for ``IMAGE`` accesses and lets a drain outlast its window. Once
+the drain has ended and the window has expired, the swap can also be held
+for up to 3 cycles (``CLOSE_HOLD_MAX``), which stands for the wait until the
+lanes have copied the last apply. Longer holds add only idle cycles of the
+same kind.
 
 The model checks that every drained word equals the count and sum of the
 feed samples that reached its window, that a window opens with all its words
 at 0, that no feed word reaches the window under drain, that the macro's
 read of a word written in the same cycle is never used, and that every
 window closes within 32 cycles. Covers make sure that a feed word is dropped
-for the drain, that the drain reads a word through the bypass, and that a
-window is held open for the drain.
+for the drain, that the drain reads a word through the bypass, that a
+window is held open for the drain, and that a swap is held for the copy.
 
 The trim update, the images, ``DROP_CNT`` and the reset during a window are
 not modelled.
@@ -389,9 +393,14 @@ core cycles after the start.
      - passed
    * - ``acc_bank``
      - as in the specification
-     - 52,376
-     - 0
+     - 145,841
+     - 2
      - passed
+   * - ``acc_bank``
+     - without the hold for the copy (``CLOSE_HOLD_MAX=0``)
+     - 52,376
+     - 1
+     - no error, cover of the held swap never hit
    * - ``ebuf_reset``
      - defaults, full start skew (``SKEW_FROM=-SKEW_LIMIT``, ``LIMIT=900``)
      - 11,880,027
@@ -408,7 +417,8 @@ core cycles after the start.
      - 358
      - no error, cover of the join limit never hit
 
-The bank model fails on each of these changes to its rules:
+The bank model fails on each of these changes to its rules, all run with
+the hold for the copy in place:
 
 .. list-table::
    :header-rows: 1
@@ -420,17 +430,21 @@ The bank model fails on each of these changes to its rules:
    * - window bit taken at the feed register (``WINDOW_AT_READ`` 0) with
        the first drain read one cycle late (``FIRST_READ_DELAY`` 1)
      - feed word reaches the window under drain
-     - 10
+     - 9
    * - no bypass
      - macro read of a word written in the same cycle
-     - 11
+     - 10
    * - first drain read one cycle after the swap (``FIRST_READ_DELAY`` 1)
      - cover "drain read through the bypass" not hit
      - none
    * - swap in the cycle after the last drain read (no check that the last
        clear is written)
      - window opens with words not cleared
-     - 14
+     - 13
+
+These counterexamples are one cycle shorter than the table gave before the
+hold was added. The model without the hold gives the same 10 cycles for the
+missing bypass with the installed rumur, so the hold does not change them.
 
 Runs of the earlier rule sets, on the same model with other constants, some
 with one thread:

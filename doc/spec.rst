@@ -245,6 +245,24 @@ With ``CTRL.UPD_EN`` low a drain that ends in cycle ``L`` (its last read
 takes the arbiter in ``L``) allows the next toggle at ``L+2``, so a window
 lasts at least 65 core cycles, also with ``WIN_LEN`` at 64.
 
+With ``CTRL.UPD_EN`` high the window also closes only once every lane has
+copied the last ``trim_apply``, of an update or of a reload, because the
+drain writes lane 0's slice 0 shadow words within its first frame (see Trim
+application). The engine follows each lane's copy from the apply to the
+first ``frame_tick`` after it and clears its record when the lane goes into
+reset. The close can then come in the cycle after that tick at the
+earliest. With the tick at its regular spacing this is 32 core cycles after
+the apply, and a late move of the tick adds the cycles of the move. While no
+tick runs (before the first placement, or after a return to it) the window
+stays open until the first tick. The sampled value of ``CTRL.UPD_EN`` is the
+one that decides, so a close with updates off never waits.
+
+A window with ``CTRL.UPD_EN`` high therefore lasts at least as long as the
+drain before it, the wait for the tick of its apply and the 32 cycles to the
+lanes' copy. At ``WIN_LEN`` 64 the windows of the ``rejoin`` run of the
+testbench last 446.2 core cycles on average with the wait, against 414.5
+cycles in the same run on the RTL without the wait.
+
 Trim application
 ----------------
 
@@ -255,11 +273,13 @@ earlier sample with the old ones. The lane copies at its next
 ``frame_tick`` whatever its state, also in SEARCH or WAIT. Because the top
 raises ``trim_apply`` one core cycle after a ``frame_tick``, every lane
 switches at the same sample index. A trim write that arrives between
-``trim_apply`` and that boundary is included in the copy. The update engine
-must never do this, but with ``CTRL.UPD_EN`` high and a window that expires
-before the lanes have copied the previous apply, the next drain writes lane
-0's slice 0 words before that boundary (see Design review, Changes after the
-RTL freeze, R6).
+``trim_apply`` and that boundary is included in the copy, and the lane would
+take that word one update early. The update engine never writes a lane's
+shadow words in that interval: it starts a reload only when the lanes to be
+reloaded have copied their last apply, and with ``CTRL.UPD_EN`` high it
+closes a window only when every lane has (see Window and update). An
+assertion in ``lane_trim`` fails in simulation on a shadow write while an
+apply waits for its copy.
 
 A lane keeps a trims-loaded flag. Its reset clears the flag, and the copy that
 follows a ``trim_apply`` sets it, at the frame boundary. While the flag is low, the lane holds
@@ -270,9 +290,10 @@ After a lane's own reset ends, the top reloads that lane: once the update
 engine is idle, it reads the lane's 56 words from the active image, writes
 them to the lane's shadow registers and raises that lane's ``trim_apply`` one
 cycle after the next ``frame_tick``. A reload requested while an update is
-loading trims waits for the update's apply. The engine takes a pending
-reload before it closes another window, so a reload waits for one drain at
-most. ``CTRL.RELOAD`` requests the same for all four lanes.
+loading trims waits for the update's apply, and then for the lanes' copy of
+it. The engine takes a pending reload before it closes another window, so a
+reload waits for one drain and the copy of its apply at most.
+``CTRL.RELOAD`` requests the same for all four lanes.
 
 A lane reset during a reload drops that lane from it and cancels its
 ``trim_apply``, and a reset after the apply clears the lane's pending copy.
@@ -496,6 +517,8 @@ Model checking) settled these rules:
   window being drained.
 * A window closes only after the drain of the previous window has ended and
   its last clear is written, so ``WIN_LEN`` is the least length of a window.
+  A swap that waits longer, for the lanes' copy of the last apply, keeps
+  every property of the bank model.
 
 Latency
 -------

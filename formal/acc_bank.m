@@ -12,6 +12,7 @@ const
   OPEN_LIMIT: 32;
   WINDOW_AT_READ: 1;
   FIRST_READ_DELAY: 0;
+  CLOSE_HOLD_MAX: 3;
 
 type
   lane_t: 0..LANES-1;
@@ -62,6 +63,7 @@ var
   next: 0..PER_WINDOW;
   idle: 0..IDLE_MAX;
   delay: 0..FIRST_READ_DELAY;
+  held: 0..CLOSE_HOLD_MAX;
 
 function address(w: window_t; n: lane_t; b: bin_t): address_t;
 begin
@@ -110,17 +112,20 @@ begin
   undefine next;
   undefine idle;
   undefine delay;
+  held := 0;
 end;
 
 -- arrive: feed valid per lane, value: sample sign, bin: bank word, go: engine reads the next drain word
--- (the first one follows the swap without a choice), longer: next window one cycle longer
-ruleset arrive0: boolean; arrive1: boolean; value0: 0..1; value1: 0..1; bin0: bin_t; bin1: bin_t; go: boolean; longer: boolean do
+-- (the first one follows the swap without a choice), longer: next window one cycle longer,
+-- hold: the swap waits for the lanes to copy the last apply
+ruleset arrive0: boolean; arrive1: boolean; value0: 0..1; value1: 0..1; bin0: bin_t; bin1: bin_t; go: boolean; longer: boolean; hold: boolean do
 rule "core cycle"
   (slot = 0 | (!arrive0 & !arrive1 & value0 = 0 & value1 = 0))
   & (arrive0 | (value0 = 0 & bin0 = 0)) & (arrive1 | (value1 = 0 & bin1 = 0))
   & (slot = 0 | (bin0 = 0 & bin1 = 0))
   & (draining | !go)
   & (!longer | timer <= 1)
+  & (!hold | (timer <= 1 & !draining & held < CLOSE_HOLD_MAX))
 ==>
 var
   data: word_t;
@@ -227,7 +232,11 @@ begin
     if timer > 0 then
       timer := timer - 1;
     endif;
-    if timer = 0 & !draining & stage.kind != DRAIN then
+    if timer = 0 & !draining & stage.kind != DRAIN & hold then
+      cover "swap held for the copy of the last apply" true;
+      held := held + 1;
+    elsif timer = 0 & !draining & stage.kind != DRAIN then
+      held := 0;
       window := (window + 1) % WINDOWS;
       for k: 0..PER_WINDOW-1 do
         assert mem[window * PER_WINDOW + k] = zero() & expect[window * PER_WINDOW + k] = zero() "window opens with words not cleared";

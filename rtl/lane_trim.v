@@ -57,6 +57,19 @@ module lane_trim #(
         end
     end
 
+    // Check that no shadow row is written while an apply waits for its copy,
+    // since the copy would take that word one update early. The check starts
+    // at the first reset, because the registers hold no state before it.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        reset_seen <= reset_seen | !rst_n;
+        if (reset_seen && rst_n)
+            assert (!(write_enable && (apply || pending)));
+    end
+
     always @(posedge clk) begin
         if (!rst_n)
             trims_loaded <= 1'b0;

@@ -88,6 +88,22 @@ module upd_engine (
 
     wire pipe_empty = ~read_valid & ~out_valid & ~data_valid & ~result_valid;
 
+    // Follow each lane's copy of its last apply, as the lane does, with the
+    // tick and the apply one cycle earlier than the lane sees them. A lane
+    // folds every trim write before its next tick into the copy, so no shadow
+    // word may be written from the apply up to and including that tick.
+    reg  [3:0] copy_pending;
+    wire [3:0] copy_wait = copy_pending | trim_apply;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            copy_pending <= 4'd0;
+        else if (tick_now)
+            copy_pending <= trim_apply & lane_ready;
+        else
+            copy_pending <= copy_wait & lane_ready;
+    end
+
     // Apply one cycle after a tick. With no tick running the apply goes out
     // at once, because the lanes copy at their first tick in any case.
     wire apply_ok = tick_running ? tick_now : ~tick_next;
@@ -245,17 +261,22 @@ module upd_engine (
                 // closing window's last feed write through the bank bypass. After a
                 // drain the swap waits for the last clear to leave the arbiter, so
                 // the window reopens in the cycle in which that clear is written.
+                // A reload, and a swap with updates on, also wait until the lanes
+                // they write have copied the last apply, because the drain writes
+                // lane 0's slice 0 words within its first frame.
                 IDLE: begin
                     if (image_request) begin
                         state <= IMAGE;
                     end else if (|reload_ready) begin
-                        reload_set <= reload_ready;
-                        reload_pending <= (reload_pending & ~reload_ready) | ~lane_ready | {4{reload_request}};
-                        reload_lane <= 2'd0;
-                        reload_slice <= 2'd0;
-                        bit_index <= 4'd0;
-                        state <= RELOAD;
-                    end else if (window_expired && !engine_valid) begin
+                        if (!(|(reload_ready & copy_wait))) begin
+                            reload_set <= reload_ready;
+                            reload_pending <= (reload_pending & ~reload_ready) | ~lane_ready | {4{reload_request}};
+                            reload_lane <= 2'd0;
+                            reload_slice <= 2'd0;
+                            bit_index <= 4'd0;
+                            state <= RELOAD;
+                        end
+                    end else if (window_expired && !engine_valid && !(upd_enable && |copy_wait)) begin
                         window <= ~window;
                         drain_window <= window;
                         window_timer <= window_length - 24'd1;

@@ -25,6 +25,7 @@ module adccal_tb;
     // Bypass sweep: 65 feed slots of lane 0 slice 0 per measured window, and one cycle of phase per round
     localparam int BYPASS_ROUNDS = 16;
     localparam int BYPASS_WIN_LEN = 1040;
+    localparam int APPLY_COPY_UPDATES = 24;
 
     localparam int MODE_STREAM = 0;
     localparam int MODE_WINDOW = 1;
@@ -730,6 +731,24 @@ module adccal_tb;
                 for (int j = 0; j < 14; j++)
                     for (int b = 0; b < 4; b++) begin
                         void'(window_trim(s, j, b, updates, step, t));
+                        t12 = t[11:0];
+                        gen_trim[g][n][s][j][b] = t12[11:4];
+                    end
+        return g;
+    endfunction
+
+    // Window-data image whose moving words stand at a magnitude of each lane's own
+    function automatic int gen_from_magnitude(int magnitude [4]);
+        int g;
+        int t;
+        logic [11:0] t12;
+        g = gen_add();
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            for (int s = 0; s < 4; s++)
+                for (int j = 0; j < 14; j++)
+                    for (int b = 0; b < 4; b++) begin
+                        void'(window_trim(s, j, b, 1, magnitude[n], t));
                         t12 = t[11:0];
                         gen_trim[g][n][s][j][b] = t12[11:4];
                     end
@@ -2900,6 +2919,95 @@ module adccal_tb;
         phase($sformatf("updates stopped after %0d windows, checking lane %0d's image", windows_before, n));
         check_window_image(4'b0001 << n, windows_before, windows_after, 1'b0, updates);
         wait_frames(8, 8 * 40, "traffic after the rejoin");
+
+        run_apply_copy();
+    endtask
+
+    // With updates on and WIN_LEN 64 every window has expired when the engine applies an update or a
+    // reload, so the next drain can start at once and write lane 0's slice 0 words in the frame after the
+    // apply. Those words must reach lane 0 only with the next apply. UPD_STEP 15 moves the 8-bit trims in
+    // almost every update, and slice 0's fed samples use every bit of SLICE0_DEC but 5 and 9, so a word
+    // taken one update early changes dout.
+    task automatic run_apply_copy();
+        logic [47:0] word;
+        logic [31:0] count;
+        logic [31:0] first_count;
+        int magnitude [4];
+        int stepped [4];
+        int value;
+        int first;
+        int updates;
+        longint started;
+        phase("apply copy: UPD_STEP 15 with window data, WIN_LEN 513 for the first updates and 64 after them");
+
+        // Take each lane's trim magnitude from a word that moves in every window
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            image_read(n * 64 + 16, word);
+            value = int'($signed(word[11:0]));
+            magnitude[n] = (value < 0) ? -value : value;
+        end
+        phase($sformatf("image magnitudes %0d %0d %0d %0d", magnitude[0], magnitude[1], magnitude[2], magnitude[3]));
+
+        // Add the trim sets of the coming updates, the first of them in force now
+        first = gen_count;
+        /* verilator unroll_disable */
+        for (int m = 0; m <= APPLY_COPY_UPDATES; m++) begin
+            for (int n = 0; n < 4; n++)
+                stepped[n] = magnitude[n] + 15 * m;
+            void'(gen_from_magnitude(stepped));
+        end
+        gen_cur = first;
+        gen_limit = gen_count - 1;
+
+        // Let whole windows of 513 cycles take the first updates, so that every bank word has samples
+        reg_read(ADDR_WIN_CNT, count);
+        reg_write(ADDR_CTRL, 32'hF7);
+        wait_win_cnt(count + 2, 200, count);
+        reg_write(ADDR_WIN_LEN, 32'd64);
+        wait_win_cnt(count + 2, 200, count);
+
+        // Time the windows that open at 64 cycles
+        phase("WIN_LEN 64 with updates on");
+        first_count = count;
+        started = core_cycle;
+        wait_win_cnt(first_count + 4, 200, count);
+        phase($sformatf("%0d windows with updates on in %0d core cycles, %0.1f each",
+                        count - first_count, core_cycle - started,
+                        real'(core_cycle - started) / real'(count - first_count)));
+
+        // Reload every lane twice, each time after an update's apply and before an expired window
+        /* verilator unroll_disable */
+        for (int i = 0; i < 2; i++) begin
+            phase("CTRL.RELOAD with updates on at WIN_LEN 64");
+            reg_write(ADDR_CTRL, 32'h1F7);
+            wait_win_cnt(count + 2, 200, count);
+        end
+
+        // Stop the updates, then check the image and the trim set in use
+        reg_write(ADDR_CTRL, 32'h23);
+        wait_not_busy(50);
+        image_read(16, word);
+        value = int'($signed(word[11:0]));
+        value = (value < 0) ? -value : value;
+        updates = (value - magnitude[0]) / 15;
+        phase($sformatf("updates stopped after %0d updates of step 15", updates));
+        if (updates < 4 || updates > APPLY_COPY_UPDATES || value != magnitude[0] + 15 * updates) begin
+            fail($sformatf("lane 0 image trim magnitude %0d after updates of step 15 from %0d", value, magnitude[0]));
+        end else begin
+            /* verilator unroll_disable */
+            for (int n = 1; n < 4; n++) begin
+                image_read(n * 64 + 16, word);
+                value = int'($signed(word[11:0]));
+                value = (value < 0) ? -value : value;
+                if (value != magnitude[n] + 15 * updates)
+                    fail($sformatf("lane %0d image trim magnitude %0d, %0d expected after %0d updates of step 15",
+                                   n, value, magnitude[n] + 15 * updates, updates));
+            end
+            wait_gen(first + updates, 4000, "last update at WIN_LEN 64");
+        end
+        reg_write(ADDR_WIN_LEN, 32'd513);
+        wait_frames(8, 8 * 40, "traffic after the updates at WIN_LEN 64");
     endtask
 
     // Verdict

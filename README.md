@@ -21,8 +21,8 @@ clean `make signoff` of the closing commit is the next run.
 
 Known weaknesses and open cases stand in `signoff/pending`: the lane's ECO
 leaves 69 router markers that sign-off's deck did not judge in the windows it
-drew, and design-review cases R2, R3 and R6 are real faults of the lane
-alignment and the update engine that no run yet covers.
+drew, and design-review cases R2 and R3 are real faults of the lane
+alignment that no run yet covers.
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
 counterexample, a bench case or a review finding) in its commit.
