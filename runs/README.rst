@@ -201,3 +201,23 @@ beside this table.
      - 0
      - 0
      - 3217.5 um2 of cells, 24,869 cells, die 59,198.1 um2
+   * - r13
+     - 71d8529 (one uninterrupted make signoff from a clean clone)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +0.5 (all groups, extracted)
+     - 0.0
+     - +8.8
+     - 0
+     - 69 router markers after the ECO; the deck judged none
+     - 3201.4 um2 of cells, 17,020 cells, 65.5%, die 5,173.2 um2
+   * - r13
+     - 71d8529 (one uninterrupted make signoff from a clean clone)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +10.8
+     - 0.0
+     - +7.1 (+10.2 at SS, +12.4 at TT)
+     - 0
+     - 0
+     - 3216.3 um2 of cells, 24,852 cells, die 59,198.1 um2

@@ -81,7 +81,7 @@ Figures against r11
      - 546.4 to 636.0 ps, skew 89.6 ps
    * - CLK_CORE port registers, lane and top
      - 43.5 ps, 36.9 ps
-     - 46.8 ps, 29.2 ps (limit 47.1 ps)
+     - 46.8 ps (LCLK, limit 94.1 ps), 29.2 ps (limit 47.1 ps)
    * - flat timing, func setup at SS and hold at FF
      - +23.6 ps, +2.5 ps
      - +12.5 ps, +1.6 ps
@@ -96,9 +96,8 @@ Figures against r11
      - 65.5%, 17,020
 
 The held outline costs the lane its setup margin: it leaves routing at
--11.1 ps and the ECO brings it to +0.5 ps. The lane's port registers sit
-0.3 ps inside their limit, and the earliest CLK_CORE sink (an SRAM read
-clock) 1.4 ps inside the 545 ps edge of its window. The ECO could not pull
+-11.1 ps and the ECO brings it to +0.5 ps. The earliest CLK_CORE sink (an SRAM read
+clock) lies 1.4 ps inside the 545 ps edge of its window. The ECO could not pull
 the lanes' registers in: they came out at 614.4 ps against 595 ps, and the
 delay chain can only add delay. These margins pass, but they are thin.
 

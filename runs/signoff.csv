@@ -12,19 +12,19 @@ adccal,bench_skew_latency_lane0,22.01
 adccal,bench_skew_latency_lane1,18.01
 adccal,bench_skew_latency_lane2,18.01
 adccal,bench_skew_latency_lane3,14.01
-adccal,cell_area_um2,3217.54
+adccal,cell_area_um2,3216.3
 adccal,core_area_um2,57795.6
 adccal,die_area_um2,59198.1
 adccal,excepted_endpoints,7014
 adccal,exceptions,11
-adccal,hold_slack_ns,0.007193
+adccal,hold_slack_ns,0.007073
 adccal,max_delays_ns,0.75
 adccal,period_ns,0.941176
-adccal,power_mw,163.679
-adccal,setup_slack_ns,0.012537
+adccal,power_mw,163.682
+adccal,setup_slack_ns,0.010771
 adccal,synth_cells,17760
 adccal,timed_endpoints,20979
-adccal,wire_length_um,206443
+adccal,wire_length_um,206471
 adccal_lane,bench_drift_latency_lane0,23
 adccal_lane,bench_drift_latency_lane1,19.01
 adccal_lane,bench_drift_latency_lane2,19.01

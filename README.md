@@ -8,56 +8,55 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level after routing, run r12: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow](runs/img/r12_adccal_final.png)
+![Top level after routing, run r13: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow](runs/img/r13_adccal_final.png)
 
-Run r12 gave **SIGNOFF PASS at both levels** (lane 27 checks, top 30) on the
-content of commit f6487bc, rebuilt from a clean clone, and the own checks
-passed on its databases (8 of 8). It was not one uninterrupted `make signoff`: the run
-was stopped at the lane's ECO stage, the clone was moved on by one commit that
-changes only `flow/eco.tcl`, and make's remaining steps were run by hand in
-order (see `runs/r12_held_outline.rst`). The design is therefore not yet
-signed off by the project's own rule, and no release has been declared. A
-clean `make signoff` of the closing commit is the next run.
+Run r13, one uninterrupted `make signoff` from a clean clone of commit
+71d8529, gave **SIGNOFF PASS at both levels** (lane 27 checks, top 30), and
+every own check passed on its databases (8 of 8, and each of the 9 checks
+failed on its bad input). Its record is `runs/r13_clean_signoff.rst`.
 
-Known weaknesses and open cases stand in `signoff/pending`: the lane's ECO
-leaves 69 router markers that sign-off's deck did not judge in the windows it
-drew, and design-review cases R2 and R3 are real faults of the lane
-alignment that no run yet covers.
+Known weaknesses and open cases of that commit stand in `signoff/pending`:
+the lane's ECO leaves 69 router markers that sign-off's deck did not judge
+in the windows it drew, and design-review cases R2, R3 and R6 are real
+faults of the lane alignment and the update engine. Later commits fix R6
+and the ECO's route, and they are not yet signed off by a run of their own.
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
 counterexample, a bench case or a review finding) in its commit.
 
 ## Targets and results
 
-Figures of run r12 (content of commit f6487bc) unless another run is named.
+Figures of run r13 (commit 71d8529) unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r12, f6487bc |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r12, f6487bc |
-| die area | lane 5,180 um2, top 59,200 um2 | lane 5,173.2 um2, top 59,198.1 um2 | r12, f6487bc |
-| setup at SS, extracted | 0 | lane +0.5 ps, top +12.5 ps | r12, f6487bc |
-| hold at SS, TT and FF, extracted | 0 | lane +8.8 ps at FF; top +10.7, +13.0 and +7.2 ps | r12, f6487bc |
-| flat timing, top with lanes | 0 | func +12.5 ps setup at SS, +1.6 ps hold at FF; shift +312.6 ps and +1.6 ps | r12 (own check) |
-| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 546.4 to 636.0 ps (mean 610.0), skew 89.6 ps at SS; 306.6 to 382.6 ps, skew 76.0 ps at FF | r12 (own check) |
-| CLK_CORE port registers | 47.1 ps from the mean | lane 46.8 ps, top 29.2 ps | r12, f6487bc |
-| clock-pin slew at TT | 60 ps | lane 31.6 ps, top 31.4 ps | r12, f6487bc |
-| Gray-bus spread and launch | 120 ps, 750 ps | 74.6 ps and 127.8 ps at SS, 37.6 ps and 62.9 ps at FF | r12 (own check) |
-| static IR drop | 1% lane, 2% top | lane 0.20%, top 1.47% (960 feed points per rail) | r12, f6487bc |
-| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 69 router markers left in the lane | r12, f6487bc |
-| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r12 |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.50 on every lane with no skew, at most 22.50 in 109 skew, window and drift cases | `make latency-sim` on the RTL and both levels' netlists, r12 |
-| SLVT share of cells | at most 35% | lane 8.6%, top 5.2% | r12 (own check) |
-| utilization | lane 50 to 72% (sized at 56%) | lane 65.5%, top 10.5% of the core outside the macros | r12 (own check) |
-| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r12 (own check) |
-| no unknown control output after reset | none | none | four-state reset simulation, r12 |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants`, r12 |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | sign-off `mutants`, r12 |
-| coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | sign-off `coverage`, r12 |
-| power (workload) | none | lane 5.19 mW, top 163.7 mW | r12, f6487bc |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r13, 71d8529 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r13, 71d8529 |
+| die area | lane 5,180 um2, top 59,200 um2 | lane 5,173.2 um2, top 59,198.1 um2 | r13, 71d8529 |
+| setup at SS, extracted | 0 | lane +0.5 ps, top +10.8 ps | r13, 71d8529 |
+| hold at SS, TT and FF, extracted | 0 | lane +8.8 ps at FF; top +10.2, +12.4 and +7.1 ps | r13, 71d8529 |
+| flat timing, top with lanes | 0 | func +10.8 ps setup at SS, +1.0 ps hold at FF; shift +312.6 ps and +1.0 ps | r13 (own check) |
+| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 546.0 to 635.3 ps (mean 608.7), skew 89.3 ps at SS; 306.4 to 381.6 ps, skew 75.1 ps at FF | r13 (own check) |
+| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane CLK_CORE 6.6 ps, lane LCLK 46.8 ps, top CLK_CORE 29.1 ps | r13, 71d8529 |
+| clock-pin slew at TT | 60 ps | lane 31.6 ps, top 30.5 ps | r13, 71d8529 |
+| Gray-bus spread and launch | 120 ps, 750 ps | 74.6 ps and 127.8 ps at SS, 37.6 ps and 62.9 ps at FF | r13 (own check) |
+| static IR drop | 1% lane, 2% top | lane 0.20%, top 1.47% (960 feed points per rail) | r13, 71d8529 |
+| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 69 router markers left in the lane | r13, 71d8529 |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r13 |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.50 on every lane with no skew, at most 22.50 in 109 skew, window and drift cases | `make latency-sim` on the RTL and both levels' netlists, r13 |
+| SLVT share of cells | at most 35% | lane 8.6%, top 5.2% | r13 (own check) |
+| utilization | lane 50 to 72% (sized at 56%) | lane 65.5%, top 10.5% of the core outside the macros | r13 (own check) |
+| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r13 (own check) |
+| no unknown control output after reset | none | none | four-state reset simulation, r13 |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants`, r13 |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | sign-off `mutants`, r13 |
+| coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | sign-off `coverage`, r13 |
+| power (workload) | none | lane 5.19 mW, top 163.7 mW | r13, 71d8529 |
 
 Run r11 (commit 3098134, one uninterrupted `make signoff`) failed only the
 die-area goals and two slew pins; its record is `runs/r11_first_clean_run.rst`.
+Run r12 passed on the content of f6487bc but was finished by hand
+(`runs/r12_held_outline.rst`).
 
 ## Using it
 
@@ -86,7 +85,7 @@ package) for `make model`.
 
 `make latency-sim` skews the lanes by -2, 0 and +2 lane cycles in every
 combination, puts one or two lanes' edges in their synchronizer window, and
-drifts all lanes together. In run r12 all 109 cases pass with the same
+drifts all lanes together. In run r13 all 109 cases pass with the same
 figures on the RTL, on the RTL top over the lane's netlist, and on both
 levels' final netlists, in core cycles from the capturing LCLK edge to
 `dout`:
