@@ -245,20 +245,26 @@ Where the RTL was right, only the text was corrected.
        lanes at 26, and they raise ``align_err``. At 6 cycles ahead the
        report falls in the decision cycle and the lanes never join.
      - high
-     - Open, RTL unchanged. The report windows of waiting lanes must be split
-       and a waiting lane above 10 must pull the tick in, with the buffer
-       model extended to drift during resets. Text states the case.
-     - none; listed as pending
+     - A waiting lane's report more than 10 cycles after a first read, up
+       to the decision cycle, belongs to the next tick, which the decision
+       pulls in so that the lane reads at margin 10. A waiting lane's report
+       at 11 to 15 pulls the coming tick in like a running lane's.
+     - ``ebuf_rejoin_drift`` in the buffer and alignment model (fails on
+       the earlier rules); rejoin with drift in the ``reset_lane`` run,
+       lanes 2 and 3 back 7 and 6 cycles ahead and 7 cycles behind (the
+       cases ahead fail on the earlier RTL)
    * - R3
      - A lane 3 cycles ahead of running lanes at margin 10 rejoins at 13. The
        WAIT test sees 7 entries and passes, and the first read fails the
        occupancy check.
      - low (medium)
-     - Open, RTL unchanged. One false ``align_err`` per rejoin; the lane was
-       not yet valid and the decision re-places the tick. A bound at margin
-       11 needs a cycle count since the marker, because entries resolve two
-       cycles.
-     - none; listed as pending
+     - Fixed by the pull-in of R2: the lane's report at margin 13 pulls the
+       tick in by 3 cycles, and the lane joins at 10. No join bound was
+       added, because every model check passes without one.
+     - ``ebuf_rejoin_drift`` in the buffer and alignment model
+       (counterexample 7, margin 12, on the earlier rules); rejoin with drift in the
+       ``reset_lane`` run, lane 3 back 3 cycles ahead (fails on the earlier
+       RTL)
    * - R4
      - At a true margin of 11 with the pointer seen late, a step of one
        cycle earlier corrupts an entry that passes the occupancy check.

@@ -330,13 +330,14 @@ lane's trims-loaded bit in ``STATUS`` is set at the frame boundary after the
 reload's apply, and its aligned bit once it reads in RUN with its trims
 loaded.
 
-Two rejoin cases are not handled yet. Both need the phases to drift earlier
-while a lane is held in reset, so that the pull-in holds the running lanes at
-margin 10 and the lane comes back ahead of them. At margin 12 to 14 the lane
-joins and raises one false ``align_err`` at its first read, after which the
-tick is re-placed. Further ahead it can fail to join, or take the running
-lanes past the ring bound with ``align_err``. Both are listed under Open
-items.
+A lane can also come back ahead of the running lanes, when the phases
+drifted earlier while it was held in reset and the pull-in holds the
+running lanes at margin 10. Its report then pulls the tick in like a
+running lane's, or, when it falls more than 10 cycles after a first read,
+pulls the next tick in at the decision, and the lane joins at margin 10.
+The running lanes abandon the frame they are reading while ``dout_valid`` is
+low anyway, and ``TICK_MOVE_CNT`` counts the pull-in once. This was changed
+after run r12, so r12's netlists and views do not have it.
 
 Scan
 ----
@@ -714,10 +715,6 @@ These rows of ``signoff/pending`` are still open:
 
    * - row
      - what is open
-   * - ``model_drift_rejoin``
-     - No model check or run combines phase drift with lane resets, and by reasoning the RTL fails there. Two lanes held in reset while the running lanes drift earlier and are held at margin 10 come back 7 core cycles ahead, their report counts for the previous tick as -15, and the late move of 16 cycles puts the running lanes at 26 with ``align_err``. At 6 cycles ahead the report falls in neither window and the lanes never join (design review R2).
-   * - ``wait_join_margin``
-     - A waiting lane at margin 12 to 14 passes the join test (7 entries) and raises ``align_err`` at its first read, one false error per rejoin and no further samples lost. A bound at 11 needs a cycle count since the marker, because entries resolve only to two cycles (design review R3).
    * - ``survivor_feed_reset``, ``survivor_tick_reset``, ``survivor_feed_stage``, ``survivor_write_reset``, ``survivor_join_bound``
      - Five mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``tick_next`` of ``align_ctrl`` inverted in reset, ``end_stage`` of ``lane_feed`` without its reset, the first stage of the lane's write-side reset synchronizer held high, and the WAIT join without its bound of 7 entries. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults.
 

@@ -126,8 +126,8 @@ address    name              access  reset         fields
                                                    saturating
 ``0x014``  ``TICK_MOVE_CNT`` RO      0             ``[15:0]`` late moves and pull-ins of the
                                                    tick, saturating
-``0x018``  ``SKIP_CNT``      RO      0             output samples withheld by a pull-in or a
-                                                   re-placement, saturating
+``0x018``  ``SKIP_CNT``      RO      0             output samples withheld by a pull-in,
+                                                   saturating
 ``0x01C``  ``DROP_CNT``      RO      0             feed words dropped, saturating
 ``0x020``  ``WIN_CNT``       RO      0             windows completed, wrapping
 ``0x400``  ``IMAGE``         RW      0             active image, 256 words of 64 bits:

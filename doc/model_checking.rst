@@ -21,21 +21,25 @@ check prints the failed assertion and the length of the shortest
 counterexample in core cycles. The full trace is in
 ``build/formal/<check>.log``.
 
-=================  ==============  ================================================
-check              model           configuration
-=================  ==============  ================================================
-``ebuf_drift``     ebuf_align.m    phase drift of both lanes over the whole legal
-                                   skew, no resets after the start
-``ebuf_reset``     ebuf_align.m    core and lane resets at any time, no drift,
-                                   phase steps of half a core cycle, every phase
-                                   at the start and every start skew with lane 1
-                                   0 to 8 core cycles after lane 0
-``ebuf_settle``    ebuf_align.m    drift over the whole legal skew (4 lane
-                                   cycles), and the tick must settle once the
-                                   phases are at rest
-``acc_bank``       acc_bank.m      feed, window swap and drain with random feed
-                                   and engine timing
-=================  ==============  ================================================
+=====================  ==============  ============================================
+check                  model           configuration
+=====================  ==============  ============================================
+``ebuf_drift``         ebuf_align.m    phase drift of both lanes over the whole
+                                       legal skew, no resets after the start
+``ebuf_reset``         ebuf_align.m    core and lane resets at any time, no drift,
+                                       phase steps of half a core cycle, every
+                                       phase at the start and every start skew
+                                       with lane 1 0 to 8 core cycles after lane 0
+``ebuf_settle``        ebuf_align.m    drift over the whole legal skew (4 lane
+                                       cycles), and the tick must settle once the
+                                       phases are at rest
+``ebuf_rejoin_drift``  ebuf_align.m    lane 1 held in reset at the start, only
+                                       lane 1's reset pin toggled, and both
+                                       phases drift over the whole legal skew
+                                       while lane 1 is held
+``acc_bank``           acc_bank.m      feed, window swap and drain with random
+                                       feed and engine timing
+=====================  ==============  ============================================
 
 To try another rule set, pass constants on the command line. They are
 applied after the check's own constants, for example::
@@ -134,6 +138,19 @@ so the earlier lane and the later lane are each reset and rejoined. What
 the cut loses is only the order in which the model treats the two lanes
 within one cycle when lane 1 is the earlier one.
 
+``ebuf_rejoin_drift`` lets the phases drift only while lane 1's reset pin is
+held, toggles only that pin (no core reset, no reset of lane 0) and starts
+with lane 1 held (``HELD_START=1 DRIFT_HELD=1``). It needs 244 s at 3
+threads (see Results), so drift at any time together with resets of both
+lanes was not tried. While lane 1 is held, lane 0 runs alone, drifts freely
+and is pulled in, and lane 1 drifts to any place within the legal skew of
+it, so lane 1 comes back anywhere from 8 cycles behind to 8 cycles ahead of
+a running lane at any margin. The cut leaves out drift during the rejoin
+itself, from the release until lane 1 reads in RUN, and drift between a
+rejoin and the next reset. A rejoin of lane 0 is the same case with the
+lanes exchanged, except for the order within one cycle, as for
+``ebuf_reset``.
+
 Rule sets
 ~~~~~~~~~
 
@@ -164,6 +181,15 @@ constant                default  meaning
                                  ``GUARD_LIMIT`` or more pulls the coming
                                  tick in at once so that the lane reads at
                                  ``GUARD_LIMIT - 1``
+``WAIT_PULL_IN``        1        with ``PULL_IN``, a WAIT lane's report
+                                 pulls the tick in the same way
+``WAIT_SPLIT``          10       a WAIT lane's report more than this many
+                                 cycles after a first read, up to the
+                                 decision, belongs to the next tick, and
+                                 the decision places that tick so that the
+                                 earliest such lane reads at
+                                 ``GUARD_LIMIT - 1`` (0 keeps the windows
+                                 of running lanes)
 ``PLACE_FROM_REPORT``   1        count the placement from the newest marker
                                  report, not from the cycle in which the
                                  collection completes
@@ -172,21 +198,33 @@ constant                default  meaning
                                  ``frame_seen`` (0 for no limit)
 ``HELD_START``          0        start with lane 1 held in its reset, and
                                  toggle only lane 1's reset pin
+``DRIFT_HELD``          0        let the phases drift only while a lane's
+                                 reset pin is held, instead of only outside
+                                 resets
 ``SKEW_FROM``           full     first skew at the start, in phase steps
                                  (positive puts lane 1 later)
 ``SKEW_TO``             full     last skew at the start
 ======================  =======  ==========================================
 
 The RTL before the buffer change was ``WHOLE_READ=0 GUARD_LIMIT=10
-WAIT_JOIN=0 PULL_IN=0 PLACE_FROM_REPORT=0``. The rules decided for the RTL
-change, as written, are ``PULL_IN=0 PLACE_FROM_REPORT=0``. The RTL now
-follows the defaults, with two differences that the specification states
-(Tick placement): a running lane below margin 0 moves the tick by one cycle,
-which is the same at legal skew, and the pull-in takes a lane as running
-from ``lane_aligned`` or from the initial placement. ``JOIN_LIMIT`` has no effect in any check
-with the defaults, because a WAIT lane never reaches a tick above margin 10
-there (the cover of that skip is never hit), so it is not part of the rule
-set.
+WAIT_JOIN=0 PULL_IN=0 PLACE_FROM_REPORT=0 WAIT_PULL_IN=0 WAIT_SPLIT=0``. The
+rules decided for the RTL change, as written, were ``PULL_IN=0
+PLACE_FROM_REPORT=0 WAIT_PULL_IN=0 WAIT_SPLIT=0``, and the RTL of run r12
+had ``WAIT_PULL_IN=0 WAIT_SPLIT=0``. The RTL now follows the defaults, with
+two differences that the specification states (Tick placement): a running
+lane below margin 0 moves the tick by one cycle, which is the same at legal
+skew, and the split of the windows takes a lane as waiting while its
+``lane_aligned`` is low and it was not placed, which equals the model's WAIT
+state for every lane whose trims are loaded. ``JOIN_LIMIT`` has no effect in
+any check with the defaults, because a WAIT lane never reaches a tick above
+margin 10 there (the cover of that skip is never hit), so it is not part of
+the rule set.
+
+With ``PULL_IN=1 WAIT_PULL_IN=1`` every margin of 11 or more is pulled in
+when it is measured, so the re-placement at the decision and the return to
+the collection for ``most`` 11 or more can no longer be taken. The model
+asserts this in both branches, every check passes with the assertion, and
+the RTL has neither branch.
 
 Alignment rules
 ---------------
@@ -233,24 +271,25 @@ Measuring the margins (``align_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. The report of every ready lane is measured, whether it is placed, in
-   RUN or in WAIT, in the windows of today (margin 15 to 0 before the
-   tick's first read, 0 to -15 after it). A lane whose report comes from
-   SEARCH enters WAIT at the same edge.
-#. Pull-in. When a lane in RUN is accepted before the tick with
-   ``countdown`` of 7 or more (margin 11 to 15), ``countdown`` is loaded
-   with 5 instead of being decremented, so that this lane reads at margin
-   10. Every margin already stored for this tick is reduced by the same
-   pull (``countdown - 6``), ``withhold_hold`` is set as for a re-placement
-   and ``tick_moved`` pulses. The model takes ``trims_loaded`` as high, so
-   "in RUN" is ``aligned`` there. If ``aligned`` stays low until the trims
-   are loaded, the pull-in must use the lane's RUN state instead.
+   RUN or in WAIT, in the windows of margin 15 to 0 before the tick's first
+   read and 0 to -15 after it. A lane whose report comes from SEARCH enters
+   WAIT at the same edge.
+#. Split. A waiting lane (not placed, ``aligned`` low) reported in
+   ``phase`` 14 to 19, 11 to 16 cycles after the first read, is not
+   measured for this tick. Its bit is kept in ``early``, and the first such
+   report keeps ``phase - 14`` (0 to 5) in ``early_count``.
+#. Pull-in. When any lane is accepted before the tick with ``countdown`` of
+   7 or more (margin 11 to 15), ``countdown`` is loaded with 5 instead of
+   being decremented, so that this lane reads at margin 10. Every margin
+   already stored for this tick is reduced by the same pull
+   (``countdown - 6``), ``withhold_hold`` is set and ``tick_moved`` pulses.
 
 Deciding the next tick (``align_ctrl``, at ``phase`` 19)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The least margin ``least`` and the largest margin ``most`` are taken over
-every lane that reported in the windows of this tick, WAIT lanes included.
-The first case that applies is taken:
+The least margin ``least`` is taken over every lane that reported in the
+windows of this tick, WAIT lanes included. The first case that applies is
+taken:
 
 .. list-table::
    :header-rows: 1
@@ -258,23 +297,22 @@ The first case that applies is taken:
 
    * - case
      - action
+   * - a lane split off in this tick (``early``, or a split report in the
+       decision cycle)
+     - ``countdown`` = ``early_count`` (5 for a report in the decision
+       cycle), so that the first of those lanes reads at margin 10,
+       ``withhold_hold`` and ``tick_moved``. Those lanes are reported for
+       the next tick at a stored margin of 26 (margin 10).
    * - no lane reported
      - return to the collection
    * - ``least`` 0 or less
      - ``countdown`` = ``12 - least``, a move later by ``1 - least``, and
        ``tick_moved``
-   * - ``most`` 11 or more and ``least`` above 12
-     - return to the collection
-   * - ``most`` 11 or more
-     - ``countdown`` = ``12 - least``, so that the least-margin lane reads at
-       1, and ``withhold_hold``
    * - otherwise
      - ``countdown`` = 11
 
 In stored values, ``12 - least`` is ``28 - margin_min``, and it fits the
-5-bit ``countdown`` for every margin of the windows. With the pull-in, a
-running lane never reaches the decision at 11 or more, so the re-placement
-is taken only for WAIT lanes.
+5-bit ``countdown`` for every margin of the windows.
 
 Checks
 ~~~~~~
@@ -302,6 +340,11 @@ Checks
        running lane's marker report outside both windows
      - a lane is cut short only by a re-placement or a pull-in, reports one
        marker per tick window, and a running lane's report is never dropped
+   * - decision above the guard limit with every lane pulling in, waiting
+       lane for the next tick below the guard limit, pulled tick in the past
+     - with every lane pulling in, the decision never sees a margin of 11 or
+       more, and a split report always needs a pull that the countdown can
+       still take
    * - no aligned output long after the last reset
      - ``dout_valid`` returns within 8 frames of the last reset release,
        whatever the drift
@@ -310,8 +353,10 @@ Checks
 
 Covers make sure that the tick is moved later and pulled in, that a frame
 is abandoned, that the skew reaches the legal limit, that a lane rejoins a
-running tick, that a lane in WAIT skips a tick (also at margin 0), and that
-a WAIT lane three cycles behind moves the tick by four cycles.
+running tick, that a lane in WAIT skips a tick (also at margin 0), that a
+WAIT lane three cycles behind moves the tick by four cycles, and in
+``ebuf_rejoin_drift`` that a WAIT lane pulls the tick in and that a WAIT
+lane's report is taken for the next tick.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,9 +366,10 @@ The trims, the sample values, the estimator feed and the counters
 taken as high, so a lane in RUN counts in the decision at once. The output
 is withheld from the decision of a re-placement, three cycles later than
 ``withhold`` in ``out_bus``, which changes no order check. In ``ebuf_reset``
-the phases stay where they start, so drift during a rejoin is not covered,
-a lane pin is released only while the other lane runs or is held, and lane
-1 starts at or after lane 0. Four lanes are covered only as pairs.
+the phases stay where they start, a lane pin is released only while the
+other lane runs or is held, and lane 1 starts at or after lane 0. In
+``ebuf_rejoin_drift`` the phases drift only while lane 1 is held (see
+Sizes). Four lanes are covered only as pairs.
 
 Accumulator bank
 ----------------
@@ -384,12 +430,17 @@ core cycles after the start.
    * - ``ebuf_reset``
      - defaults
      - 6,067,845
-     - 180
+     - 191
      - passed
    * - ``ebuf_settle``
      - defaults
      - 1,092,187
-     - 12
+     - 13
+     - passed
+   * - ``ebuf_rejoin_drift``
+     - defaults
+     - 12,132,269
+     - 244
      - passed
    * - ``acc_bank``
      - as in the specification
@@ -503,6 +554,11 @@ with one thread:
      - 10,540,000
      - 300
      - time limit reached (undecided)
+   * - ``ebuf_rejoin_drift``
+     - RTL of run r12 (``WAIT_PULL_IN=0 WAIT_SPLIT=0``)
+     - 8,522,097
+     - 175
+     - align_err at legal skew, 650
 
 Runs on a bad input
 ~~~~~~~~~~~~~~~~~~~
@@ -510,17 +566,20 @@ Runs on a bad input
 Each check was run once on the defaults with one rule made worse, and each
 failed:
 
-==================  ==========================  =====================================  ======
-check               bad input                   result                                 cycles
-==================  ==========================  =====================================  ======
-``ebuf_drift``      ``GUARD_LIMIT=12``          read of a slot while it is written     636
-``ebuf_settle``     ``GUARD_LIMIT=10``          tick keeps moving with the phases at   538
-                                                rest
-``ebuf_reset``      ``PLACE_FROM_REPORT=0``     align_err at legal skew                49
-==================  ==========================  =====================================  ======
+=====================  ==========================  ====================================  ======
+check                  bad input                   result                                cycles
+=====================  ==========================  ====================================  ======
+``ebuf_drift``         ``GUARD_LIMIT=12``          read of a slot while it is written    636
+``ebuf_settle``        ``GUARD_LIMIT=10``          tick keeps moving with the phases at  538
+                                                   rest
+``ebuf_reset``         ``PLACE_FROM_REPORT=0``     align_err at legal skew               49
+``ebuf_rejoin_drift``  ``WAIT_PULL_IN=0``          align_err at legal skew               650
+                       ``WAIT_SPLIT=0``
+=====================  ==========================  ====================================  ======
 
-The logs are in ``build/formal_bad``. The ``ebuf_reset`` trace is
-counterexample 3 below.
+The logs are in ``build/formal_bad``, and the ``ebuf_rejoin_drift`` log in
+``build/formal_old``. The ``ebuf_reset`` trace is counterexample 3 below,
+and the ``ebuf_rejoin_drift`` trace is counterexample 7.
 
 Counterexamples as testbench scenarios
 --------------------------------------
@@ -575,6 +634,13 @@ lanes, lanes 2 and 3 are held in reset for the whole run unless stated.
    cycles later and lane 1's report at cycle 75 falls outside both windows.
    Expect lane 0 to join within the skew and every report of lane 1 to be
    measured.
+#. Rejoin ahead after a drift. Hold lane 1 in reset from the start, so
+   that the tick is placed on lane 0 alone at margin 1. While lane 1 is
+   held, drift lane 0 earlier by 3 core cycles (margin 4) and lane 1 by
+   about 7.7 cycles more. Release lane 1 at cycle 629. Its marker is
+   visible at margin 12, it passes the WAIT join, and its first read fails
+   the occupancy check at cycle 650. Expect lane 1 to pull the tick in and
+   join at margin 10 without ``align_err``.
 
 Each check stops at its first counterexample, so "not reached" below marks
 a scenario that lies beyond an earlier failure of the same rule set. The
@@ -589,7 +655,11 @@ case   RTL today    decided      trial        defaults
 4      fails        passes       not reached  passes
 5      fails        passes       not reached  passes
 6      not reached  not reached  fails        passes
+7      not run      not run      not run      passes
 =====  ===========  ===========  ===========  ==========
+
+Case 7 fails on the rules of run r12, the only earlier rule set on which
+``ebuf_rejoin_drift`` was run.
 
 For the trial, case 3 lies within the 74 cycles that ``ebuf_reset``
 explored before it stopped at case 6, and no error was found there. With
@@ -623,6 +693,10 @@ specification.
    cycle it precedes by up to 15 cycles or follows by up to 15 cycles. The
    tick is decided 17 cycles after its first read cycle, and a report
    outside both windows is ignored."
+#. Rejoin ahead. "A waiting lane's report at margin 11 or more pulls the
+   tick in like a running lane's. A waiting lane's report more than 10
+   cycles after a first read belongs to the next tick, which the decision
+   pulls in so that the lane reads at margin 10."
 #. Losing every lane. "If no lane reported a marker when a tick is decided,
    the top returns to the initial placement."
 #. Phase rate. "The phase of each lane moves by less than one core cycle
@@ -645,20 +719,9 @@ specification.
 Open findings
 -------------
 
-No check combines drift with resets. By reasoning, the defaults still fail
-there. Take lane 0 at margin 10 and lane 1 at 2, reset lane 0, and let both
-phases drift earlier together by 8 core cycles while it is held. Lane 1 is
-pulled in and stays at 10, and lane 0 comes back at margin 18. Its report
-falls in the previous tick's window as -14, and the late move of 15 cycles
-takes lane 1 out of both windows. A bound on the late move that a WAIT lane
-can ask for does not help, because lane 0 can then never join. The windows
-must be split so that a report more than about 10 cycles after a tick
-belongs to the next tick, and a WAIT lane above margin 10 must pull the tick
-in like a running lane. This needs a check with drift and resets together,
-which is not written. The same case with the waiting lane 6 cycles ahead of
-running lanes at 10 puts its report in the decision cycle, in neither
-window, and the lane never joins. At 3 cycles ahead it joins at margin 13
-and raises ``align_err`` at its first read.
+Drift and resets are combined only in ``ebuf_rejoin_drift``, with the cut
+given under Sizes. Drift during the rejoin itself and resets of both lanes
+while the phases drift are not checked.
 
 The WAIT join refuses a marker that ``visible_count`` lies more than 7
 entries past. A join limit of fewer entries (``JOIN_LIMIT``) has no effect

@@ -131,7 +131,7 @@ word. The lane presents the picked sample's local slice, residue ``r``, bins
 ``b[13:0]`` and dither bits ``a[13:0]`` on ``feed_*`` with ``feed_valid``
 high for one core cycle per slot. The feed word is presented five cycles
 after the slot's last pair (pair ``4k+3``) is read, so the pulses of a frame
-are exactly four core cycles apart. A slot that a pull-in or a re-placement
+are exactly four core cycles apart. A slot that a pull-in
 leaves unfinished is not fed. The four lanes are read in lock step, so
 their ``feed_valid`` pulses fall on the same cycle.
 
@@ -358,7 +358,7 @@ A lane in RUN that has read all 16 entries of the previous frame checks that
 this entry is the one after the last it read; if it is not, it raises
 ``align_err``. A lane in RUN that receives ``frame_tick`` before it has read
 all 16 entries abandons the rest of the frame (this happens only when the
-top pulls the tick in or re-places it). ``lane_aligned`` is high in RUN once
+top pulls the tick in). ``lane_aligned`` is high in RUN once
 the lane's trims are loaded.
 
 The lane also checks the synchronized occupancy whenever it reads an entry
@@ -395,49 +395,59 @@ comes every 32 core cycles.
 
 The report of every lane that is out of reset is measured, whether the lane
 runs or waits. A marker report belongs to the tick whose first read it
-precedes or follows by at most 15 cycles. A lane counts as running while its
-``lane_aligned`` is high, and a lane that took part in the initial placement
-also counts until its own reset.
+precedes or follows by at most 15 cycles. The one exception is a waiting
+lane's report more than 10 cycles after a first read, up to and including
+the decision cycle, which belongs to the next tick. A lane counts as running
+while its ``lane_aligned`` is high, and a lane that took part in the initial
+placement also counts until its own reset. Every other ready lane counts as
+waiting.
 
 A report at margin ``m`` of 4 to 15 arrives while ``countdown`` is
 ``m - 4``, so it is measured only once the decision or the placement has
-loaded ``countdown``. When a running lane reports at margin 11 to 15
-(``countdown`` 7 to 11), the coming tick is pulled in at once so that
-this lane reads at margin 10. ``countdown`` is loaded with 5, every margin
-already stored for this tick is reduced by the same pull, and the output is
-withheld as for a re-placement. A re-placement decided after the first read
-would act only at the tick after, when the frame at 11 has already been
-read, and a phase step during that frame can land a write in a slot that is
-still to be read.
+loaded ``countdown``. When a lane reports at margin 11 to 15 (``countdown``
+7 to 11), the coming tick is pulled in at once so that this lane reads at
+margin 10. ``countdown`` is loaded with 5, every margin already stored for
+this tick is reduced by the same pull, and the output is withheld until the
+new frame. This holds for running and waiting lanes alike. A re-placement
+decided after the first read would act only at the tick after, when the
+frame at 11 has already been read, and a phase step during that frame can
+land a write in a slot that is still to be read.
 
-The next tick is decided 17 cycles after ``R``, from the least margin
-(``least``) and the largest margin (``most``) of all lanes measured for this
-tick. The first row that applies is taken:
+A waiting lane whose report falls 11 to 16 cycles after the first read
+(phase 14 to 19) is 16 to 21 cycles ahead of a tick 32 cycles later. The top
+keeps the phase of the first such report, and at the decision it pulls the
+next tick in to 10 cycles after that report, so that this lane reads at
+margin 10. The report is stored at margin 10 for the next tick, like the
+report that started a pull-in.
+
+The next tick is decided 17 cycles after ``R`` (phase 19). The least margin
+(``least``) is taken over all lanes measured for this tick. The first row
+that applies is taken:
 
 =======================================  ==========================================
-margins of this tick                     next tick
+reports                                  next tick
 =======================================  ==========================================
+a waiting lane reported for the next     pulled in to 10 cycles after the first
+tick                                     of those reports (``countdown`` loaded
+                                         with ``p - 14`` for a report in phase
+                                         ``p``)
 no lane reported                         none, the top returns to the initial
                                          placement
 ``least`` 0 or less                      ``1 - m`` cycles later for the least
                                          waiting lane at ``m`` of 0 or less,
                                          otherwise 1 cycle later
-``most`` 11 or more, ``least`` above 12  none, the top returns to the initial
-                                         placement
-``most`` 11 or more                      re-placed earlier, so that the
-                                         least-margin lane reads at 1
 otherwise                                32 cycles after this one
 =======================================  ==========================================
 
-With the pull-in, a running lane never reaches the decision at 11 or more, so
-a re-placement at the decision is taken only for a waiting lane. After a late
-move the lanes that have read their frame idle for the moved cycles, so
-``dout_valid`` is low for those cycles and no sample is lost. At a pull-in or
-a re-placement the lanes abandon the rest of the frame they are reading, and
-``dout_valid`` is held low from the detection until the first word of the new
-frame. ``TICK_MOVE_CNT`` counts every late move and every pull-in once,
-whatever its length, and not a re-placement at the decision. ``SKIP_CNT``
-counts the output samples withheld by a pull-in or a re-placement.
+Every margin of 11 or more is pulled in when it is measured, so the decision
+never sees one. After a late move the lanes that have read their frame idle
+for the moved cycles, so ``dout_valid`` is low for those cycles and no sample
+is lost. At a pull-in the lanes abandon the rest of the frame they are
+reading, and ``dout_valid`` is held low from the detection until the first
+word of the new frame. While a lane waits, ``dout_valid`` is low anyway,
+because the output needs every lane. ``TICK_MOVE_CNT`` counts every late
+move and every pull-in once, whatever its length. ``SKIP_CNT`` counts the
+output samples withheld by a pull-in.
 
 The synchronizer can only make a marker look later, so a measured margin is
 never larger than the true one. The latest running lane runs at margin 1, or
@@ -473,24 +483,32 @@ if its report was seen late. If the synchronizer takes the next marker late
 instead, the lane measures 0 again, skips that tick too and the tick moves
 one more cycle. A waiting lane at legal skew is at most 8 core cycles behind
 the earliest running lane, so the move keeps every running lane at 10 or
-less. A waiting lane ahead of running lanes that the pull-in holds at 10 is
-not handled. At margin 12 to 14 it joins and raises ``align_err`` at its
-first read. At 16 its report falls in neither window and it never joins. At
-a margin ``m`` of 17 or more its report counts for the previous tick as
-``m - 32``, and the late move takes the running lanes past the ring bound
-(see Design review, Changes after the RTL freeze, R2 and R3).
+less.
+
+A waiting lane can also come back ahead of the running lanes, when the
+phases drifted earlier while it was held in reset and the pull-in holds the
+running lanes at 10. At legal skew it is then at most 8 cycles ahead, at a
+margin of 11 to 18, or 19 when a running lane's report was seen late. At 11
+to 15 its report pulls the coming tick in. At 16 to 19 the report falls 13
+to 16 cycles after the first read and pulls the next tick in. In both cases the
+waiting lane joins at margin 10, and every running lane is then at 2 or
+more. Before these rules such a lane joined at 12 to 14 and raised
+``align_err`` at its first read, never joined at 16, and at 17 or more
+counted for the previous tick, whose late move took the running lanes past
+the ring bound (see Design review, Changes after the RTL freeze, R2 and
+R3).
 
 Because a waiting lane joins only at margin 1 or more, a marker at margin 0
 whose next entry the synchronizer takes one cycle late can no longer fail
 the read of that entry.
 
-The pull-in takes a lane as running from ``lane_aligned`` or from the initial
-placement, while the buffer model takes every lane in RUN. The two agree for
-every lane whose trims are loaded. A lane that rejoined and reads in RUN
-before its trims are loaded does not pull the tick in, and its margin of 11
-or more is acted on only at the decision. This differs from the model only
-when the phases drift while a lane rejoins, which no check covers (see Model
-checking, open findings).
+``align_ctrl`` takes a lane as running from ``lane_aligned`` or from the
+initial placement, while the buffer model takes every lane in RUN. The two
+agree for every lane whose trims are loaded. A lane that rejoined and reads
+in RUN before its trims are loaded counts as waiting in ``align_ctrl``. This
+matters only for the split of the report windows, and only for a report more
+than 10 cycles after a first read, which a lane in RUN makes only with a
+misplaced marker.
 
 Rules settled by model checking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,8 +521,10 @@ Model checking) settled these rules:
   read after ``frame_tick``.
 * If no lane reported a marker for a tick when it is decided, the top
   returns to the initial placement.
-* A running lane's report at margin 11 or more pulls the coming tick in so
-  that the lane reads at 10.
+* A report at margin 11 or more, from a running or a waiting lane, pulls
+  the coming tick in so that the lane reads at 10.
+* A waiting lane's report more than 10 cycles after a first read belongs to
+  the next tick, which is placed so that the lane reads at 10.
 * The first tick is counted from the newest marker report of the collection.
 * The converter's phase moves by less than one core cycle within two frames.
   This is an assumption about the converter. A faster move raises

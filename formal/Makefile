@@ -12,7 +12,7 @@ CFLAGS ?= -std=c11 -O2 -mcx16
 # defines, so the constants are rewritten with sed into a copy under BUILD.
 # CONST="NAME=value ..." is applied after a check's own constants, for trial
 # runs on another rule set.
-CHECKS := ebuf_drift ebuf_reset ebuf_settle acc_bank
+CHECKS := ebuf_drift ebuf_reset ebuf_settle ebuf_rejoin_drift acc_bank
 CONST ?=
 
 # rewrite NAME=value pairs in the model's const block
@@ -30,6 +30,12 @@ ebuf_reset_CONST := DRIFT=0 PHASE=2 SKEW_FROM=0
 
 ebuf_settle_MODEL := ebuf_align.m
 ebuf_settle_CONST := RESETS=0 CALM_CHECK=1
+
+# Drift only while lane 1 is held in its reset, and toggle only lane 1's
+# pin, so that the held lane comes back anywhere within the legal skew of
+# a running lane that the drift has taken to the guard limit.
+ebuf_rejoin_drift_MODEL := ebuf_align.m
+ebuf_rejoin_drift_CONST := HELD_START=1 DRIFT_HELD=1
 
 acc_bank_MODEL := acc_bank.m
 acc_bank_CONST :=

@@ -14,6 +14,8 @@ const
   WAIT_JOIN: 1;
   JOIN_LIMIT: 0;
   PULL_IN: 1;
+  WAIT_PULL_IN: 1;
+  WAIT_SPLIT: 10;
   PLACE_FROM_REPORT: 1;
   PHASE: 3;
   SKEW_LIMIT: 8 * PHASE;
@@ -23,6 +25,7 @@ const
   DRIFT_STEPS: 1;
   RESETS: 1;
   DRIFT: 1;
+  DRIFT_HELD: 0;
   STRICT: 1;
   DARK_FRAMES: 8;
   CALM_CHECK: 0;
@@ -83,6 +86,8 @@ type
     to_start: count_t;
     since: count_t;
     margin: array[lane_t] of margin_t;
+    early: array[lane_t] of boolean;
+    early_most: margin_t;
     hold: boolean;
     moved: boolean;
   end;
@@ -145,10 +150,17 @@ begin
   return true;
 end;
 
--- drift only at a marker slot outside resets, late sight only for a write near a core edge
+-- drift only at a marker slot, outside resets or only while a lane pin is held,
+-- late sight only for a write near a core edge
 function drift_ok(n: lane_t): boolean;
 begin
-  return writer[n].gap = 1 & writer[n].index % FRAME = 0 & !resetting();
+  if writer[n].gap != 1 | writer[n].index % FRAME != 0 then
+    return false;
+  endif;
+  if DRIFT_HELD = 1 then
+    return (pin_lane[0] | pin_lane[1]) & !pin_core & !top.reset;
+  endif;
+  return !resetting();
 end;
 
 function late_ok(n: lane_t): boolean;
@@ -166,6 +178,11 @@ begin
     return true;
   endif;
   return WAIT_JOIN = 1 & reader[n].state = WAIT;
+end;
+
+function waiting(n: lane_t): boolean;
+begin
+  return member(n) & !top.placed[n] & reader[n].state = WAIT;
 end;
 
 procedure clear_writer(n: lane_t);
@@ -205,6 +222,7 @@ begin
   for n: lane_t do
     top.reported[n] := false;
     top.placed[n] := false;
+    top.early[n] := false;
   endfor;
 end;
 
@@ -313,6 +331,9 @@ var
   skipped: boolean;
   skipped_at_zero: boolean;
   skipped_early: boolean;
+  split: array[lane_t] of boolean;
+  early_pulled: boolean;
+  wait_pulled: boolean;
   rejoined: boolean;
   skew_at_limit: boolean;
   all_valid: boolean;
@@ -329,6 +350,8 @@ begin
   skipped := false;
   skipped_at_zero := false;
   skipped_early := false;
+  early_pulled := false;
+  wait_pulled := false;
   rejoined := false;
   drift[0] := drift0;
   drift[1] := drift1;
@@ -428,9 +451,42 @@ begin
         endif;
       endif;
 
+      -- take a waiting lane's report late after the tick for the next tick
+      for n: lane_t do
+        split[n] := WAIT_SPLIT > 0 & report[n] & waiting(n) & !isundefined(since) & since > WAIT_SPLIT;
+        if split[n] then
+          m := top.to_start + 1;
+          top.early[n] := true;
+          if isundefined(top.early_most) | m > top.early_most then
+            top.early_most := m;
+          endif;
+        endif;
+      endfor;
+
       -- decide the next tick from this tick's margins
       deciding := !isundefined(since) & since = WINDOW + 1;
-      if deciding then
+      if deciding & !isundefined(top.early_most) then
+        -- place the next tick so that the earliest of those waiting lanes reads below the guard limit
+        early_pulled := true;
+        if CALM_CHECK = 1 then
+          assert recent < 2 "tick keeps moving with the phases at rest";
+          recent := recent + 1;
+        endif;
+        undefine top.margin;
+        pull := top.early_most - GUARD_LIMIT + 1;
+        assert top.early_most >= GUARD_LIMIT "waiting lane for the next tick below the guard limit";
+        top.to_start := top.to_start - pull;
+        assert top.to_start >= 1 "pulled tick in the past";
+        for n: lane_t do
+          if top.early[n] then
+            top.margin[n] := GUARD_LIMIT - 1;
+          endif;
+          top.early[n] := false;
+        endfor;
+        undefine top.early_most;
+        top.hold := true;
+        top.moved := true;
+      elsif deciding then
         engaged := false;
         least := 40;
         most := -16;
@@ -458,8 +514,10 @@ begin
           moved_four := move >= 4;
           top.to_start := top.to_start + move;
         elsif most >= GUARD_LIMIT & least > 12 then
+          assert PULL_IN = 0 | WAIT_PULL_IN = 0 "decision above the guard limit with every lane pulling in";
           start_top();
         elsif most >= GUARD_LIMIT then
+          assert PULL_IN = 0 | WAIT_PULL_IN = 0 "decision above the guard limit with every lane pulling in";
           replaced := true;
           if CALM_CHECK = 1 then
             assert recent < 2 "tick keeps moving with the phases at rest";
@@ -476,7 +534,7 @@ begin
       -- measure the marker reports against the tick they belong to
       if top.state = TICKING then
         for n: lane_t do
-          if report[n] & member(n) then
+          if report[n] & member(n) & !split[n] then
             if !isundefined(since) & since <= WINDOW then
               m := -since;
             else
@@ -489,8 +547,11 @@ begin
               top.margin[n] := m;
 
               -- pull the coming tick in so that a running lane never reads at the guard limit
-              if PULL_IN = 1 & m >= GUARD_LIMIT & reader[n].state = RUN & (isundefined(since) | since > WINDOW) then
+              if PULL_IN = 1 & m >= GUARD_LIMIT & (reader[n].state = RUN | WAIT_PULL_IN = 1) & (isundefined(since) | since > WINDOW) then
                 pulled := true;
+                if reader[n].state != RUN then
+                  wait_pulled := true;
+                endif;
                 if CALM_CHECK = 1 then
                   assert recent < 2 "tick keeps moving with the phases at rest";
                   recent := recent + 1;
@@ -797,5 +858,7 @@ begin
   cover "lane in WAIT skips a tick at margin 0" RESETS = 0 | WAIT_JOIN = 0 | skipped_at_zero;
   cover "tick moved later by four cycles for a rejoining lane" RESETS = 0 | WAIT_JOIN = 0 | moved_four;
   cover "lane in WAIT skips a tick above the join limit" RESETS = 0 | JOIN_LIMIT = 0 | skipped_early;
+  cover "waiting lane pulls the tick in" RESETS = 0 | DRIFT_HELD = 0 | WAIT_PULL_IN = 0 | wait_pulled;
+  cover "waiting lane's report taken for the next tick" RESETS = 0 | DRIFT_HELD = 0 | WAIT_SPLIT = 0 | early_pulled;
 end;
 end;

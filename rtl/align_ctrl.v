@@ -40,6 +40,8 @@ module align_ctrl (
     reg [3:0]  collect_age;
     reg [3:0]  collected;
     reg [3:0]  report_age;
+    reg [3:0]  early;
+    reg [2:0]  early_count;
 
     assign tick_next = scheduled & (countdown == 5'd0);
     assign withhold = withhold_hold | ~running;
@@ -52,31 +54,39 @@ module align_ctrl (
     wire       before_tick = running & scheduled & (countdown <= 5'd11);
     wire [4:0] margin_now = after_tick ? (5'd19 - phase[4:0]) : (countdown + 5'd20);
     wire [3:0] member = (placed | aligned) & lane_ready;
-    wire [3:0] accept = seen & lane_ready & {4{after_tick | before_tick}};
+
+    // Take a waiting lane's report more than 10 cycles after the first read,
+    // the decision cycle included, for the next tick. Its margin for a tick
+    // 32 cycles later is 16 to 21, so it always needs a pull-in.
+    wire       split_tick = running & ~scheduled & (phase >= 6'd14) & (phase <= 6'd19);
+    wire [3:0] split = seen & lane_ready & ~member & {4{split_tick}};
+    wire [3:0] accept = seen & lane_ready & {4{after_tick | before_tick}} & ~split;
     wire [3:0] accept_waiting = accept & ~member;
 
-    // Pull the coming tick in when a running lane reports at margin 11 or
-    // more, so that it reads at 10. A re-placement at the decision would act
-    // only at the tick after, when the frame at 11 has already been read.
-    wire       pull_in = before_tick & (countdown >= 5'd7) & (|(accept & member));
+    // Pull the coming tick in when a lane reports at margin 11 or more, so
+    // that it reads at 10. A re-placement at the decision would act only at
+    // the tick after, when a running lane's frame at 11 has already been read.
+    wire       pull_in = before_tick & (countdown >= 5'd7) & (|accept);
     wire [4:0] pull = countdown - 5'd6;
 
-    // Find the margin range of the lanes measured for this tick and the
-    // least margin of the waiting lanes
+    // Place the next tick 10 cycles after the first of those early reports.
+    // A report in phase p is at margin 35 - p for a tick 32 cycles after
+    // this one, which the countdown loaded at the decision reaches at p - 14.
+    wire [2:0] split_count = early == 4'd0 ? phase[2:0] - 3'd6 : early_count;
+    wire [4:0] split_countdown = {2'b00, split_count};
+
+    // Find the least margin of the lanes measured for this tick and of the
+    // waiting lanes
     reg [4:0] margin_min;
-    reg [4:0] margin_max;
     reg [4:0] waiting_min;
     integer   lane;
 
     always @* begin
         margin_min = 5'd31;
-        margin_max = 5'd0;
         waiting_min = 5'd31;
         for (lane = 0; lane < 4; lane = lane + 1) begin
             if (reported[lane] && margins[5*lane +: 5] < margin_min)
                 margin_min = margins[5*lane +: 5];
-            if (reported[lane] && margins[5*lane +: 5] > margin_max)
-                margin_max = margins[5*lane +: 5];
             if (reported_waiting[lane] && margins[5*lane +: 5] < waiting_min)
                 waiting_min = margins[5*lane +: 5];
         end
@@ -89,9 +99,7 @@ module align_ctrl (
     wire       decide = running & ~scheduled & (phase == 6'd19);
     wire       late = margin_min <= 5'd16;
     wire       late_waiting = waiting_min <= 5'd16;
-    wire       early = margin_max >= 5'd27;
     wire [4:0] late_countdown = late_waiting ? (5'd28 - waiting_min) : 5'd12;
-    wire [4:0] early_countdown = 5'd28 - margin_min;
 
     // Collect the first markers
     wire       report_now = |(seen & lane_ready);
@@ -119,6 +127,8 @@ module align_ctrl (
             collect_age <= 4'd0;
             collected <= 4'd0;
             report_age <= 4'd0;
+            early <= 4'd0;
+            early_count <= 3'd0;
             tick_moved <= 1'b0;
             tick_now <= 1'b0;
             frame_tick <= 4'd0;
@@ -145,6 +155,8 @@ module align_ctrl (
 
             reported <= reported | accept;
             reported_waiting <= reported_waiting | accept_waiting;
+            early <= early | split;
+            early_count <= split_count;
 
             if (pull_in) begin
                 withhold_hold <= 1'b1;
@@ -175,22 +187,21 @@ module align_ctrl (
                     collected <= collected_next;
                 end
             end else if (decide) begin
-                reported <= 4'd0;
-                reported_waiting <= 4'd0;
-                if (reported == 4'd0) begin
+                reported <= early | split;
+                reported_waiting <= early | split;
+                early <= 4'd0;
+                if (early != 4'd0 || split != 4'd0) begin
+                    scheduled <= 1'b1;
+                    countdown <= split_countdown;
+                    withhold_hold <= 1'b1;
+                    tick_moved <= 1'b1;
+                end else if (reported == 4'd0) begin
                     running <= 1'b0;
                     collecting <= 1'b0;
                 end else if (late) begin
                     scheduled <= 1'b1;
                     countdown <= late_countdown;
                     tick_moved <= 1'b1;
-                end else if (early && margin_min <= 5'd28) begin
-                    scheduled <= 1'b1;
-                    countdown <= early_countdown;
-                    withhold_hold <= 1'b1;
-                end else if (early) begin
-                    running <= 1'b0;
-                    collecting <= 1'b0;
                 end else begin
                     scheduled <= 1'b1;
                     countdown <= 5'd11;
@@ -206,6 +217,8 @@ module align_ctrl (
             always @(posedge clk) begin
                 if (accept[index])
                     margins[5*index +: 5] <= pull_in ? 5'd26 : margin_now;
+                else if (split[index])
+                    margins[5*index +: 5] <= 5'd26;
                 else if (pull_in)
                     margins[5*index +: 5] <= margins[5*index +: 5] - pull;
             end

@@ -2028,6 +2028,87 @@ module adccal_tb;
         collect_through_reset(3, 2 * core_half_fs - WINDOW_FS, 0, 22, -1, 62,
                               "lane 1 3 lane cycles behind lane 0 in its synchronizer window, lane 0's reset completes the collection");
         wait_frames(8, 8 * 40, "traffic after the collection cases");
+
+        rejoin_drift(4'b1100, -39, -28, "lanes 2 and 3 held while every lane drifts 9.75 core cycles earlier, back 7 cycles ahead");
+        rejoin_drift(4'b1100, -39, -24, "lanes 2 and 3 held while every lane drifts 9.75 core cycles earlier, back 6 cycles ahead");
+        rejoin_drift(4'b1100, 19, 28, "lanes 2 and 3 held while every lane drifts 4.75 core cycles later, back 7 cycles behind");
+        rejoin_drift(4'b1000, -39, -12, "lane 3 held while every lane drifts 9.75 core cycles earlier, back 3 cycles ahead");
+        wait_frames(8, 8 * 40, "traffic after the rejoins with drift");
+    endtask
+
+    // Place the tick on the running lanes at margin 1 with the held lanes in reset, every edge three eighths into
+    // a core cycle, so that no quarter step lands on a core edge. Drift every lane by a quarter core cycle per
+    // frame, then move the held lanes on by the lead and release them. Drifting earlier, the running lanes are
+    // pulled in once, at margin 11, and rest at 10. The held lanes must rejoin with one tick move and no
+    // align_err. Drift and lead are in quarter core cycles, negative for earlier.
+    task automatic rejoin_drift(input logic [3:0] held, input int drift_quarters, input int lead_quarters,
+                                input string what);
+        longint quarter_fs;
+        logic [31:0] status;
+        logic [31:0] moves_placed;
+        logic [31:0] moves_drifted;
+        logic [31:0] moves_total;
+        int old_resumes;
+        quarter_fs = core_half_fs / 2;
+        phase(what);
+
+        // Place the tick on the running lanes
+        note_reset(held, 1'b0);
+        rst_lane_n = ~held;
+        fork
+            core_reset_pulse(64);
+            begin
+                run_cycles(8);
+                /* verilator unroll_disable */
+                for (int n = 0; n < 4; n++) begin
+                    lane_skew[n] = 0;
+                    lane_window[n] = WINDOW_OFF;
+                end
+                place_phases(3 * core_half_fs / 4, -1, 0);
+            end
+        join
+
+        // Check the frame cut short by the core reset now. The drift takes longer than the bench's sample ring,
+        // and at the resume the ring would no longer hold that frame's samples.
+        flush_frame();
+        status = 32'h0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 100 && (status[3:0] | held) != 4'hF; i++)
+            reg_read_retry(ADDR_STATUS, status);
+        if ((status[3:0] | held) != 4'hF)
+            fail($sformatf("running lanes not aligned with lanes %b held, STATUS %h", held, status));
+        run_cycles(4 * 32);
+        reg_read(ADDR_TICK_MOVE_CNT, moves_placed);
+
+        // Drift every lane, then move the held lanes on
+        /* verilator unroll_disable */
+        for (int i = 0; i < (drift_quarters < 0 ? -drift_quarters : drift_quarters); i++) begin
+            run_cycles(32);
+            /* verilator unroll_disable */
+            for (int n = 0; n < 4; n++)
+                lane_target_fs[n] = lane_target_fs[n] + (drift_quarters < 0 ? -quarter_fs : quarter_fs);
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (held[n])
+                lane_target_fs[n] = lane_target_fs[n] + longint'(lead_quarters) * quarter_fs;
+        run_cycles(8 * 32);
+        reg_read(ADDR_TICK_MOVE_CNT, moves_drifted);
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after the drift");
+
+        // Release the held lanes
+        old_resumes = resumes;
+        rst_lane_n = 4'b1111;
+        wait_resume(old_resumes, 4000, "rejoin after the drift");
+        wait_frames(4, 4 * 40, "traffic after the rejoin");
+        reg_read(ADDR_TICK_MOVE_CNT, moves_total);
+        moves_hidden = int'(moves_total) - moves_seen - replacements_seen;
+        phase($sformatf("lanes %b rejoined: %0d tick moves in the drift, %0d after the release",
+                        held, moves_drifted - moves_placed, moves_total - moves_drifted));
+        if (moves_total - moves_drifted != 1)
+            fail($sformatf("%0d tick moves after the release of lanes %b, expected 1", moves_total - moves_drifted, held));
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after the rejoin with drift");
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "every lane aligned after the rejoin with drift");
     endtask
 
     // Hold lanes 2 and 3 through a core reset and release rst_core_n a quarter cycle before lane 0 captures its
