@@ -125,6 +125,31 @@ if {[info exists eco_delay_flavour]} {
     lassign [arrival_range $srams ss $core_clock] low mean high
     puts [format "eco: SRAMs at %.1f to %.1f ps at SS, mean %.1f ps" $low $high $mean]
     puts "eco: $swaps delay chain buffers swapped to the $eco_delay_flavour flavour"
+
+    # Centre the registers and SRAMs in their insertion window with a hold buffer below the tap
+    # Extraction can read the tree 40 ps earlier than the clock stage's estimates, more than the two buffers
+    # below the tap make up by flavour, and the SRAMs then fall below the window. In place of a BUFx2 the kit's
+    # hold buffers add 8 to 60 ps, so the first buffer below the tap takes the one that puts the middle of the
+    # sinks' range nearest the target.
+    set first [lindex $lower 0]
+    set sinks [concat $registers $srams]
+    proc range_offset {pins target} {
+      lassign [arrival_range $pins ss $::core_clock] low mean high
+      return [expr {($low + $high) / 2.0 - $target}]
+    }
+    set chosen [[$first getMaster] getName]
+    set best [range_offset $sinks $core_insertion_ps]
+    foreach cell [list HB1xp67 HB2xp67 HB3xp67 HB4xp67] {
+      replace_cell [$first getName] ${cell}_ASAP7_75t_$eco_delay_flavour
+      set offset [range_offset $sinks $core_insertion_ps]
+      if {abs($offset) < abs($best)} {
+        set chosen ${cell}_ASAP7_75t_$eco_delay_flavour
+        set best $offset
+      }
+    }
+    replace_cell [$first getName] $chosen
+    lassign [arrival_range $sinks ss $core_clock] low mean high
+    puts [format "eco: %s as %s, registers and SRAMs at %.1f to %.1f ps at SS" [$first getName] $chosen $low $high]
   }
 }
 
@@ -223,8 +248,8 @@ proc route_changed {block} {
   puts "eco: no access point on $pin, routing all $cleared signal nets again in a new session"
   write_db $::build_dir/5_eco.cleared.odb
   set handle [open $::build_dir/5_eco.cleared.tcl w]
-  puts $handle "set added_count [llength $::added]"
-  puts $handle "set resized_count [llength $::resized]"
+  puts $handle "set added_count $::added_count"
+  puts $handle "set resized_count $::resized_count"
   if {[info exists ::swaps]} {
     puts $handle "set swaps $::swaps"
   }
@@ -235,19 +260,9 @@ proc route_changed {block} {
   exit
 }
 
-if {$resume} {
-  # Route every net from a new global route, then repair antennas
-  source $build_dir/5_eco.cleared.tcl
-  global_route -congestion_report_file $build_dir/5_eco.congestion.rpt -congestion_iterations 50
-  route_changed $block
-  set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
-  if {$antennas > 0} {
-    repair_antennas -iterations 3
-    route_changed $block
-    set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
-  }
-} else {
-  # Collect the new and resized cells
+# Legalise the cells that a repair added or resized around the others, and route their nets again
+proc route_edits {before first} {
+  set block $::block
   set added {}
   set resized {}
   set changed {}
@@ -262,85 +277,125 @@ if {$resume} {
     }
   }
   puts "eco: [llength $added] cells added, [llength $resized] resized to another width"
-
-  if {$added ne "" || $resized ne ""} {
-    # Legalise the new and resized cells around the others, which stay where they are
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    # Pad the new cells by a site on each side, so that none abuts a neighbour's pin and blocks its access
-    set added_names [lmap inst $added {$inst getName}]
-    if {$added_names ne ""} {
-      set_placement_padding -instances $added_names -left 1 -right 1
-    }
-    detailed_placement
-    if {$added_names ne ""} {
-      set_placement_padding -instances $added_names -left 0 -right 0
-    }
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Clear the routes of every net whose pins were added or moved, and route them again
-    set nets {}
-    foreach inst [concat $added $resized] {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    set nets [dict values $nets]
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: [llength $nets] nets to route again"
-    global_route -end_incremental -congestion_report_file $build_dir/5_eco.congestion.rpt
-    route_changed $block
-
-    # Repair antennas on the new routes
-    set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
-    if {$antennas > 0} {
-      repair_antennas -iterations 3
-      route_changed $block
-      set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
-    }
-  } else {
+  incr ::added_count [llength $added]
+  incr ::resized_count [llength $resized]
+  if {$added eq "" && $resized eq ""} {
     global_route -end_incremental
-    file copy -force $build_dir/5_route.drc.rpt $build_dir/5_eco.drc.rpt
+    if {$first} {
+      file copy -force $::build_dir/5_route.drc.rpt $::build_dir/5_eco.drc.rpt
+    }
+    return [check_antennas -report_file $::build_dir/5_eco.antenna.txt]
+  }
+
+  # Hold the other cells where they are
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+
+  # Pad the new cells by a site on each side, so that none abuts a neighbour's pin and blocks its access
+  set added_names [lmap inst $added {$inst getName}]
+  if {$added_names ne ""} {
+    set_placement_padding -instances $added_names -left 1 -right 1
+  }
+  detailed_placement
+  if {$added_names ne ""} {
+    set_placement_padding -instances $added_names -left 0 -right 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Clear the routes of every net whose pins were added or moved, and route them again
+  set nets {}
+  foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set nets [dict values $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $::build_dir/5_eco.congestion.rpt
+  route_changed $block
+
+  # Repair antennas on the new routes
+  set antennas [check_antennas -report_file $::build_dir/5_eco.antenna.txt]
+  if {$antennas > 0} {
+    repair_antennas -iterations 3
+    route_changed $block
+    set antennas [check_antennas -report_file $::build_dir/5_eco.antenna.txt]
+  }
+  return $antennas
+}
+
+# Save the database, then extract it and read the result into every corner
+define_process_corner -ext_model_index 0 X
+proc save_and_extract {} {
+  global_connect
+  check_supplies
+  set ::markers 0
+  set drc [open $::build_dir/5_eco.drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr ::markers
+    }
+  }
+  close $drc
+  write_db $::build_dir/5_eco.odb
+  file delete $::build_dir/5_eco.cleared.odb $::build_dir/5_eco.cleared.tcl
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/5_eco.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/5_eco.spef
+  }
+}
+
+if {$resume} {
+  # Route every net from a new global route, then repair antennas
+  source $build_dir/5_eco.cleared.tcl
+  global_route -congestion_report_file $build_dir/5_eco.congestion.rpt -congestion_iterations 50
+  route_changed $block
+  set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
+  if {$antennas > 0} {
+    repair_antennas -iterations 3
+    route_changed $block
     set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
   }
-  set added_count [llength $added]
-  set resized_count [llength $resized]
+} else {
+  set added_count 0
+  set resized_count 0
+  set antennas [route_edits $before 1]
 }
-global_connect
-check_supplies
+save_and_extract
 
-set markers 0
-set drc [open $build_dir/5_eco.drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+# Repair hold once more where the extracted routes of the new cells miss it
+# The repair estimated the new cells' wires from placement, and on a long port net into a lane the route then
+# read 12 ps faster at FF than the estimate.
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack_ps $corner min}]]
+if {$hold_worst < 0} {
+  puts [format "eco: hold at %.1f ps on the extracted routes, repairing again" $hold_worst]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
   }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin_ps
+  set antennas [route_edits $before 0]
+  save_and_extract
 }
-close $drc
-write_db $build_dir/5_eco.odb
-file delete $build_dir/5_eco.cleared.odb $build_dir/5_eco.cleared.tcl
 
 # Report on the new extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_eco.spef
-}
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end > $build_dir/5_eco.setup.txt
 file delete $build_dir/5_eco.hold.txt
 foreach corner $corners {
