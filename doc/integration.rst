@@ -9,18 +9,12 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-The block is not signed off. Run r11, the first ``make signoff`` from a clean
-clone (commit 3098134), built both levels from synthesis to GDS. Sign-off
-failed on the die-area goal of each level, both of which follow from the
-lane's outline, and on two slew pins at SS in the top. The top's levels check
-failed with the lane. The flow has been changed for these since. The reload
-fix in the update engine was also made after r11, so r11's netlists and views
-do not contain it. The figures below are those of r11, and each names its run.
-Run r12 (the content of commit f6487bc, with the held lane outline and the
-reload fix) then passed sign-off at both levels, but it was finished by hand
-after a stopped stage, so it does not close sign-off. The README gives its
-figures. When you take the views of the run that closes sign-off, replace
-each run name and figure with its own.
+Release 1.0 is commit 2cf4387. Run r15, one uninterrupted ``make signoff``
+from a clean clone of that commit, gave SIGNOFF PASS at both levels and
+passed every own check. Its figures are in the README and in the run record
+of r15. Most tables below still give the figures of run r11, the first
+``make signoff`` from a clean clone, and each names its run. Take the views
+of r15 and replace each r11 figure with its own before you rely on it.
 
 Ports and budgets
 -----------------
@@ -688,8 +682,8 @@ pull-in, as ``TICK_MOVE_CNT`` counts them. The table of every case is in
 Open items
 ----------
 
-Run r11 missed these sign-off items. The flow has been changed for each, and
-r12 must confirm the fixes.
+Run r11 missed these sign-off items. The flow was changed for each, and run
+r15 passed them.
 
 .. list-table::
    :header-rows: 1
@@ -718,18 +712,13 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_tick_reset``, ``survivor_feed_stage``, ``survivor_write_reset``, ``survivor_join_bound``
      - Five mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``tick_next`` of ``align_ctrl`` inverted in reset, ``end_stage`` of ``lane_feed`` without its reset, the first stage of the lane's write-side reset synchronizer held high, and the WAIT join without its bound of 7 entries. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults.
 
-Run r11 also leaves these points open:
+Run r15 leaves these margins thin:
 
-* r11's netlists and views predate the reload fix, so they must not be taken
-  as the hand-off.
-* The flat timing on the r11 netlists passed with +2.5 ps of hold at FF, on
-  ``u_lane3/trim.write_data[9]``, which is driven from the same
-  ``trim_wdata`` bus whose inverters the ECO now upsizes. Check this path
-  again in r12.
-* Stopping another run also ended r11's ``make signoff`` during
-  ``own-checks-test``, after every own check had passed. Six of the nine
-  bad-input tests ran and passed, and the scan shift, four-state reset and
-  hand-off constraint tests did not finish. ``make gray-report`` and the two
-  netlist views of ``make latency-sim`` did not run either.
-* The DRC deck ran on sign-off's default draw of 124 of the top's 616 windows
-  and 36 of the lane's 66, and the other windows were not checked.
+* The top's CLK_CORE port registers lie 44.9 ps from their mean against
+  47.1 ps.
+* Flat hold at FF is +3.0 ps, against the 4 to 6 ps by which flat timing can
+  read a block's hold worse than the block alone.
+* The latest CLK_CORE sink lies 3.5 ps inside the 645 ps edge of its window
+  at SS, and the earliest 7.1 ps inside the 545 ps edge.
+* The DRC deck ran on sign-off's default draw of windows at each level, and
+  the other windows were not checked.

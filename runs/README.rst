@@ -221,3 +221,33 @@ beside this table.
      - 0
      - 0
      - 3216.3 um2 of cells, 24,852 cells, die 59,198.1 um2
+   * - r14
+     - 2c05bcf (clean clone, stopped at the views stage)
+     - adccal
+     - ECO and final report only
+     - +32.8
+     - 0.0
+     - -2.2
+     - 0
+     - 0
+     - stopped: SRAM clocks at 529.0 ps at SS, hold -2.2 ps at FF
+   * - r15
+     - 2cf4387 (one uninterrupted make signoff, release 1.0)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +12.8
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 3204.1 um2 of cells, 17,136 cells, 65.6%, die 5,173.2 um2
+   * - r15
+     - 2cf4387 (one uninterrupted make signoff, release 1.0)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +31.4
+     - 0.0
+     - +10.1 (+10.3 at SS and TT)
+     - 0
+     - 0
+     - 3160.1 um2 of cells, 24,067 cells, die 59,198.1 um2

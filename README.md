@@ -8,55 +8,56 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level after routing, run r13: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow](runs/img/r13_adccal_final.png)
+![Top level after routing, run r15: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow](runs/img/r15_adccal_final.png)
 
-Run r13, one uninterrupted `make signoff` from a clean clone of commit
-71d8529, gave **SIGNOFF PASS at both levels** (lane 27 checks, top 30), and
-every own check passed on its databases (8 of 8, and each of the 9 checks
-failed on its bad input). Its record is `runs/r13_clean_signoff.rst`.
+**Release 1.0 is commit 2cf4387.** Run r15, one uninterrupted `make signoff`
+from a clean clone of that commit, gave **SIGNOFF PASS at both levels**
+(lane 27 checks, top 30), and every own check passed on its databases
+(8 of 8, and each of the 9 checks failed on its bad input). Its record is
+`runs/r15_closing_run.rst`, and the table below gives its figures.
 
-Known weaknesses and open cases of that commit stand in `signoff/pending`:
-the lane's ECO leaves 69 router markers that sign-off's deck did not judge
-in the windows it drew, and design-review cases R2, R3 and R6 are real
-faults of the lane alignment and the update engine. Later commits fix R6
-and the ECO's route, and they are not yet signed off by a run of their own.
+What stays open is listed in `signoff/pending`: five mutants that survive
+the testbench, each with the reason no port shows it. The thinnest margins
+of r15 are the top's CLK_CORE port registers (44.9 ps against 47.1 ps) and
+flat hold at FF (+3.0 ps).
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
 counterexample, a bench case or a review finding) in its commit.
 
 ## Targets and results
 
-Figures of run r13 (commit 71d8529) unless another run is named.
+Figures of run r15 (commit 2cf4387, release 1.0) unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r13, 71d8529 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r13, 71d8529 |
-| die area | lane 5,180 um2, top 59,200 um2 | lane 5,173.2 um2, top 59,198.1 um2 | r13, 71d8529 |
-| setup at SS, extracted | 0 | lane +0.5 ps, top +10.8 ps | r13, 71d8529 |
-| hold at SS, TT and FF, extracted | 0 | lane +8.8 ps at FF; top +10.2, +12.4 and +7.1 ps | r13, 71d8529 |
-| flat timing, top with lanes | 0 | func +10.8 ps setup at SS, +1.0 ps hold at FF; shift +312.6 ps and +1.0 ps | r13 (own check) |
-| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 546.0 to 635.3 ps (mean 608.7), skew 89.3 ps at SS; 306.4 to 381.6 ps, skew 75.1 ps at FF | r13 (own check) |
-| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane CLK_CORE 6.6 ps, lane LCLK 46.8 ps, top CLK_CORE 29.1 ps | r13, 71d8529 |
-| clock-pin slew at TT | 60 ps | lane 31.6 ps, top 30.5 ps | r13, 71d8529 |
-| Gray-bus spread and launch | 120 ps, 750 ps | 74.6 ps and 127.8 ps at SS, 37.6 ps and 62.9 ps at FF | r13 (own check) |
-| static IR drop | 1% lane, 2% top | lane 0.20%, top 1.47% (960 feed points per rail) | r13, 71d8529 |
-| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 69 router markers left in the lane | r13, 71d8529 |
-| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r13 |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | 13.50 on every lane with no skew, at most 22.50 in 109 skew, window and drift cases | `make latency-sim` on the RTL and both levels' netlists, r13 |
-| SLVT share of cells | at most 35% | lane 8.6%, top 5.2% | r13 (own check) |
-| utilization | lane 50 to 72% (sized at 56%) | lane 65.5%, top 10.5% of the core outside the macros | r13 (own check) |
-| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r13 (own check) |
-| no unknown control output after reset | none | none | four-state reset simulation, r13 |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants`, r13 |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | sign-off `mutants`, r13 |
-| coverage | 90% of lines and branches | top 97.6% and 96.2%, lane 100% | sign-off `coverage`, r13 |
-| power (workload) | none | lane 5.19 mW, top 163.7 mW | r13, 71d8529 |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r15, 2cf4387 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r15, 2cf4387 |
+| die area | lane 5,180 um2, top 59,200 um2 | lane 5,173.2 um2, top 59,198.1 um2 | r15, 2cf4387 |
+| setup at SS, extracted | 0 | lane +12.8 ps, top +31.4 ps | r15, 2cf4387 |
+| hold at SS, TT and FF, extracted | 0 | lane +9.9 ps at FF; top +10.3, +10.3 and +10.1 ps | r15, 2cf4387 |
+| flat timing, top with lanes | 0 | func +31.4 ps setup at SS, +3.0 ps hold at FF; shift +320.0 ps and +3.0 ps | r15 (own check) |
+| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 552.1 to 641.5 ps (mean 594.5), skew 89.5 ps at SS; 308.1 to 377.5 ps, skew 69.5 ps at FF | r15 (own check) |
+| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane CLK_CORE 7.8 ps, lane LCLK 41.8 ps, top CLK_CORE 44.9 ps | r15, 2cf4387 |
+| clock-pin slew at TT | 60 ps | lane 32.0 ps, top 31.4 ps | r15, 2cf4387 |
+| Gray-bus spread and launch | 120 ps, 750 ps | 50.7 ps and 101.7 ps at SS, 25.8 ps and 50.7 ps at FF | r15 (own check) |
+| static IR drop | 1% lane, 2% top | lane 0.22%, top 0.93% (960 feed points per rail) | r15, 2cf4387 |
+| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 0 router markers | r15, 2cf4387 |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r15 |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 109 of 109 skew, window and drift cases pass, at most 22.50 | `make latency-sim` on the RTL and both levels' netlists, r15 |
+| SLVT share of cells | at most 35% | lane 8.8%, top 6.0% | r15 (own check) |
+| utilization | lane 50 to 72% (sized at 56%) | lane 65.6%, top 10.4% of the core outside the macros | r15 (own check) |
+| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r15 (own check) |
+| no unknown control output after reset | none | none | four-state reset simulation, r15 |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants`, r15 |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | sign-off `mutants`, r15 |
+| coverage | 90% of lines and branches | top 98.5% and 96.8%, lane 100% | sign-off `coverage`, r15 |
+| power (workload) | none | lane 5.15 mW, top 163.3 mW | r15, 2cf4387 |
 
 Run r11 (commit 3098134, one uninterrupted `make signoff`) failed only the
 die-area goals and two slew pins; its record is `runs/r11_first_clean_run.rst`.
 Run r12 passed on the content of f6487bc but was finished by hand
-(`runs/r12_held_outline.rst`).
+(`runs/r12_held_outline.rst`). Run r13 (71d8529) was the first uninterrupted
+pass, before the fixes of review cases R2, R3 and R6 (`runs/r13_clean_signoff.rst`).
 
 ## Using it
 
@@ -85,7 +86,7 @@ package) for `make model`.
 
 `make latency-sim` skews the lanes by -2, 0 and +2 lane cycles in every
 combination, puts one or two lanes' edges in their synchronizer window, and
-drifts all lanes together. In run r13 all 109 cases pass with the same
+drifts all lanes together. In run r15 all 109 cases pass with the same
 figures on the RTL, on the RTL top over the lane's netlist, and on both
 levels' final netlists, in core cycles from the capturing LCLK edge to
 `dout`:
