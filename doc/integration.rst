@@ -11,16 +11,15 @@ shared logic lie north of them.
 
 Release 1.0 is commit 2cf4387. Run r15, one uninterrupted ``make signoff``
 from a clean clone of that commit, gave SIGNOFF PASS at both levels and
-passed every own check. Its figures are in the README and in the run record
-of r15. Most tables below still give the figures of run r11, the first
-``make signoff`` from a clean clone, and each names its run. Take the views
-of r15 and replace each r11 figure with its own before you rely on it.
+passed every own check. Every figure below comes from the final layouts,
+views and reports of r15 unless it names another run. ``make signoff`` or
+``make views`` on that commit writes the same files into ``build/``.
 
 Ports and budgets
 -----------------
 
 Every port is registered inside the block. The budgets are the time the SoC
-may use outside the block, as the r11 hand-off constraints state them. In
+may use outside the block, as the r15 hand-off constraints state them. In
 shift mode every clock runs at 10 ns and the same budgets apply, except that
 the scan budgets scale with the period.
 
@@ -69,9 +68,9 @@ their inputs themselves, and you must not add delay on the lane clock alone.
 
 The CLK_CORE and PCLK budgets refer to one register whose clock arrives at
 the mean of its tree, and the hand-off constraints name it
-(``u_upd_engine.decision_negative[8]`` and ``u_apb_regs.cancel_count[1]`` in
-r11). The register is chosen again on every built tree, so take the name from
-the constraints of the views that you use.
+(``acc[1].u_acc_bank.feed_residue[5]`` and ``u_apb_regs.request`` in r15).
+The register is chosen again on every built tree, so take the name from the
+constraints of the views that you use.
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
 5 fF on every output. The hand-off constraints leave those out, because the
@@ -79,9 +78,9 @@ SoC brings its own cells. Drive every input at least as strongly, and note
 that a weaker driver on ``clk_core`` or ``lclkN`` moves the insertion by its
 own delay. The ``scan_en`` bound is the most sensitive to this, because the
 lanes' trees to more than 20,000 scan pins take up to 300 ps of its 750 ps.
-In r11 the flat ``scan_en`` path reached 572 ps at SS (into ``u_lane1``),
-with 128 ps of slack against the bound, and the lane met its 300 ps share by
-16.7 ps, which is the lane's worst setup path.
+In r15 the flat ``scan_en`` path reached 567.0 ps at SS (into ``u_lane1``),
+with 132.0 ps of slack against the bound, and the lane met its 300 ps share
+by 12.8 ps, which is the lane's worst setup path.
 
 Clocks
 ------
@@ -115,7 +114,7 @@ frequency-locked to CLK_CORE at half its rate with an unknown, drifting phase,
 and every crossing between them goes through a synchronizer inside the block.
 You need no clock groups or false paths between these clocks for the block.
 
-The trees as built in r11 are given below, counted from the port with the
+The trees as built in r15 are given below, counted from the port with the
 ``BUFx4_ASAP7_75t_L`` driver over every sink of the top and the four lanes.
 The SS and FF rows come from the own clock report on the final layouts. The
 CLK_CORE row at TT comes from the ECO report, which adds each lane's figure
@@ -127,60 +126,63 @@ from the top's final report.
 
    * - clock
      - corner
-     - insertion, r11 (ps)
-     - skew, r11 (ps)
+     - insertion, r15 (ps)
+     - skew, r15 (ps)
      - limit
-   * - CLK_CORE
+   * - CLK_CORE, 20,731 sinks
      - SS
-     - 554.2 to 631.5, mean 599.1
-     - 77.3
+     - 552.1 to 641.5, mean 594.5
+     - 89.5
      - 595 ps, every sink within 50 ps, skew 100 ps
    * -
      - TT
-     - 399.5 to 467.8
+     - 397.6 to 474.5
      - not measured flat
      -
    * -
      - FF
-     - 309.8 to 372.8, mean 360.4
-     - 63.0
+     - 308.1 to 377.5, mean 355.9
+     - 69.5
      -
-   * - LCLK0 to LCLK3
+   * - LCLK0 to LCLK3, 1,117 sinks each
      - SS
-     - 130.4 to 186.9
-     - 56.3
+     - 128.0 to 179.7
+     - 51.7
      - 350 ps, skew 80 ps
    * -
      - FF
-     - 75.4 to 116.5
-     - 41.0
+     - 72.8 to 113.3
+     - 40.5
      -
-   * - PCLK
+   * - PCLK, 87 sinks
      - SS
-     - 113.8 to 119.3
-     - 5.6
+     - 116.3 to 120.5
+     - 4.2
      - none
    * -
      - TT
-     - 83.5 to 89.3
-     - 5.8
+     - 85.2 to 90.1
+     - 4.8
      -
    * -
      - FF
-     - 66.2 to 72.2
-     - 6.0
+     - 67.6 to 72.7
+     - 5.2
      -
 
-The four lane clocks agree within 0.2 ps, because every lane is the same
-layout and the top buffers each lane clock alike. At TT the LCLK trees were
-not measured flat. The top reaches each lane's ``lclk`` pin in 25.4 to
-25.5 ps, and the lane's own figure from its pin is in the next table.
+The earliest CLK_CORE sink is the read clock of the ``acc[11]`` SRAM and the
+latest a register of the update engine. The four lane clocks agree within
+0.1 ps, because every lane is the same layout and the top buffers each lane
+clock alike. At TT the LCLK trees were not measured flat. The top reaches
+each lane's ``lclk`` pin in 23.0 ps at TT (31.1 ps at SS, 18.3 ps at FF),
+and the lane's own figure from its pin is in the next table.
 
-Sign-off also checks the port registers and the clock-pin slew. In r11 the
-top's CLK_CORE port registers lay within 36.9 ps of the mean at SS (limit
-47.1 ps, 5% of the period), the lane's LCLK port registers within 43.5 ps
-(limit 94.1 ps), and the worst clock-pin slew at TT was 29.7 ps in the top
-and 35.8 ps in the lane (limit 60 ps).
+Sign-off also checks the port registers and the clock-pin slew. In r15 the
+top's CLK_CORE port registers lay within 44.9 ps of the mean at SS (limit
+47.1 ps, 5% of the period), the lane's LCLK port registers within 41.8 ps
+(limit 94.1 ps) and its CLK_CORE port registers within 7.8 ps, and the worst
+clock-pin slew at TT was 31.4 ps in the top and 32.0 ps in the lane (limit
+60 ps).
 
 Lane insertion from the pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,21 +196,21 @@ ECO read that file.
    :header-rows: 1
 
    * - lane clock
-     - SS, r11 (ps)
-     - TT, r11 (ps)
-     - FF, r11 (ps)
+     - SS, r15 (ps)
+     - TT, r15 (ps)
+     - FF, r15 (ps)
    * - CLK_CORE, 4,384 sinks
-     - 157.5 to 171.4, mean 164.5
-     - 117.8 to 129.6, mean 122.9
-     - 94.8 to 106.7, mean 99.5
+     - 153.1 to 171.3, mean 164.1
+     - 115.2 to 128.5, mean 122.8
+     - 93.6 to 104.5, mean 99.4
    * - LCLK, 1,117 sinks
-     - 95.8 to 152.0, mean 140.6
-     - 69.9 to 114.6, mean 105.8
-     - 55.2 to 96.2, mean 86.3
+     - 96.9 to 148.6, mean 139.1
+     - 69.8 to 112.5, mean 103.7
+     - 54.5 to 95.0, mean 84.1
 
 The lane's own final report (``build/adccal_lane/6_final.rpt``) times the
-lane with a ``BUFx4_ASAP7_75t_L`` at the pin and reads about 19 ps higher
-(CLK_CORE mean 183.4 ps at SS). Use the figures above when you time a lane
+lane with a ``BUFx4_ASAP7_75t_L`` at the pin and reads about 20 ps higher
+(CLK_CORE mean 184.2 ps at SS). Use the figures above when you time a lane
 inside the top.
 
 Keeping the CLK_CORE insertion
@@ -221,34 +223,44 @@ insertion, and the 470 ps output budget on ``dout`` holds only while both
 ends see the same edge.
 
 Inside the block the figure is kept by a delay chain from the port. The
-lanes' tree taps the chain part way along, and the top's own tree hangs at
-its end. The clock stage balances the tree on placement estimates, which read
-about 30 ps late against the extracted wires. The routed-layout ECO
-(``flow/eco.tcl``) therefore measures the mean SS arrival on the route
-stage's extraction and swaps chain buffers one at a time from the L to the R
-flavour, which changes the delay and keeps the footprint and the routes. It
-stops when a swap no longer brings the mean nearer 595 ps. The lanes are
-centred first, from the arrival at their ``clk_core`` pins plus the lane's
-mean from the pin, and then the top's registers below the lanes' tap. The
-SRAMs move with the registers and stay ahead of them (by 18 ps in r11),
-because their read paths have less setup slack than their write paths.
+lanes' tree taps the chain part way along (after 11 buffers in r15), and the
+top's own tree hangs at its end, two buffers further on. The clock stage
+balances the tree on placement estimates, which read 30 to 45 ps late against
+the extracted wires. The routed-layout ECO (``flow/eco.tcl``) therefore
+measures the SS arrival on the route stage's extraction in three steps:
 
-In r11 the lanes' ``clk_core`` pins were reached at 432.8 to 437.4 ps, which
-with the lane's 164.5 ps gave 599.8 ps, and no swap was needed above the tap.
-The top's registers read a mean of 573.2 ps before the ECO, and three swaps
-brought them to 594.2 ps. On the ECO's own extraction at SS:
+#. It swaps chain buffers above the tap one at a time from the L to the R
+   flavour, which changes the delay and keeps the footprint and the routes,
+   until a swap no longer brings the lanes' mean nearer 595 ps. The lanes'
+   mean is the arrival at their ``clk_core`` pins plus the lane's mean from
+   the pin.
+#. It does the same below the tap for the mean of the top's registers.
+#. It replaces the first buffer below the tap by the one of the kit's hold
+   buffers (``HB1xp67`` to ``HB4xp67``, R flavour) that puts the middle of
+   the range of the top's registers and SRAMs nearest 595 ps, because the
+   flavour swaps alone can leave the SRAMs below the 545 ps edge.
+
+The SRAMs stay ahead of the registers (by 27.7 ps in r15), because their read
+paths have less setup slack than their write paths.
+
+In r15 the lanes' ``clk_core`` pins were reached at 426.2 to 431.3 ps, which
+with the lane's 164.1 ps gave 593.4 ps, and no swap was needed above the tap.
+The top's registers read a mean of 551.0 ps before the ECO and the SRAMs
+511.3 to 541.8 ps. Two swaps brought the registers to 566.3 ps, and
+``core_clock_delay_0`` became an ``HB2xp67_ASAP7_75t_R``, which put the
+registers and SRAMs at 550.0 to 639.6 ps. On the ECO's own extraction at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - arrival after the ECO, r11 (ps)
+     - arrival after the ECO, r15 (ps)
    * - top registers
-     - 568.7 to 631.5, mean 594.5
+     - 564.4 to 641.5, mean 591.5
    * - SRAM clock pins
-     - 554.2 to 605.2, mean 576.2
+     - 552.1 to 582.6, mean 563.8
    * - lane registers
-     - 590.5 to 609.0, mean 600.0
+     - 581.0 to 604.2, mean 595.0
 
 To keep the figure on your side:
 
@@ -258,13 +270,14 @@ To keep the figure on your side:
   clock root. Any delay that you add on ``clk_core`` alone shifts every
   register of the block by that amount.
 * Time ``dout`` with propagated clocks, either with the Liberty view, whose
-  ``clk_core`` to ``dout`` arcs include the insertion (712 to 853 ps at SS
-  with 5 fF in the r11 view), or with the netlist, SPEF and hand-off
+  ``clk_core`` to ``dout`` arcs include the insertion (686.6 to 849.7 ps at
+  SS with 5 fF in the r15 view), or with the netlist, SPEF and hand-off
   constraints.
 
 The views are measured from the port without a driver, so they read about
-15 ps lower than the figures above (mean 579.4 ps over the top's sinks at SS
-in the r11 view, against 594.2 ps with the driver).
+16 ps lower than the figures above (mean 575.3 ps over the top's 3,189
+CLK_CORE pins at SS in the r15 view, against 591.2 ps with the driver in the
+top's final report).
 
 Resets
 ------
@@ -309,9 +322,8 @@ shadow registers and raises the lane's ``trim_apply`` one cycle after the
 next ``frame_tick``. A reload waits for one drain at most. If a lane is reset
 again during a reload, it is dropped from the reload and reloaded after its
 reset, and every other lane of that reload is still loaded from its word 0.
-Before the fix the next lane started at the word where the dropped lane had
-stopped, and its first slices kept zero trims. The fix was made after r11, so
-r11's top netlist and views do not have it.
+A reload starts only once the lanes to be reloaded have copied their last
+apply, so it never overwrites shadow trims that a lane has still to copy.
 
 Meanwhile the lane searches for its marker and holds the newest one while it
 waits for a tick. It joins a tick only at margin 1 or more. A waiting lane
@@ -326,12 +338,13 @@ loaded.
 
 A lane can also come back ahead of the running lanes, when the phases
 drifted earlier while it was held in reset and the pull-in holds the
-running lanes at margin 10. Its report then pulls the tick in like a
-running lane's, or, when it falls more than 10 cycles after a first read,
-pulls the next tick in at the decision, and the lane joins at margin 10.
-The running lanes abandon the frame they are reading while ``dout_valid`` is
-low anyway, and ``TICK_MOVE_CNT`` counts the pull-in once. This was changed
-after run r12, so r12's netlists and views do not have it.
+running lanes at margin 10. At margin 11 to 15 its report pulls the coming
+tick in like a running lane's. At 16 to 19 the report falls 11 to 16 cycles
+after the first read, counts for the next tick, and pulls that tick in at
+the decision. In both cases the lane joins at margin 10. The running lanes
+abandon the frame they are reading while ``dout_valid`` is low anyway, and
+``TICK_MOVE_CNT`` counts the pull-in once. Release 1.0 has these rules, and
+runs up to r13 did not.
 
 Scan
 ----
@@ -346,7 +359,7 @@ timing it against one clock.
 
    * - chain
      - clock
-     - flops, r11
+     - flops, r15
      - data out
      - where
    * - 0, 2, 4, 6
@@ -361,8 +374,8 @@ timing it against one clock.
      - lane 0 to 3, its chain 1
    * - 8
      - CLK_CORE
-     - 3,154
-     - not inverted
+     - 3,165
+     - inverted
      - top
    * - 9
      - PCLK
@@ -372,7 +385,7 @@ timing it against one clock.
 
 Chain ``2N`` times its ports against LCLKN and needs that clock toggling
 while you shift. Every chain shifted a pattern through exactly its length in
-the own scan shift simulation on the r11 layouts. The order of each chain is
+the own scan shift simulation on the r15 layouts. The order of each chain is
 written to ``build/LEVEL/scan_chains.txt`` by the flow.
 
 Power
@@ -383,7 +396,7 @@ Supply pins and feed points
 
 The supply pins are the top's M7 straps, 0.544 um wide, in ``VDD`` and
 ``VSS`` pairs every 5.4 um across the die and over the whole height of the
-core. In r11 there were 80 straps of each net, with ``VDD`` centred at
+core. In r15 there were 80 straps of each net, with ``VDD`` centred at
 x = 4.528 um plus a multiple of 5.4 um and ``VSS`` 0.8 um west of it.
 
 The chip's grid feeds the block from M8 straps that cross it every 10.8 um
@@ -395,7 +408,7 @@ for each rail and land on every M7 strap of the top along its whole length:
    * - rail
      - M8 straps, y from the die's lower edge
      - rows
-     - feed points, r11
+     - feed points, r15
    * - ``VDD``
      - 5.4 um plus a multiple of 10.8 um (5.4 to 124.2 um)
      - 12
@@ -409,9 +422,8 @@ Sign-off feeds each rail at these crossings only, as ideal supplies. The
 points are listed in ``signoff/adccal.feeds.toml``, which
 ``scripts/feed_points.tcl`` writes from the final layout (``make
 feed-points``). ``make feed-points-check`` compares the committed file with
-the layout and passed in r11. The file must be written again whenever the
-M7 straps move, and the narrower outline of r12 changes the east end of the
-top.
+the layout and passed in r15. The file must be written again whenever the
+M7 straps move.
 
 To keep the top's drop within its 2% share, you must provide:
 
@@ -449,38 +461,46 @@ through their own M6 straps, so you never connect to a lane directly.
      - value
      - run
    * - static drop inside a lane, fed over its M6 pins
-     - 0.30% (2.08 mV) on VDD, 0.29% (2.01 mV) on VSS
-     - r11
+     - 0.21% (1.48 mV) on VDD, 0.22% (1.51 mV) on VSS
+     - r15
    * - static drop in the top, fed at the 960 points of each rail
-     - 1.52% (10.7 mV) on VDD at ``lane_clock_root`` (207.0, 104.5 um), 0.88% (6.16 mV) on VSS at the ``acc[13]`` SRAM
-     - r11
+     - 0.93% (6.52 mV) on VDD at ``lane_clock_root`` (206.2, 103.4 um), 0.85% (5.94 mV) on VSS at the SRAM clock buffer ``sram_clock_1_0_0_1`` (266.2, 131.2 um)
+     - r15
    * - lane and top together, worst rail
-     - 1.82% against 3%
-     - r11
+     - 1.14% (VDD) against 3%
+     - r15
    * - power of one lane, workload
-     - 5.11 mW
-     - r11
+     - 5.15 mW
+     - r15
    * - power of the block, workload
-     - 163.2 mW, of it 126.9 mW in the SRAMs, 20.4 mW in the four lanes and 15.8 mW in the top's logic
-     - r11
+     - 163.3 mW, of it 126.9 mW in the 16 SRAMs, 20.6 mW in the four lanes and 15.8 mW in the top's logic
+     - r15
+
+The top's drop depends on where the roots of the clock trees are placed.
+In r13 the same grid read 1.47% on VDD at ``lane_clock_root``, because the
+root of the top's own CLK_CORE tree (``core_clock_tree``) and four delay
+buffers sat on the same VDD rail beside it, in a row segment that ends at
+x = 206.55 um. In r15 ``core_clock_tree`` landed two rows higher, on another
+rail, and the drop at ``lane_clock_root`` fell to 0.93%. The top's figure can
+therefore move by about half a point between layouts of the same design,
+and it stayed below its 2% share in both.
 
 Each 128x64 SRAM counts with 8.35 mW (5.85 mW from its typical Liberty view
 at the workload and a planning allowance of 2.5 mW), and each 256x64 with
 5.0 mW (3.0 mW and 2.0 mW). Since the SRAM models are typical only, the
 block's power and the drop are estimates. Activity comes from a workload run
 without cell delays, so glitch power is left out. The flow's own final
-reports estimate the drop at a default activity instead (1.60% on VDD in the
-top, 1.74% in the lane in r11), and only the sign-off figures above are
+reports estimate the drop at a default activity instead (1.11% on VDD in the
+top, 1.08% in the lane in r15), and only the sign-off figures above are
 judged.
 
 Floorplan, layers and keep-outs
 -------------------------------
 
-In r11 the block was 437.184 x 136.080 um, because the lane had been sized
-from its cell area and came out one site wider, 100.224 x 51.840 um. The
-flow now holds the lane at its RTL-freeze outline of 99.792 x 51.840 um
-(5,173 um2), which puts the block back at the 435.024 x 136.080 um of run
-r07. Run r12 is the first with the held outline. The converter ports and
+The block is 435.024 x 136.080 um (59,198 um2) and each lane 99.792 x
+51.840 um (5,173.2 um2). The flow holds the lane at this outline, which it
+had at the RTL freeze, because sizing it from its cell area made it one site
+wider in r11 and the block then missed its area goal. The converter ports and
 ``lclk0`` to ``lclk3`` are on the south edge, each group under its own lane,
 so their positions move with the outline. Take them from the abstract of the
 run you integrate. ``dout``, the APB port, ``clk_core``, the resets and the scan
@@ -495,7 +515,7 @@ A third of the M6 tracks over the lanes is kept free for the buses of the
 neighbouring converters. The lanes leave nine bands of 1.8 um free, one
 between each pair of their M6 straps, and the top keeps its own routes and
 straps out of them, so each band runs open across the whole width of the
-block. The views stage checks this on both levels, and in r11 every band was
+block. The views stage checks this on both levels, and in r15 every band was
 open over its whole length with no shape of either level in it. Each band
 holds about 28 M6 tracks at the 64 nm pitch, 252 in all. In block
 coordinates the bands are:
@@ -522,8 +542,8 @@ Views
 
 ``make views`` writes every view of both levels from their final databases
 into ``build/adccal_lane/`` and ``build/adccal/``. The views are build
-products and are never committed. In r11, with 8 threads, it took 102 s for
-the lane and 143 s for the top.
+products and are never committed. In r15, with 12 threads, it took 104 s for
+the lane and 109 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +567,7 @@ the lane and 143 s for the top.
      - constraints of each mode with literal values and names, each exception under its written reason
 
 The hand-off constraints are written from the same files that the flow and
-sign-off read, with every reference pin resolved for the built tree. In r11
+sign-off read, with every reference pin resolved for the built tree. In r15
 the top's constraints held 70 commands in function and 71 in shift, with 10
 and 11 exceptions, and the lane's 33 and 34, with 10 and 11. The lanes' own
 crossings (the pointer synchronizer and the buffer entries) are in the lane's
@@ -590,25 +610,25 @@ from the launching flop's clock pin to the synchronizer.
 
    * - bus
      - corner
-     - arrival of bits 0 to 3, early to late, r11 (ps)
-     - spread, r11 (limit 120 ps)
-     - launch, r11 (limit 750 ps)
+     - arrival of bits 0 to 3, early to late, r15 (ps)
+     - spread, r15 (limit 120 ps)
+     - launch, r15 (limit 750 ps)
    * - ``u_laneN/align.pointer_sync``, every lane
      - SS
-     - 243.4 to 294.8
-     - 51.2 ps
-     - 95.6 ps
+     - 239.4 to 290.2
+     - 50.7 ps
+     - 101.7 ps
    * -
      - FF
-     - 144.0 to 172.1
-     - 28.0 ps
-     - 49.0 ps
+     - 141.6 to 167.4
+     - 25.8 ps
+     - 50.7 ps
 
-All four lanes agree within 0.2 ps. The lane alone gave a spread of 50.0 ps
-at SS and 26.9 ps at FF. In r11 these figures came from the own check, whose
-reports are in ``build/own-checks/gray_report/``. ``make gray-report``, which
-runs the same measurement and writes the excerpt ``runs/gray_report.txt``,
-was not run in r11, so that excerpt still holds the r05 lane and the r07 top.
+All four lanes agree within 0.1 ps. The lane alone gave a spread of 49.4 ps
+at SS and 24.7 ps at FF. ``make gray-report`` wrote these figures in r15,
+with every bit, into ``build/reports/gray_report.txt``, and its excerpt is
+committed as ``runs/gray_report.txt``. The own check makes the same
+measurement into ``build/own-checks/gray_report/``.
 
 Lane latency
 ------------
@@ -620,14 +640,15 @@ edges in their synchronizer window, or drifts all lanes together, and
 measures every word from the capturing LCLK edge to the CLK_CORE edge that
 presents it on ``dout``. A case fails above 24 core cycles, when lanes differ
 with no skew, when a word mixes samples, on an alignment error, or when the
-tick is re-placed with the lanes at rest. In r11 the simulation ran on the
-RTL of commit 3098134 only, and all 109 cases passed:
+tick is re-placed with the lanes at rest. In r15 the simulation ran on the
+RTL, on the RTL top over the lane's final netlist, and on both levels' final
+netlists, and all 109 cases passed with the same figures in each:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - lanes 0 to 3, r11 (core cycles)
+     - lanes 0 to 3, r15 (core cycles)
      - tick moves, samples withheld
      - result
    * - no skew
@@ -682,25 +703,6 @@ pull-in, as ``TICK_MOVE_CNT`` counts them. The table of every case is in
 Open items
 ----------
 
-Run r11 missed these sign-off items. The flow was changed for each, and run
-r15 passed them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - r11
-     - change since r11
-   * - lane die area
-     - 5,195.6 um2 against the goal of 5,180 um2 (100.224 x 51.84 um), because the 56 flops of the held second pair made the lane one site wider
-     - lane held at 99.792 x 51.84 um (5,173 um2)
-   * - top die area, and the lane level
-     - 59,492 um2 against 59,200 um2, and the lane's report failed
-     - follow from the lane outline (435.0 x 136.1 um)
-   * - top slew at SS, both modes
-     - ``_27117_/Y`` 353.9 ps and ``_27120_/Y`` 352.4 ps against 320 ps, the ``INVx1`` drivers of ``trim_wdata[22]`` and ``trim_wdata[19]`` after the ECO's hold buffers
-     - the ECO upsizes every driver over the slew limit on the extracted wires, then repairs hold again
-
 These rows of ``signoff/pending`` are still open:
 
 .. list-table::
@@ -722,3 +724,25 @@ Run r15 leaves these margins thin:
   at SS, and the earliest 7.1 ps inside the 545 ps edge.
 * The DRC deck ran on sign-off's default draw of windows at each level, and
   the other windows were not checked.
+
+Closed since run r11
+--------------------
+
+Run r11, the first ``make signoff`` from a clean clone, missed these
+sign-off items. The flow was changed for each, and run r15 passed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r11
+     - change since r11
+   * - lane die area
+     - 5,195.6 um2 against the goal of 5,180 um2 (100.224 x 51.84 um), because the 56 flops of the held second pair made the lane one site wider
+     - lane held at 99.792 x 51.84 um (5,173 um2)
+   * - top die area, and the lane level
+     - 59,492 um2 against 59,200 um2, and the lane's report failed
+     - follow from the lane outline (435.0 x 136.1 um)
+   * - top slew at SS, both modes
+     - ``_27117_/Y`` 353.9 ps and ``_27120_/Y`` 352.4 ps against 320 ps, the ``INVx1`` drivers of ``trim_wdata[22]`` and ``trim_wdata[19]`` after the ECO's hold buffers
+     - the ECO upsizes every driver over the slew limit on the extracted wires, then repairs hold again

@@ -40,8 +40,8 @@ The lane's ECO added 75 cells and routed them clean (0 router markers, no
 pin without access point), so the pending row on the lane's markers is
 closed. The top's ECO reported::
 
-    eco: registers at 566.4 ps at SS after 2 buffers swapped, target 595.0 ps
-    eco: core_clock_delay_0 as HB2xp67_ASAP7_75t_R, registers and SRAMs at 550.0 to 639.8 ps at SS
+    eco: registers at 566.3 ps at SS after 2 buffers swapped, target 595.0 ps
+    eco: core_clock_delay_0 as HB2xp67_ASAP7_75t_R, registers and SRAMs at 550.0 to 639.6 ps at SS
     eco: hold at -3.0 ps on the extracted routes, repairing again
     eco: 7 cells added, 0 resized to another width
 
@@ -93,6 +93,13 @@ The top's CLK_CORE port registers now lie 44.9 ps from their mean against
 lanes stay at their tap. The latest sink is 3.5 ps inside the 645 ps edge
 of the window and the earliest 7.1 ps inside the 545 ps edge. Flat hold at
 FF is +3.0 ps, against the 4 to 6 ps by which flat timing can read a
-block's hold worse than the block alone. The top's static drop fell from
-1.47% to 0.93% with the same grid and feed points; the cause was not
-traced in this run.
+block's hold worse than the block alone.
+
+The top's static drop fell from 1.47% to 0.93% with the same grid and feed
+points. Sign-off's drop files of r13 and r15, compared after the run, show
+why. In r13 the root of the top's own CLK_CORE tree (``core_clock_tree``)
+and four delay buffers sat on the VDD rail of ``lane_clock_root``, in a row
+segment that ends at x = 206.55 um, and that rail read 10.0 mV. In r15
+``core_clock_tree`` landed two rows higher, on another rail, and
+``lane_clock_root`` read 6.5 mV. The power of the block stayed at 163.3 to
+163.7 mW, so the change comes from placement alone.
