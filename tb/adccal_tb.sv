@@ -720,7 +720,8 @@ module adccal_tb;
         return sat12(a[j] ? updates * step : -updates * step);
     endfunction
 
-    function automatic int gen_from_window(int updates, int step);
+    // Trim set of an image of window data, or of probe data, whose moving words stand at each lane's magnitude
+    function automatic int gen_from_data(bit probe, int magnitude [4]);
         int g;
         int t;
         logic [11:0] t12;
@@ -730,46 +731,23 @@ module adccal_tb;
             for (int s = 0; s < 4; s++)
                 for (int j = 0; j < 14; j++)
                     for (int b = 0; b < 4; b++) begin
-                        void'(window_trim(s, j, b, updates, step, t));
+                        if (probe)
+                            t = probe_trim(j, b, 1, magnitude[n]);
+                        else
+                            void'(window_trim(s, j, b, 1, magnitude[n], t));
                         t12 = t[11:0];
                         gen_trim[g][n][s][j][b] = t12[11:4];
                     end
         return g;
     endfunction
 
-    // Window-data image whose moving words stand at a magnitude of each lane's own
-    function automatic int gen_from_magnitude(int magnitude [4]);
-        int g;
-        int t;
-        logic [11:0] t12;
-        g = gen_add();
+    // The same magnitude on every lane after a number of updates of one step
+    function automatic int gen_after_updates(bit probe, int updates, int step);
+        int magnitude [4];
         /* verilator unroll_disable */
         for (int n = 0; n < 4; n++)
-            for (int s = 0; s < 4; s++)
-                for (int j = 0; j < 14; j++)
-                    for (int b = 0; b < 4; b++) begin
-                        void'(window_trim(s, j, b, 1, magnitude[n], t));
-                        t12 = t[11:0];
-                        gen_trim[g][n][s][j][b] = t12[11:4];
-                    end
-        return g;
-    endfunction
-
-    function automatic int gen_from_probe(int updates, int step);
-        int g;
-        int t;
-        logic [11:0] t12;
-        g = gen_add();
-        /* verilator unroll_disable */
-        for (int n = 0; n < 4; n++)
-            for (int s = 0; s < 4; s++)
-                for (int j = 0; j < 14; j++)
-                    for (int b = 0; b < 4; b++) begin
-                        t = probe_trim(j, b, updates, step);
-                        t12 = t[11:0];
-                        gen_trim[g][n][s][j][b] = t12[11:4];
-                    end
-        return g;
+            magnitude[n] = updates * step;
+        return gen_from_data(probe, magnitude);
     endfunction
 
     function automatic logic [447:0] trims_of(int g, int n, int s);
@@ -2034,6 +2012,8 @@ module adccal_tb;
         rejoin_drift(4'b1100, 19, 28, "lanes 2 and 3 held while every lane drifts 4.75 core cycles later, back 7 cycles behind");
         rejoin_drift(4'b1000, -39, -12, "lane 3 held while every lane drifts 9.75 core cycles earlier, back 3 cycles ahead");
         wait_frames(8, 8 * 40, "traffic after the rejoins with drift");
+
+        rejoin_at_placement();
     endtask
 
     // Place the tick on the running lanes at margin 1 with the held lanes in reset, every edge three eighths into
@@ -2064,7 +2044,7 @@ module adccal_tb;
                     lane_skew[n] = 0;
                     lane_window[n] = WINDOW_OFF;
                 end
-                place_phases(3 * core_half_fs / 4, -1, 0);
+                place_phases(3 * core_half_fs / 4, 4'b0000, 0);
             end
         join
 
@@ -2134,7 +2114,7 @@ module adccal_tb;
         lane_skew[3] = (lane1_skew + 1) / 2;
         lane_window[3] = WINDOW_OFF;
         run_cycles(8);
-        place_phases(place_fs, 1, lane1_delay_fs);
+        place_phases(place_fs, 4'b0010, lane1_delay_fs);
         run_cycles(56);
 
         // Release just before lane 0 captures its marker, which it presents one lane cycle earlier
@@ -2183,8 +2163,8 @@ module adccal_tb;
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "every lane aligned after the collection case");
     endtask
 
-    // Put every lane at the given place within a core cycle, and one lane the given time after the others
-    task automatic place_phases(input longint place_fs, input int late_lane, input longint delay_fs);
+    // Put every lane at the given place within a core cycle, and the late lanes the given time after the others
+    task automatic place_phases(input longint place_fs, input logic [3:0] late_lanes, input longint delay_fs);
         longint reference;
         longint now;
         reference = lane_start_fs[0] + lane_target_fs[0];
@@ -2192,7 +2172,7 @@ module adccal_tb;
         /* verilator unroll_disable */
         for (int n = 0; n < 4; n++) begin
             now = lane_start_fs[n] + lane_target_fs[n];
-            lane_target_fs[n] = lane_target_fs[n] + reference - now + (n == late_lane ? delay_fs : 64'sd0);
+            lane_target_fs[n] = lane_target_fs[n] + reference - now + (late_lanes[n] ? delay_fs : 64'sd0);
         end
     endtask
 
@@ -2216,11 +2196,11 @@ module adccal_tb;
             core_reset_pulse(64);
             begin
                 run_cycles(8);
-                place_phases(core_half_fs, 3, lane3_delay_fs);
+                place_phases(core_half_fs, 4'b1000, lane3_delay_fs);
             end
         join
-        expected_latency = 14.0 - real'((lane_start_fs[3] + lane_target_fs[3]) % (2 * core_half_fs))
-                                  / real'(2 * core_half_fs);
+        expected_latency = 14.0 - real'(((lane_start_fs[3] + lane_target_fs[3]) % (2 * core_half_fs) + 2 * core_half_fs)
+                                        % (2 * core_half_fs)) / real'(2 * core_half_fs);
 
         // A marker taken late shows one cycle less margin, so the lane joins at 1 as it measures it and reads
         // every entry one cycle later
@@ -2256,6 +2236,74 @@ module adccal_tb;
                            latency_max[3], expected_latency));
         reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after the rejoin of lane 3");
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "every lane aligned after the rejoin of lane 3");
+    endtask
+
+    // Hold lanes 0 and 3 through a core reset, 3.625 lane cycles behind lanes 1 and 2, and release them just after
+    // lanes 1 and 2 have completed the collection. Their first marker is then visible 25 core cycles before the
+    // first read, where it belongs to no tick, and they wait at the first tick with it 13 entries back. They must
+    // skip that tick without align_err, move the next one late by 8 cycles and join it at margin 1.
+    task automatic rejoin_at_placement();
+        longint cycle_fs;
+        logic [31:0] moves_total;
+        real expected_latency;
+        int old_resumes;
+        cycle_fs = 2 * core_half_fs;
+        phase("lanes 0 and 3 held through a core reset, 3.625 lane cycles behind lanes 1 and 2, released at the placement");
+
+        // Set the phases during the core reset, lanes 1 and 2 just before a core edge, lanes 0 and 3 a quarter
+        // cycle after one
+        old_resumes = resumes;
+        note_reset(4'b1001, 1'b1);
+        rst_lane_n[0] = 1'b0;
+        rst_lane_n[3] = 1'b0;
+        rst_core_n = 1'b0;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+            lane_skew[n] = (n == 0 || n == 3) ? 3 : 0;
+            lane_window[n] = WINDOW_OFF;
+        end
+        run_cycles(8);
+        place_phases(cycle_fs - WINDOW_FS, 4'b1001, 5 * cycle_fs / 4 + WINDOW_FS);
+        run_cycles(56);
+
+        // Release rst_core_n after lanes 1 and 2 present a marker, so that their write sides miss it and the
+        // collection completes on their next one
+        @(posedge adc_frame[1]);
+        #(0.1);
+        rst_core_n = 1'b1;
+        core_release_time = $realtime;
+
+        // Release lanes 0 and 3 an eighth of a core cycle before the edge that presents their marker of that
+        // frame, so that the marker is the first entry they write and lane_ready rises the cycle after the
+        // collection completes
+        @(posedge adc_frame[0]);
+        #(32.0 * period_ns - 0.4 - period_ns / 8.0);
+        rst_lane_n[0] = 1'b1;
+        rst_lane_n[3] = 1'b1;
+        phase("rst_lane0_n and rst_lane3_n released");
+        latency_max[0] = -1.0;
+        latency_min[0] = 1.0e9;
+        latency_max[3] = -1.0;
+        latency_min[3] = 1.0e9;
+        wait_resume(old_resumes, 4000, "output after the rejoin at the placement");
+        wait_frames(4, 4 * 40, "traffic after the rejoin at the placement");
+        reg_read(ADDR_TICK_MOVE_CNT, moves_total);
+        moves_hidden = int'(moves_total) - moves_seen - replacements_seen;
+
+        // At margin 1 the second pair leaves 14 core cycles after the capturing edge, less its place in the cycle
+        expected_latency = 14.0 - real'(((lane_start_fs[0] + lane_target_fs[0]) % cycle_fs + cycle_fs) % cycle_fs)
+                                  / real'(cycle_fs);
+        phase($sformatf("lanes 0 and 3 rejoined: %0d tick moves, latency %0.2f and %0.2f core cycles",
+                        moves_total, latency_max[0], latency_max[3]));
+        if (moves_total != 1)
+            fail($sformatf("%0d tick moves after the core reset, expected 1", moves_total));
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n += 3)
+            if (latency_max[n] > expected_latency + 0.05 || latency_max[n] < expected_latency - 0.05)
+                fail($sformatf("lane %0d latency up to %0.3f core cycles after its rejoin, margin 1 gives %0.3f",
+                               n, latency_max[n], expected_latency));
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after the rejoin at the placement");
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "every lane aligned after the rejoin at the placement");
     endtask
 
     function automatic int prbs_error_total();
@@ -2442,7 +2490,7 @@ module adccal_tb;
         gen_limit = gen_floor;
         /* verilator unroll_disable */
         for (int k = 0; k < 8; k++)
-            g = gen_from_probe(k + 1, 1);
+            g = gen_after_updates(1'b1, k + 1, 1);
         reg_write_retry(ADDR_WIN_LEN, 32'd1025);
         reg_read(ADDR_CTRL, rdata);
         if (rdata != CTRL_RESET)
@@ -2725,7 +2773,7 @@ module adccal_tb;
         gen_limit = gen_floor + 1;
         /* verilator unroll_disable */
         for (int k = 1; k <= windows + 4; k++)
-            g = gen_from_window(k, 2);
+            g = gen_after_updates(1'b0, k, 2);
         reg_write_retry(ADDR_WIN_LEN, 32'd513);
         reg_write(ADDR_CTRL, 32'h27);
     endtask
@@ -2832,7 +2880,7 @@ module adccal_tb;
         phase($sformatf("bypass: %0d rounds of a window of %0d cycles drained with updates on and one of %0d drained with updates off",
                         BYPASS_ROUNDS, BYPASS_WIN_LEN, BYPASS_WIN_LEN + 1));
         while (gen_count <= gen_floor + updates + BYPASS_ROUNDS + 2)
-            void'(gen_from_window(gen_count - gen_floor, 2));
+            void'(gen_after_updates(1'b0, gen_count - gen_floor, 2));
 
         // Start on a window opened by a drain with updates off
         reg_write(ADDR_CTRL, 32'h23);
@@ -3036,7 +3084,7 @@ module adccal_tb;
         for (int m = 0; m <= APPLY_COPY_UPDATES; m++) begin
             for (int n = 0; n < 4; n++)
                 stepped[n] = magnitude[n] + 15 * m;
-            void'(gen_from_magnitude(stepped));
+            void'(gen_from_data(1'b0, stepped));
         end
         gen_cur = first;
         gen_limit = gen_count - 1;

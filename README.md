@@ -16,7 +16,7 @@ from a clean clone of that commit, gave **SIGNOFF PASS at both levels**
 (8 of 8, and each of the 9 checks failed on its bad input). Its record is
 `runs/r15_closing_run.rst`, and the table below gives its figures.
 
-What stays open is listed in `signoff/pending`: five mutants that survive
+What stays open is listed in `signoff/pending`: three mutants that survive
 the testbench, each with the reason no port shows it. The thinnest margins
 of r15 are the top's CLK_CORE port registers (44.9 ps against 47.1 ps) and
 flat hold at FF (+3.0 ps).
