@@ -251,3 +251,23 @@ beside this table.
      - 0
      - 0
      - 3160.1 um2 of cells, 24,067 cells, die 59,198.1 um2
+   * - r16
+     - f5742e3 (one uninterrupted make signoff, testbench extended)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +12.8
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 3204.1 um2 of cells, 17,136 cells, 65.6%, die 5,173.2 um2
+   * - r16
+     - f5742e3 (one uninterrupted make signoff, testbench extended)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +31.4
+     - 0.0
+     - +10.1 (+10.4 at SS and TT)
+     - 0
+     - 0
+     - 3160.2 um2 of cells, 24,069 cells, die 59,198.1 um2

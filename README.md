@@ -48,9 +48,9 @@ Figures of run r15 (commit 2cf4387, release 1.0) unless another run is named.
 | utilization | lane 50 to 72% (sized at 56%) | lane 65.6%, top 10.4% of the core outside the macros | r15 (own check) |
 | scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r15 (own check) |
 | no unknown control output after reset | none | none | four-state reset simulation, r15 |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants`, r15 |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | sign-off `mutants`, r15 |
-| coverage | 90% of lines and branches | top 98.5% and 96.8%, lane 100% | sign-off `coverage`, r15 |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r16 (f5742e3, testbench extended) |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r16 (f5742e3, testbench extended) |
+| coverage | 90% of lines and branches | top 98.5% and 97.1%, lane 100% | sign-off `coverage`, r16 (f5742e3, testbench extended) |
 | power (workload) | none | lane 5.15 mW, top 163.3 mW | r15, 2cf4387 |
 
 Run r11 (commit 3098134, one uninterrupted `make signoff`) failed only the
@@ -58,6 +58,10 @@ die-area goals and two slew pins; its record is `runs/r11_first_clean_run.rst`.
 Run r12 passed on the content of f6487bc but was finished by hand
 (`runs/r12_held_outline.rst`). Run r13 (71d8529) was the first uninterrupted
 pass, before the fixes of review cases R2, R3 and R6 (`runs/r13_clean_signoff.rst`).
+Run r16, one uninterrupted `make signoff` of f5742e3, which has the RTL, flow
+and constraints of release 1.0 and an extended testbench, passed at both
+levels with the same figures within 0.1 ps and caught one more mutant at each
+level (`runs/r16_bench_rerun.rst`).
 
 ## Using it
 
