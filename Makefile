@@ -92,6 +92,15 @@ build/%/6_final.odb: build/%/5_eco.odb flow/final.tcl $(COMMON) flow/%.cfg.tcl $
 # The final stage also writes the GDS, DEF, netlist, parasitics and clock figures
 build/%/6_final.gds build/%/6_final.def build/%/6_final.v build/%/6_final.clocks.tcl: build/%/6_final.odb ;
 
+# Congestion picture of the global route, drawn by the GUI off screen
+.PHONY: $(foreach level,$(LEVELS),$(level)-congestion)
+$(foreach level,$(LEVELS),$(eval $(level)-congestion: build/$(level)/5_grt.congestion.png))
+build/%/5_grt.congestion.png: build/%/5_grt.odb flow/congestion_image.tcl $(COMMON) flow/%.cfg.tcl
+	@echo "== $*: congestion picture"
+	@LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/congestion_image.tcl -exit \
+	  > build/$*/logs/congestion.log 2>&1 || (tail -20 build/$*/logs/congestion.log; exit 1)
+	@grep "^congestion:" build/$*/logs/congestion.log
+
 # Hand-off views of a level, from its final database
 # The top reads the lane's abstract, timing views, SPEF and GDS as a hard block, and the chip reads the top's.
 # Each timing view comes from a session of its own corner, and each mode's constraints from another session.
@@ -317,6 +326,11 @@ own-checks-test:
 	echo "own-checks-test: $$passed passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]
 
+# Checksums of every stage's netlist and database, to compare two runs of one commit
+.PHONY: checksums
+checksums:
+	@scripts/stage_checksums.sh
+
 # Full sign-off run
 # Both levels are rebuilt from the sources to GDS, then the sign-off command and the own checks run.
 # It takes hours, so it stays out of CI; each step runs even after an earlier one failed.
@@ -333,6 +347,7 @@ signoff:
 	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory own-checks-test THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory gray-report latency-sim THREADS=$(THREADS) REPORT_RUN="make signoff at $$(git rev-parse --short HEAD)"; \
+	step scripts/stage_checksums.sh; \
 	for item in "$${failed[@]}"; do echo "signoff: failed step: $$item"; done; \
 	echo "signoff: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

@@ -459,7 +459,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

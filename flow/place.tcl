@@ -169,7 +169,6 @@ repair_timing -hold -hold_margin $hold_margin_ps
 
 # Legalise
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
