@@ -512,27 +512,39 @@ layers over the block except the M6 bands below. You may route over the
 block on M8 and above. The lanes route on M1 to M6.
 
 A third of the M6 tracks over the lanes is kept free for the buses of the
-neighbouring converters. The lanes leave nine bands of 1.8 um free, one
-between each pair of their M6 straps, and the top keeps its own routes and
-straps out of them, so each band runs open across the whole width of the
-block. The views stage checks this on both levels, and in r15 every band was
-open over its whole length with no shape of either level in it. Each band
-holds about 28 M6 tracks at the 64 nm pitch, 252 in all. In block
-coordinates the bands are:
+neighbouring converters. The lanes leave nine bands of 2.16 um free, each
+centred between two pairs of their M6 straps, and the top keeps its own
+routes and straps out of them, so each band runs open across the whole width
+of the block.
 
-======  ===============
+A track is free when a 32 nm M6 wire on it lies inside a band and clear of
+every M6 shape of the level. The kit spaces a wire from a blockage by the
+blockage's width (``USEMINSPACING OBS OFF``), so a wire must keep 72 nm from
+the band edges and from the straps. A band of 2.16 um then holds at least 31
+free tracks at any offset of the 64 nm track grid, and the bands keep at least
+279 of the 810 tracks over a lane free on the lane's own grid and on the top's,
+which is offset from it by a quarter pitch. The bands lie 1.284 um from the
+lane's straps and 0.204 um from the top's M6 straps in the channels between
+the lanes. The views stage counts the free tracks on each level's own grid,
+including the level's own M6 shapes at the spacing they need, and stops when
+fewer than a third of the tracks over a lane are free. The floorplan check
+counts them on the lane's placement in the same way.
+
+In block coordinates the bands are:
+
+======  ==================
 band    y (um)
-======  ===============
-1       10.209 to 12.009
-2       15.609 to 17.409
-3       21.009 to 22.809
-4       26.409 to 28.209
-5       31.809 to 33.609
-6       37.209 to 39.009
-7       42.609 to 44.409
-8       48.009 to 49.809
-9       53.409 to 55.209
-======  ===============
+======  ==================
+1       9.885 to 12.045
+2       15.285 to 17.445
+3       20.685 to 22.845
+4       26.085 to 28.245
+5       31.485 to 33.645
+6       36.885 to 39.045
+7       42.285 to 44.445
+8       47.685 to 49.845
+9       53.085 to 55.245
+======  ==================
 
 Run M6 east to west in these bands only. The block's abstract leaves them
 open, so your router finds them without further blockages.

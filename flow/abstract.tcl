@@ -160,25 +160,42 @@ if {$bands eq ""} {
 }
 set bands [lsort -integer -index 0 $bands]
 
-# Collect the level's own M6 shapes in the bands, widened by the layer's spacing
-# A via counts where M6 is one of its layers.
-set spacing [[[ord::get_db_tech] findLayer M6] getSpacing]
+# Collect the level's own M6 shapes in the bands, widened by the spacing each needs from a signal wire
+# A via counts by its M6 box, placed from the corner of the via's outline. The straps are wider than the
+# first width of the spacing table and need 72 nm.
+set m6 [[ord::get_db_tech] findLayer M6]
+set spacing [$m6 getSpacing]
 set taken {}
+set crossings {}
 proc note_m6 {shape} {
+  set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   if {[$shape isVia]} {
     set via [$shape getTechVia]
     if {$via eq "NULL" && [catch {$shape getBlockVia} via]} {
       set via [$shape getVia]
     }
-    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-  } else {
-    set layers [[$shape getTechLayer] getName]
+    set boxes [$via getBoxes]
+    set origin_x [expr {[$shape xMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+    set origin_y [expr {[$shape yMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+    set rect {}
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M6"} {
+        set rect [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+      }
+    }
+    if {$rect eq ""} return
+  } elseif {[[$shape getTechLayer] getName] ne "M6"} {
+    return
   }
-  if {"M6" ni $layers} return
+  lassign $rect x_low y_low x_high y_high
+  set gap [$::m6 getSpacing [expr {min($x_high - $x_low, $y_high - $y_low)}] 0]
   foreach band $::bands {
     lassign $band low high
-    if {[$shape yMax] + $::spacing > $low && [$shape yMin] - $::spacing < $high} {
-      dict lappend ::taken $band [list [expr {[$shape xMin] - $::spacing}] [expr {[$shape xMax] + $::spacing}]]
+    if {$y_high + $gap > $low && $y_low - $gap < $high} {
+      dict lappend ::taken $band [list [expr {$x_low - $gap}] [expr {$x_high + $gap}]]
+      lappend ::crossings [list [expr {$y_low - $gap}] [expr {$y_high + $gap}]]
     }
   }
 }
@@ -241,6 +258,56 @@ puts [format "abstract: %d M6 bands of %.3f um, %.1f%% of their length open, %d 
   [llength $bands] [expr {([lindex $bands 0 1] - [lindex $bands 0 0]) / double($dbu)}] \
   [expr {100.0 * $open / ([llength $bands] * double([$die dx]))}] \
   [tcl::mathop::+ 0 {*}[lmap {band spans} $taken {llength $spans}]] $level]
+
+# Count the M6 tracks left free across the whole width in the bands
+# A track is free when its wire and its spacing fit inside a band and clear every M6 shape of the level.
+# A third of the tracks over a lane are needed, counted on this level's own track grid.
+set half_width [expr {[$m6 getWidth] / 2}]
+set tracks [[$block findTrackGrid $m6] getGridY]
+set lane_box $die
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $synth_blackboxes} {
+    set lane_box [$inst getBBox]
+    break
+  }
+}
+set lane_tracks 0
+foreach y $tracks {
+  if {$y >= [$lane_box yMin] && $y < [$lane_box yMax]} {
+    incr lane_tracks
+  }
+}
+set needed [expr {($lane_tracks + 2) / 3}]
+
+# Space wires from the band edges as from a wide shape, because the blockages between the bands are wide
+set gaps [lmap lower [lrange $bands 0 end-1] upper [lrange $bands 1 end] {expr {[lindex $upper 0] - [lindex $lower 1]}}]
+set edge_spacing [$m6 getSpacing [tcl::mathfunc::min {*}$gaps] 0]
+set per_band {}
+foreach band $bands {
+  lassign $band band_low band_high
+  set count 0
+  foreach y $tracks {
+    set wire_low [expr {$y - $half_width}]
+    set wire_high [expr {$y + $half_width}]
+    if {$wire_low - $edge_spacing < $band_low || $wire_high + $edge_spacing > $band_high} continue
+    set clear 1
+    foreach crossing $crossings {
+      lassign $crossing shape_low shape_high
+      if {$shape_low < $wire_high && $shape_high > $wire_low} {
+        set clear 0
+        break
+      }
+    }
+    incr count $clear
+  }
+  lappend per_band $count
+}
+set free [tcl::mathop::+ 0 {*}$per_band]
+puts [format "abstract: %d of %d M6 tracks over the lane free in the bands (%s), %d needed" \
+  $free $lane_tracks [join $per_band " "] $needed]
+if {$free < $needed} {
+  error "abstract: $level keeps $free M6 tracks free in its bands, below the $needed of a third of the lane"
+}
 
 # Write the abstract, every used layer blocked, then replace its M6 blockage
 set lef $build_dir/$level.lef

@@ -51,7 +51,9 @@ set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # A third of M6 is kept free for the top's routes, one band between each pair of straps
-set m6_band_height 1.8
+# The kit spaces a wire from a blockage by the blockage's width (USEMINSPACING OBS OFF), 72 nm here, so a
+# band of 2.16 um holds at least 31 free tracks at any offset of the track grid, 279 over the lane.
+set m6_band_height 2.16
 
 # place
 set place_density 0.64

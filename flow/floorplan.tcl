@@ -148,10 +148,12 @@ if {$level eq "adccal_lane"} {
   $band setSoft
 
   # Block M6 between the strap pairs for the top's routes
+  # The strap offset places the centre line of the first strap, so each band is centred half a pitch above
+  # the middle of its pair.
   set layer [$tech findLayer M6]
   set pitch [dict get $m6_straps pitch]
-  set pair [expr {2 * [dict get $m6_straps width] + [dict get $m6_straps spacing]}]
-  set centre [expr {[um [$core yMin]] + [dict get $m6_straps offset] + ($pair + $pitch) / 2.0}]
+  set pair_centre [expr {([dict get $m6_straps width] + [dict get $m6_straps spacing]) / 2.0}]
+  set centre [expr {[um [$core yMin]] + [dict get $m6_straps offset] + $pair_centre + $pitch / 2.0}]
   set bands 0
   while {$centre + $m6_band_height / 2 < [um [$core yMax]]} {
     set low [expr {round(($centre - $m6_band_height / 2) * $dbu)}]

@@ -57,19 +57,60 @@ result [expr {$unplaced == 0 && $utilisation >= $low && $utilisation <= $high}] 
     [expr {100 * $low}] [expr {100 * $high}] $unplaced]
 
 # M6 bands kept free over a third of the lane
+# A track counts when its wire fits inside a band, spaced from its edges as from a wide shape, and clears
+# every strap. At most 40% of the lane's height may be blocked.
 if {$level eq "adccal_lane"} {
+  set m6 [$tech findLayer M6]
+  set lane [$block getDieArea]
+  set bands {}
   set band_area 0.0
-  set bands 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M6"} {
+    set across [expr {[$box xMin] <= [$lane xMin] && [$box xMax] >= [$lane xMax]}]
+    if {[[$box getTechLayer] getName] eq "M6" && $across} {
+      lappend bands [list [$box yMin] [$box yMax]]
       set band_area [expr {$band_area + [area $box]}]
-      incr bands
     }
   }
-  set share [expr {$band_area / [area [$block getDieArea]]}]
-  result [expr {$share >= 0.30 && $share <= 0.40}] keep-outs \
-    [format "%d M6 bands over %.1f%% of the lane" $bands [expr {100 * $share}]]
+  set straps {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+        set gap [$m6 getSpacing [expr {min([$wire getDX], [$wire getDY])}] 0]
+        lappend straps [list [expr {[$wire yMin] - $gap}] [expr {[$wire yMax] + $gap}]]
+      }
+    }
+  }
+  set tracks [[$block findTrackGrid $m6] getGridY]
+  set half_width [expr {[$m6 getWidth] / 2}]
+  set bands [lsort -integer -index 0 $bands]
+  set gaps [lmap lower [lrange $bands 0 end-1] upper [lrange $bands 1 end] {expr {[lindex $upper 0] - [lindex $lower 1]}}]
+  set spacing [$m6 getSpacing [tcl::mathfunc::min {*}$gaps] 0]
+  set free 0
+  foreach y $tracks {
+    set wire_low [expr {$y - $half_width}]
+    set wire_high [expr {$y + $half_width}]
+    set inside 0
+    foreach band $bands {
+      lassign $band low high
+      if {$wire_low - $spacing >= $low && $wire_high + $spacing <= $high} {
+        set inside 1
+      }
+    }
+    foreach strap $straps {
+      lassign $strap low high
+      if {$low < $wire_high && $high > $wire_low} {
+        set inside 0
+      }
+    }
+    incr free $inside
+  }
+  set needed [expr {([llength $tracks] + 2) / 3}]
+  set share [expr {$band_area / [area $lane]}]
+  result [expr {$free >= $needed && $share <= 0.40}] keep-outs \
+    [format "%d M6 bands, %d of %d tracks free (%d needed), %.1f%% of the lane" [llength $bands] $free \
+      [llength $tracks] $needed [expr {100 * $share}]]
 }
 
 # Pin sides, converter pins south and the core side north
