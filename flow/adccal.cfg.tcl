@@ -26,7 +26,8 @@ set lane_block adccal_lane
 set lane_pattern {u_lane(\d+)}
 set lane_channel 10.8
 set port_strip 6.48
-set upper_height 75.6
+# The upper band holds the 42 um images and 15 um of rows below the banks, which the shared logic fills
+set upper_height 49.68
 
 # Banks in index order, three pairs west of the images
 # Instance names keep the escape that synthesis puts before a generate index.

@@ -12,11 +12,13 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
 global_route -allow_congestion
 
 # Dump the heat map and draw it over the die
+gui::set_display_controls "*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_display_controls "Instances/*" visible true
 gui::dump_heatmap Routing $build_dir/5_grt.congestion.csv
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -width 1600 $build_dir/5_grt.congestion.png
+  -width 800 $build_dir/5_grt.congestion.png
 
 # Summarise the usage of the gcells outside blocks
 set blocks {}

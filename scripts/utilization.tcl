@@ -70,6 +70,9 @@ foreach {level path} $databases {
       incr count
     }
   }
+  set die [$block getDieArea]
+  puts [format "utilization: %-12s die %.3f x %.3f um, %.1f um2" $level [expr {[$die dx] / $dbu}] \
+    [expr {[$die dy] / $dbu}] [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
   set free [expr {$core_area - $blocks}]
