@@ -271,3 +271,13 @@ beside this table.
      - 0
      - 0
      - 3160.2 um2 of cells, 24,069 cells, die 59,198.1 um2
+   * - r17
+     - 7cab4a5 with the 49.68 um upper band (3 threads, r16's lane views)
+     - adccal
+     - final layout, no sign-off
+     - +29.5
+     - 0.0
+     - +7.2 (+10.5 at SS, +12.3 at TT)
+     - 0
+     - 0 router markers
+     - 3212.3 um2 of cells, 24,839 cells, die 47,922.2 um2
