@@ -65,10 +65,10 @@ build/%/2_floorplan.odb: build/%/1_synth.v flow/floorplan.tcl flow/scan_replace.
 build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn.tcl $(COMMON) flow/%.cfg.tcl
 	$(call openroad_stage,3_pdn,pdn)
 
-build/%/4_place_gp.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) flow/%.cfg.tcl
+build/%/4_place_gp.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON) flow/%.cfg.tcl
 	$(call openroad_stage,4_place_gp,place,GLOBAL_ONLY=1)
 
-build/%/4_place.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) flow/%.cfg.tcl
+build/%/4_place.odb: build/%/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON) flow/%.cfg.tcl
 	$(call openroad_stage,4_place,place)
 
 # Clock trees, routing, the ECO on the routed layout and the final layout, each reading the database before it

@@ -239,9 +239,28 @@ measures the SS arrival on the route stage's extraction in three steps:
    buffers (``HB1xp67`` to ``HB4xp67``, R flavour) that puts the middle of
    the range of the top's registers and SRAMs nearest 595 ps, because the
    flavour swaps alone can leave the SRAMs below the 545 ps edge.
+#. It trims the trees below the chain towards 595 ps, one depth of buffers
+   at a time from the top. A buffer whose sinks arrive early on average takes
+   the next slower flavour (SL, L, R), and one whose sinks arrive late the
+   next faster. A swap is kept only where it lowers the summed squared offset
+   of the buffer's own sinks from 595 ps. A slower flavour is also undone
+   where it raises a sink's clock slew above 75 ps at SS. The trim repeats
+   until it keeps no swap, at most three times. The lanes' tree above the tap
+   is trimmed the same way, towards 595 ps less the lane's mean from the pin.
 
-The SRAMs stay ahead of the registers (by 27.7 ps in r15), because their read
-paths have less setup slack than their write paths.
+Extraction reads each subtree early against the estimates by its own amount.
+The SRAM tree reads 15 to 25 ps earlier than the register tree, which left
+the SRAMs 27.7 ps ahead of the registers in r15. The trim brings the SRAMs to
+the registers' mean. Their worst setup paths are the write paths into
+``wdata_in``, which a later SRAM clock helps.
+
+The clock stage splits a wide register leaf into parts on the leaf buffer's
+input net. The tree builder's dummy loads (``clkload*``, cells whose output
+drives nothing) are not counted as loads of a leaf net. Counted, they made
+every part of such a leaf get a buffer of its own one level down, and in r15
+those registers were the latest sinks (the ``image_wdata_shared`` leaf at
+641 ps). The clock stage then delays early leaves into a 35 ps window below
+the latest.
 
 In r15 the lanes' ``clk_core`` pins were reached at 426.2 to 431.3 ps, which
 with the lane's 164.1 ps gave 593.4 ps, and no swap was needed above the tap.
@@ -548,6 +567,117 @@ band    y (um)
 
 Run M6 east to west in these bands only. The block's abstract leaves them
 open, so your router finds them without further blockages.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. The cells stand in clusters, and every cluster holds the same
+mix in LVT, the flavour of the flops and clock buffers. The kit has no MUX2,
+so the AO22 stands in for one, with a spare inverter on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - instance
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_NN_nand2_0``, ``_1``
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_NN_nor2_0``, ``_1``
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - ``spare_NN_inv_0``, ``_1``
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - ``spare_NN_buf_0``
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_NN_ao22_0``
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - ``spare_NN_dffhqn_0``, ``_1``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``spare_NN_tielo``, driving ``spare_NN_tielo_net``
+
+Every input of a spare, the flops' ``CLK`` and ``D`` included, is on its
+cluster's tie net, and every output is open. The flops are plain flops, so
+no chain picks them up, and their clocks are tied, so no clock tree reaches
+them. The placement stage (``flow/spares.tcl``) adds the clusters after
+global placement and the chain stitching, ahead of repair. It places each
+cluster on legal sites, fixes it (FIRM) so that legalisation moves the logic
+around it, and sets dont_touch on every spare and tie net. Repair, the clock
+trees, the hold rounds and the ECO then leave them in place and unchanged.
+The mix and the number of clusters are set in ``flow/LEVEL.cfg.tcl``.
+
+The clusters lie on a regular grid over the core. A point is kept where one
+row holds the cluster with its own width free on either side, clear of the
+blocks, their halos and hard placement blockages. Of the grids whose cells are
+within 1.5:1 of square, the one with the fewest kept points at or above the
+set number is used, so the grid follows the core and the blocks of the
+database it runs on. Each cluster is abutted in the row of its point, centred
+on it, and slides by up to its own width (4.7 um) to clear a tap cell. The
+lane's rows cover its whole core (98.9 x 49.7 um, 4,915 um2), so its 18
+clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
+16.6 um gives exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares and tie cells
+     - share of the cells
+     - grid pitch
+     - distance to a cluster, mean and farthest
+   * - lane
+     - 18
+     - 180 and 18
+     - 1.0% of 17,971
+     - 16.5 x 16.6 um
+     - 8.3 um and 17.2 um
+   * - top
+     - 28
+     - 280 and 28
+     - 1.0% of 28,500
+     - 36.0 x 26.8 um
+     - 21.3 um and 85.1 um
+
+The distance is taken along rows and columns from every 2 um of every eighth
+row to the nearest cluster centre. The lane's figures come from its final
+layout, and the top's from a placement on the power grid database of run r16.
+In the top, 28 points of a 12 x 5 grid are kept: 12 along the lanes' north
+edge (y = 68.2 um), 11 in the band below the SRAMs (y = 94.9 um) and 5
+between the SRAMs (y = 121.6 um). The other two lines fall on the lanes. The
+strip of port buffers south of the lanes (5.4 um tall) and the 10.8 um
+channels between them hold no cluster, so the farthest point, at the
+south-east corner of the strip, is 85.1 um from one. Inside the lanes, the
+lanes' own spares serve.
+
+Using a spare
+~~~~~~~~~~~~~
+
+The placement stage writes every spare with its master, place and
+orientation to ``build/LEVEL/spares.txt``, with the centre of each cluster,
+and the same names stand in the final netlist. Pick the cluster nearest the
+logic that you change. To use a spare in a metal-only change, clear
+dont_touch on the cell and on its tie net (``setDoNotTouch 0``), because
+OpenROAD refuses to disconnect either one otherwise (ODB-0370, ODB-0372).
+Then move the inputs that you need from the tie net to the new nets, connect
+the output, and leave the unused inputs tied. Keep the cell FIRM and at its
+size, because legalising or resizing it changes the base layers. Route only
+the touched nets again, as an incremental global route followed by detailed
+routing.
+
+A spare flop that you use needs a clock from the nearest leaf of its tree and
+is not on any chain. Rename every spare that you use (``dbInst rename``) to
+drop the ``spare_`` prefix. The floorplan check (``make check-floorplan``)
+fails a placement where a ``spare_`` cell is loose, on a chain or on a clock
+net, or where a cluster is incomplete.
 
 Views
 -----

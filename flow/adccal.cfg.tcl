@@ -55,6 +55,12 @@ set place_density 0.5
 set hold_margin_ps 10
 set setup_margin_ps 0
 
+# Spare clusters for metal-only changes, each a tie cell and this mix, where AO22 stands in for the kit's missing MUX2
+# 28 clusters of 10 give 280 spares, 1% of the level's 28,500 cells.
+set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AO22x1 1 DFFHQNx1 2}
+set spare_tie_cell TIELOx1
+set spare_clusters 28
+
 # cts
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
@@ -63,7 +69,7 @@ set cts_cluster_diameter 30
 set delay_buffer BUFx2_ASAP7_75t_L
 set cts_leaf_buffer BUFx8_ASAP7_75t_L
 # Early register leaves are delayed to within this much of the latest
-set register_window_ps 55
+set register_window_ps 35
 # Clock pin slew at SS above which a register leaf is split, for 60 ps at TT
 set clock_slew_limit_ps 75
 
@@ -89,6 +95,8 @@ set route_iterations 64
 # eco
 # Delay chain buffers are swapped to this flavour to delay the core clock once the wires are extracted
 set eco_delay_flavour R
+# Clock tree buffers whose sinks are on average this close to the core insertion keep their flavour
+set clock_trim_tolerance_ps 2
 
 # final
 # Fill and decap masters without their flavour, which filler_placement needs for every flavour in the rows

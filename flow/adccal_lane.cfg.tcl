@@ -61,6 +61,12 @@ set place_density 0.64
 set hold_margin_ps 10
 set setup_margin_ps 0
 
+# Spare clusters for metal-only changes, each a tie cell and this mix, where AO22 stands in for the kit's missing MUX2
+# 18 clusters of 10 give 180 spares, 1% of the level's 17,700 cells.
+set spare_mix {NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AO22x1 1 DFFHQNx1 2}
+set spare_tie_cell TIELOx1
+set spare_clusters 18
+
 # cts
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L

@@ -115,16 +115,30 @@ proc register_leaves {} {
   return $leaves
 }
 
+# Whether an instance is one of the tree builder's dummy loads, whose outputs drive nothing
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Buffer that drives a net whose every load is one of iterms, or nothing
+# The tree builder hangs dummy loads on its leaf nets. Counted as loads, they made the split give each part a
+# buffer of its own one level down, and those registers came out 30 to 50 ps late.
 proc leaf_buffer {net iterms} {
   set driver ""
+  set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {![dummy_load [$iterm getInst]]} {
+      incr others
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-      || [llength [$net getITerms]] != [llength $iterms] + 1} {
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $others != [llength $iterms]} {
     return ""
   }
   return $driver

@@ -65,6 +65,124 @@ proc delay_group {name buffers measure target} {
   return $swapped
 }
 
+# Master of the next faster (-1) or slower (+1) flavour, or nothing past the fastest and slowest
+proc shifted_flavour {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+# Collect the sinks below a clock net, and record each buffer on the way with its depth and sinks
+# A clock gate passes its sinks up to the buffer above it.
+proc walk_clock {net depth} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $::trim_sinks $name]} {
+      lappend sinks $name
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set below [walk_clock [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$below ne ""} {
+        dict set ::trim_nodes [$inst getName] [list $depth $below]
+        lappend sinks {*}$below
+      }
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks {*}[walk_clock [[$inst findITerm GCLK] getNet] $depth]
+    }
+  }
+  return $sinks
+}
+
+# SS arrival of every sink of the trim that the core clock reaches, by name
+# The lanes' lclk pins are listed as core clock sinks too, and have no arrival of it.
+proc sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name pin} $::trim_sinks {
+    set arrival [clock_arrival_ps $pin ss $::core_clock]
+    if {$arrival ne ""} {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Mean offset from the target and summed squared offset over sinks
+proc trim_offsets {arrivals sinks target} {
+  set sum 0.0
+  set squares 0.0
+  foreach name $sinks {
+    set offset [expr {[dict get $arrivals $name] - $target}]
+    set sum [expr {$sum + $offset}]
+    set squares [expr {$squares + $offset * $offset}]
+  }
+  return [list [expr {$sum / [llength $sinks]}] $squares]
+}
+
+proc sink_slew {sinks} {
+  return [tcl::mathfunc::max {*}[lmap name $sinks {get_property [dict get $::trim_sinks $name] slew_max_rise}]]
+}
+
+# Trim the buffers below a clock net towards a target at the sinks in trim_sinks, and return the swaps kept
+proc trim_tree {net target} {
+  set ::trim_nodes {}
+  walk_clock $net 0
+  set depths [lsort -integer -unique [lmap {name entry} $::trim_nodes {lindex $entry 0}]]
+  puts "eco: [dict size $::trim_nodes] clock tree buffers over [llength $depths] depths to trim towards $target ps"
+  set trimmed 0
+  set start [clock seconds]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set kept 0
+    foreach depth $depths {
+      set arrivals [sink_arrivals]
+      set tried {}
+      dict for {name entry} $::trim_nodes {
+        lassign $entry node_depth below
+        if {$node_depth != $depth} continue
+        lassign [trim_offsets $arrivals $below $target] offset squares
+        if {abs($offset) < $::clock_trim_tolerance_ps} continue
+        set master [[[$::block findInst $name] getMaster] getName]
+        set direction [expr {$offset < 0 ? 1 : -1}]
+        set other [shifted_flavour $master $direction]
+        if {$other eq ""} continue
+        lappend tried [list $name $master $direction $squares [sink_slew $below]]
+        replace_cell $name $other
+      }
+      if {$tried eq ""} continue
+      set arrivals [sink_arrivals]
+      foreach entry $tried {
+        lassign $entry name master direction squares slew
+        set below [lindex [dict get $::trim_nodes $name] 1]
+        set after [lindex [trim_offsets $arrivals $below $target] 1]
+        set new_slew [sink_slew $below]
+        if {$after < $squares && ($direction < 0 || $new_slew <= max($slew, $::clock_slew_limit_ps))} {
+          incr kept
+        } else {
+          replace_cell $name $master
+        }
+      }
+    }
+    set times [dict values [sink_arrivals]]
+    puts [format "eco: trim pass %d kept %d swaps, sinks at %.1f to %.1f ps at SS" $pass $kept \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    incr trimmed $kept
+    if {$kept == 0} break
+  }
+  puts "eco: $trimmed clock tree buffers trimmed by flavour in [expr {[clock seconds] - $start}] s"
+  return $trimmed
+}
+
 if {[info exists eco_delay_flavour]} {
   # Sort the core clock's sinks into the top's registers, its SRAMs and the lanes' clock pins
   source [file join $root build $lane_block $lane_block.clocks.tcl]
@@ -150,6 +268,28 @@ if {[info exists eco_delay_flavour]} {
     replace_cell [$first getName] $chosen
     lassign [arrival_range $sinks ss $core_clock] low mean high
     puts [format "eco: %s as %s, registers and SRAMs at %.1f to %.1f ps at SS" [$first getName] $chosen $low $high]
+
+    # Trim the trees below the delay chain towards the core insertion, one depth at a time from the top
+    # Extraction moves each subtree by its own amount against the clock stage's estimates, the SRAM tree by
+    # 15 to 25 ps more than the registers'. A swap to the next flavour is kept only where it lowers the squared
+    # offset of the buffer's own sinks, and a slower one only where no sink's clock slew goes over the limit.
+    set trim_sinks {}
+    foreach pin $sinks {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set trim_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    }
+    set trimmed [trim_tree [[[lindex $lower end] findITerm Y] getNet] $core_insertion_ps]
+
+    # Trim the lanes' tree the same way towards the lanes' share of the core insertion
+    set trim_sinks {}
+    foreach pin $lane_pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set trim_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    }
+    incr trimmed [trim_tree [[[lindex $upper end] findITerm Y] getNet] [expr {$core_insertion_ps - $lane_insertion}]]
+    lassign [arrival_range $lane_pins ss $core_clock] low mean high
+    puts [format "eco: lanes' clock pins at %.1f to %.1f ps at SS, with the lanes' own %.1f ps mean %.1f ps" \
+      $low $high $lane_insertion [expr {$mean + $lane_insertion}]]
   }
 }
 
@@ -252,6 +392,7 @@ proc route_changed {block} {
   puts $handle "set resized_count $::resized_count"
   if {[info exists ::swaps]} {
     puts $handle "set swaps $::swaps"
+    puts $handle "set trimmed $::trimmed"
   }
   close $handle
   set ::env(ECO_RESUME) 1
@@ -419,6 +560,7 @@ if {[info exists eco_delay_flavour]} {
       [expr {$low + $lane_low}] [expr {$mean + $lane_mean}] [expr {$high + $lane_high}]]
   }
   puts $report "delay chain buffers swapped $swaps"
+  puts $report "clock tree buffers trimmed $trimmed"
 }
 puts $report "cells added $added_count, resized $resized_count"
 puts $report "router markers $markers"

@@ -105,6 +105,19 @@ proc check_blocks {} {
   }
 }
 
+proc tied_low {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List the pins and ports that no constraint times
 # check_setup lists a pin or port that only a set_max_delay from an unclocked port bounds,
 # so each one it lists is looked up for a timed path before it counts as unconstrained.
@@ -117,6 +130,8 @@ proc check_constraints {name} {
     if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
     set pin [string trim $line]
     if {$pin eq ""} continue
+    # A spare flop's clock pin is held low by its tie cell, so there is no clock to miss
+    if {[string match "*unclocked*" $kind] && [tied_low $pin]} continue
     if {[string match "*unconstrained endpoints*" $kind]} {
       set timed [find_timing_paths -to [get_pins -quiet $pin] -path_delay min_max]
     } elseif {[string match "*missing set_input_delay*" $kind]} {
@@ -144,6 +159,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_enable_tree.tcl
+
+# Add the spare clusters, outside the chains and the clock trees
+source $flow_dir/spares.tcl
 
 # Buffer every port, scan outputs included, once the chains are stitched
 buffer_ports -inputs -outputs

@@ -171,6 +171,7 @@ proc follow {net} {
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
       lappend found [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
     } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set ::chain_cells($inst) 1
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[follow [$output getNet]]
@@ -213,6 +214,7 @@ proc clock_root {net} {
 }
 
 array set on_chain {}
+array set chain_cells {}
 set problems {}
 set chains 0
 foreach bterm [$block getBTerms] {
@@ -265,7 +267,7 @@ set flops 0
 set off 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![string match SDFH* $master] || ![info exists on_chain($inst)]} {
       incr off
@@ -277,6 +279,75 @@ if {$off > 0} {
 }
 result [expr {$chains > 0 && $problems eq ""}] "scan chains" \
   "$chains chains, $flops flops[expr {$problems eq "" ? "" : ": [lrange $problems 0 3]"}]"
+
+# Spare cells fixed, off the chains and off the clock nets
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  if {[tie_net $net]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] in {CLK GCLK} && [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spares 0
+set clusters {}
+set used 0
+set bad {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spares
+  regexp {^spare_(\d+)_} $name -> cluster
+  dict incr clusters $cluster
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend bad "$name not fixed"
+  }
+  if {[info exists on_chain($inst)] || [info exists chain_cells($inst)]} {
+    lappend bad "$name on a chain"
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[clock_net $net]} {
+      lappend bad "$name/[[$iterm getMTerm] getName] on clock net [$net getName]"
+    }
+    if {[$iterm isInputSignal] ? ![tie_net $net] : ![string match TIE* [[$inst getMaster] getName]]} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    incr used
+  }
+}
+set wanted 0
+set size 1
+if {[info exists spare_clusters]} {
+  set wanted $spare_clusters
+  foreach {cell count} $spare_mix {
+    incr size $count
+  }
+}
+set complete [llength [lsearch -all -exact [dict values $clusters] $size]]
+result [expr {$complete >= $wanted && $complete == [dict size $clusters] && $bad eq ""}] spares \
+  "$spares cells, $complete of $wanted clusters complete, $used in use[expr {$bad eq "" ? "" : ": [lrange $bad 0 3]"}]"
 
 # Routing layers, the supply grid included
 set top_layer [[$tech findLayer $max_routing_layer] getRoutingLevel]

@@ -57,5 +57,30 @@ write_db $work/narrow_bands.odb
 TCL
 expect_failure narrow_bands "FAIL keep-outs .*tracks free"
 
+echo "test_check_floorplan: clocking the first spare flop from a scan flop's clock net in a copy of $source_odb"
+cat > "$work/clocked.tcl" <<TCL
+read_db $source_odb
+set block [ord::get_db_block]
+set spare ""
+set clock ""
+foreach inst [\$block getInsts] {
+  set master [[\$inst getMaster] getName]
+  if {\$spare eq "" && [string match spare_* [\$inst getName]] && [string match DFF* \$master]} {
+    set spare \$inst
+  }
+  if {\$clock eq "" && [string match SDFH* \$master]} {
+    set clock [[\$inst findITerm CLK] getNet]
+  }
+}
+\$spare setDoNotTouch 0
+set pin [\$spare findITerm CLK]
+[\$pin getNet] setDoNotTouch 0
+\$pin disconnect
+\$pin connect \$clock
+puts "clocked [\$spare getName] from [\$clock getName]"
+write_db $work/clocked.odb
+TCL
+expect_failure clocked "FAIL spares .*/CLK on clock net"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
