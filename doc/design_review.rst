@@ -384,3 +384,66 @@ Where the RTL was right, only the text was corrected.
      - No fault. The Latency section already reads it as equal with no skew
        and differing by exactly the skew (first review, R9).
      - ``latency`` and ``skew`` runs
+
+Release 1.1 layout plan
+-----------------------
+
+The plan for release 1.1 (the top's outline at 110.16 um, wider M6 bands over
+the lanes, spare cells and a narrower CLK_CORE window) was reviewed against
+the requirements before its first full run, with the trial layout of run r17
+at hand. The RTL, constraints and testbench did not change. The reviewer
+found the outline's area and utilization, the pin counts, the boundary
+budgets, the power plan and the congestion at global route sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A spare flop whose clock is tied reads as an unclocked register in
+       ``check_setup``, so the placement stage's own list of unconstrained
+       pins would not be empty and ``make ci-flow`` would fail. The
+       floorplan check also counted every flop off a chain as a fault.
+     - high
+     - The placement stage skips a clock pin that a TIELO drives, and the
+       floorplan check leaves ``spare_`` flops out of the chain count and
+       checks them on their own line. Sign-off's ``constrained`` check
+       counts no register clock pin without a clock. The flops stay off the
+       chains and clock trees, so a later change that uses one must clock it
+       from a leaf.
+     - lane ``4_place_gp`` in CI; sign-off ``constrained`` and floorplan
+       check in run r18
+   * - N2
+     - The kit spaces a wire from a blockage by the blockage's width
+       (``USEMINSPACING OBS OFF``), 72 nm on M6. Nine bands of 1.8 um then
+       hold 229 routable tracks, not 252, and a tenth band does not fit
+       beside the lane's last strap pair.
+     - medium
+     - Nine bands of 2.16 um, centred between the strap pairs, with at least
+       31 routable tracks each. The views stage and the floorplan check
+       count routable tracks at the wide spacing and fail below 270.
+     - floorplan check and its 1.8 um bad input; views stage of run r18
+   * - N3
+     - Moving the SRAM clocks 28 ps later to centre them costs the SRAM read
+       paths about 29 ps of setup, and the trial's worst path at global
+       route was already a read into ``bypass_word`` at -0.4 ps.
+     - medium
+     - The ECO trims the SRAM tree towards 595 ps on the extracted wires with
+       the registers, and the release run is judged on setup at SS after
+       the ECO. No lead is kept.
+     - run r18, setup at SS and the clock report
+   * - N4
+     - The blocks are placed on the 2.16 um grid by rounding down, so the
+       lanes sit at y = 6.48 um (a port strip of 5.4 um, not 6.48 um) and the
+       banks end 2.04 um below the core's north edge. The lanes' y decides
+       where their bands fall against the top's M6 straps in the channels.
+     - low
+     - The record of run r17 and the integration notes give the placed
+       positions, and the views stage counts the bands' tracks on the top's
+       own grid, clear of its straps.
+     - views stage of run r18
