@@ -658,10 +658,16 @@ cells against its 17,000-cell estimate. No function was added or cut to
 reach a count.
 
 The lane is 99.8 x 51.8 um, sized from the scan netlist at 56% starting
-utilisation with a 2:1 aspect. The top is 433.7 x 136.1 um: the four lanes
-in a row with 10.8 um channels, a 6.5 um strip for the converter port
-buffers below them, and 75.6 um above them for the macros and the shared
-logic.
+utilisation with a 2:1 aspect. The top is 435.0 x 110.2 um (47,922 um2): the
+four lanes in a row with 10.8 um channels, a strip for the converter port
+buffers below them, and a 49.7 um band above them, which the 42 um images
+set, for the macros and the shared logic. Release 1.0 had a 75.6 um band
+(435.0 x 136.1 um), which left a band of rows above the lanes almost empty.
+
+Each level carries spare cells for metal-only changes, about 1% of its cells
+in clusters of NAND2, NOR2, inverter, buffer, AO22 and plain flops with
+their inputs tied low. The lanes keep nine M6 bands of 2.16 um free for the
+top's routes, at least 279 of the 810 M6 tracks over a lane.
 
 Budgets
 -------
