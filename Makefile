@@ -342,6 +342,7 @@ signoff:
 	step() { steps=$$((steps + 1)); echo "== signoff: $$*"; "$$@" || { echo "signoff: failed: $$*"; failed+=("$$*"); }; }; \
 	step $(MAKE) --no-print-directory $(TOP)-final views THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory feed-points-check THREADS=$(THREADS); \
+	step $(MAKE) --no-print-directory $(TOP)-congestion THREADS=$(THREADS); \
 	step signoff run signoff/$(LANE).toml --record -j $(THREADS); \
 	step signoff run signoff/$(TOP).toml --record -j $(THREADS); \
 	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \

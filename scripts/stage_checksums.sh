@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
 out=${1:-build/checksums.txt}
-stages="1_synth.v 2_floorplan.odb 3_pdn.odb 4_place_gp.odb 4_place.odb 5_cts.odb 5_grt.odb 5_route.odb 5_eco.odb 6_final.odb 6_final.v"
+stages="1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 5_grt.odb 5_route.odb 5_eco.odb 6_final.odb 6_final.v"
 missing=0
 : > "$out.part"
 for level in adccal_lane adccal; do
