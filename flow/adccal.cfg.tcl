@@ -93,6 +93,9 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # eco
+# Sign-off's routing check found these two nets closer than M4's corner spacing at 334.4, 61.0 um after
+# the ECO's routing in run r18, where the router's own check passed them, so the ECO routes them again.
+set reroute_nets {{feed_residue\[57\]} scan_enable_l0_9_net}
 # Delay chain buffers are swapped to this flavour to delay the core clock once the wires are extracted
 set eco_delay_flavour R
 # Clock tree buffers whose sinks are on average this close to the core insertion keep their flavour

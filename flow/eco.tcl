@@ -518,6 +518,21 @@ if {$resume} {
   set resized_count 0
   set antennas [route_edits $before 1]
 }
+
+# Route again the nets that the level lists, keeping their guides
+if {[info exists reroute_nets] && $reroute_nets ne ""} {
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: routing [llength $reroute_nets] listed nets again"
+  route_changed $block
+}
 save_and_extract
 
 # Repair hold once more where the extracted routes of the new cells miss it
