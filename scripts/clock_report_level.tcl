@@ -16,15 +16,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Whether a tie cell drives the pin's net, as on the spare flops
+proc tied {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Write each sink's clock and its latency, midway between early and late
 set file [open $out w]
 set count 0
 set largest 0
+set tied_pins 0
 array set seen {}
 foreach pin $sinks {
   set name [get_full_name $pin]
   if {[info exists seen($name)]} continue
   set seen($name) 1
+  if {[tied $pin]} {
+    incr tied_pins
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     puts "clock_report: FAIL $name is reached by [llength $clocks] clocks"
@@ -44,4 +63,5 @@ foreach pin $sinks {
   incr count
 }
 close $file
+puts "clock_report: $tied_pins register clock pins tied low, left out"
 puts "clock_report: result sinks $count fanout $largest"
