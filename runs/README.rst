@@ -281,3 +281,23 @@ beside this table.
      - 0
      - 0 router markers
      - 3212.3 um2 of cells, 24,839 cells, die 47,922.2 um2
+   * - r18
+     - e59054a (make signoff, stopped in its latency simulation)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +13.6
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 3224.0 um2 of cells, 17,282 cells, 66.0%, die 5,173.2 um2
+   * - r18
+     - e59054a (make signoff, stopped in its latency simulation)
+     - adccal
+     - sign-off (SIGNOFF FAIL, routing: one M4 corner-spacing marker)
+     - +32.2
+     - 0.0
+     - +3.3 (+5.2 at SS, +10.0 at TT)
+     - 0
+     - 0 router markers, 1 sign-off marker
+     - 3198.0 um2 of cells, 24,748 cells, die 47,922.2 um2
