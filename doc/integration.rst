@@ -9,11 +9,16 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.0 is commit 2cf4387. Run r15, one uninterrupted ``make signoff``
+Release 1.1 is commit 181a80c. Run r20, one uninterrupted ``make signoff``
 from a clean clone of that commit, gave SIGNOFF PASS at both levels and
-passed every own check. Every figure below comes from the final layouts,
-views and reports of r15 unless it names another run. ``make signoff`` or
-``make views`` on that commit writes the same files into ``build/``.
+passed every own check. Release 1.1 changed the layouts and not the
+function: the top is shorter, the lanes keep wider M6 bands, both levels
+carry spare cells and the CLK_CORE tree is balanced on the extracted wires.
+Each figure below names its run. Figures of r20 come from the final layouts,
+views and reports of that run. Figures of r15 (release 1.0, commit 2cf4387)
+stand where release 1.1 did not change what they describe, such as the
+ports, resets and scan chains. ``make signoff`` or ``make views`` on commit
+181a80c writes the same files into ``build/``.
 
 Ports and budgets
 -----------------
@@ -114,7 +119,7 @@ frequency-locked to CLK_CORE at half its rate with an unknown, drifting phase,
 and every crossing between them goes through a synchronizer inside the block.
 You need no clock groups or false paths between these clocks for the block.
 
-The trees as built in r15 are given below, counted from the port with the
+The trees as built in r20 are given below, counted from the port with the
 ``BUFx4_ASAP7_75t_L`` driver over every sink of the top and the four lanes.
 The SS and FF rows come from the own clock report on the final layouts. The
 CLK_CORE row at TT comes from the ECO report, which adds each lane's figure
@@ -126,63 +131,65 @@ from the top's final report.
 
    * - clock
      - corner
-     - insertion, r15 (ps)
-     - skew, r15 (ps)
+     - insertion, r20 (ps)
+     - skew, r20 (ps)
      - limit
    * - CLK_CORE, 20,731 sinks
      - SS
-     - 552.1 to 641.5, mean 594.5
-     - 89.5
+     - 575.6 to 609.3, mean 590.3
+     - 33.7
      - 595 ps, every sink within 50 ps, skew 100 ps
    * -
      - TT
-     - 397.6 to 474.5
+     - 411.6 to 453.0
      - not measured flat
      -
    * -
      - FF
-     - 308.1 to 377.5, mean 355.9
-     - 69.5
+     - 316.9 to 364.7, mean 353.4
+     - 47.8
      -
    * - LCLK0 to LCLK3, 1,117 sinks each
      - SS
-     - 128.0 to 179.7
-     - 51.7
+     - 128.2 to 179.4
+     - 51.3
      - 350 ps, skew 80 ps
    * -
      - FF
-     - 72.8 to 113.3
-     - 40.5
+     - 72.6 to 111.7
+     - 39.1
      -
    * - PCLK, 87 sinks
      - SS
-     - 116.3 to 120.5
-     - 4.2
+     - 102.1 to 113.3
+     - 11.2
      - none
    * -
      - TT
-     - 85.2 to 90.1
-     - 4.8
+     - 76.0 to 83.3
+     - 7.3
      -
    * -
      - FF
-     - 67.6 to 72.7
-     - 5.2
+     - 61.1 to 66.3
+     - 5.3
      -
 
-The earliest CLK_CORE sink is the read clock of the ``acc[11]`` SRAM and the
-latest a register of the update engine. The four lane clocks agree within
+The earliest CLK_CORE sinks are the clocks of the two image SRAMs
+(``u_upd_engine.image_0`` at 575.6 ps) and the latest the update engine's
+``decision_negative[8]`` register (609.3 ps), so every sink lies at least
+30.6 ps inside the window of 545 to 645 ps at SS. In r15 the window was met
+by 7.1 and 3.5 ps. The four lane clocks agree within
 0.1 ps, because every lane is the same layout and the top buffers each lane
 clock alike. At TT the LCLK trees were not measured flat. The top reaches
-each lane's ``lclk`` pin in 23.0 ps at TT (31.1 ps at SS, 18.3 ps at FF),
+each lane's ``lclk`` pin in 22.9 ps at TT (31.1 ps at SS, 18.3 ps at FF),
 and the lane's own figure from its pin is in the next table.
 
-Sign-off also checks the port registers and the clock-pin slew. In r15 the
-top's CLK_CORE port registers lay within 44.9 ps of the mean at SS (limit
-47.1 ps, 5% of the period), the lane's LCLK port registers within 41.8 ps
-(limit 94.1 ps) and its CLK_CORE port registers within 7.8 ps, and the worst
-clock-pin slew at TT was 31.4 ps in the top and 32.0 ps in the lane (limit
-60 ps).
+Sign-off also checks the port registers and the clock-pin slew. In r20 the
+top's CLK_CORE port registers lay within 23.2 ps of the mean at SS (limit
+47.1 ps, 5% of the period, and 44.9 ps in r15) and the lane's port registers
+within 41.5 ps (LCLK, limit 94.1 ps). The worst clock-pin slew at TT was
+27.2 ps in the top and 27.6 ps in the lane (limit 60 ps).
 
 Lane insertion from the pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,21 +203,21 @@ ECO read that file.
    :header-rows: 1
 
    * - lane clock
-     - SS, r15 (ps)
-     - TT, r15 (ps)
-     - FF, r15 (ps)
+     - SS, r20 (ps)
+     - TT, r20 (ps)
+     - FF, r20 (ps)
    * - CLK_CORE, 4,384 sinks
-     - 153.1 to 171.3, mean 164.1
-     - 115.2 to 128.5, mean 122.8
-     - 93.6 to 104.5, mean 99.4
+     - 156.7 to 170.4, mean 162.8
+     - 117.1 to 127.4, mean 121.6
+     - 94.3 to 103.3, mean 98.3
    * - LCLK, 1,117 sinks
-     - 96.9 to 148.6, mean 139.1
-     - 69.8 to 112.5, mean 103.7
-     - 54.5 to 95.0, mean 84.1
+     - 97.1 to 148.3, mean 139.0
+     - 69.6 to 111.4, mean 103.5
+     - 54.3 to 93.4, mean 84.0
 
 The lane's own final report (``build/adccal_lane/6_final.rpt``) times the
 lane with a ``BUFx4_ASAP7_75t_L`` at the pin and reads about 20 ps higher
-(CLK_CORE mean 184.2 ps at SS). Use the figures above when you time a lane
+(CLK_CORE mean 182.6 ps at SS in r20). Use the figures above when you time a lane
 inside the top.
 
 Keeping the CLK_CORE insertion
@@ -223,7 +230,7 @@ insertion, and the 470 ps output budget on ``dout`` holds only while both
 ends see the same edge.
 
 Inside the block the figure is kept by a delay chain from the port. The
-lanes' tree taps the chain part way along (after 11 buffers in r15), and the
+lanes' tree taps the chain part way along (after 12 buffers in r20), and the
 top's own tree hangs at its end, two buffers further on. The clock stage
 balances the tree on placement estimates, which read 30 to 45 ps late against
 the extracted wires. The routed-layout ECO (``flow/eco.tcl``) therefore
@@ -250,9 +257,12 @@ measures the SS arrival on the route stage's extraction in three steps:
 
 Extraction reads each subtree early against the estimates by its own amount.
 The SRAM tree reads 15 to 25 ps earlier than the register tree, which left
-the SRAMs 27.7 ps ahead of the registers in r15. The trim brings the SRAMs to
-the registers' mean. Their worst setup paths are the write paths into
-``wdata_in``, which a later SRAM clock helps.
+the SRAMs 27.7 ps ahead of the registers in r15. The trim brings the SRAMs
+near the registers' mean (11 ps ahead in r20). A later SRAM clock helps the
+write paths into ``wdata_in`` and costs the read paths into the bypass
+registers, and in r20 setup at SS stayed at +32.2 ps. It also costs hold on
+the write paths, which set the top's hold at FF (+3.3 ps on ``acc[9]``'s
+``wdata_in`` in r20).
 
 The clock stage splits a wide register leaf into parts on the leaf buffer's
 input net. The tree builder's dummy loads (``clkload*``, cells whose output
@@ -262,23 +272,29 @@ those registers were the latest sinks (the ``image_wdata_shared`` leaf at
 641 ps). The clock stage then delays early leaves into a 35 ps window below
 the latest.
 
-In r15 the lanes' ``clk_core`` pins were reached at 426.2 to 431.3 ps, which
-with the lane's 164.1 ps gave 593.4 ps, and no swap was needed above the tap.
-The top's registers read a mean of 551.0 ps before the ECO and the SRAMs
-511.3 to 541.8 ps. Two swaps brought the registers to 566.3 ps, and
-``core_clock_delay_0`` became an ``HB2xp67_ASAP7_75t_R``, which put the
-registers and SRAMs at 550.0 to 639.6 ps. On the ECO's own extraction at SS:
+In r20 the lanes' ``clk_core`` pins were reached at 443.3 to 452.5 ps before
+the ECO, which with the lane's 162.8 ps gave 610.4 ps, and no swap above the
+tap could make them earlier. The top's registers read a mean of 569.2 ps and
+the SRAMs 542.5 to 562.6 ps. Two swaps brought the registers to 584.5 ps,
+``core_clock_delay_0`` became an ``HB1xp67_ASAP7_75t_R``, and the trim kept
+233 swaps below the chain and 5 in the lanes' tree, which put the lanes'
+pins at 431.2 to 437.9 ps (597.0 ps with the lane). On the ECO's own
+extraction at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - arrival after the ECO, r15 (ps)
+     - arrival after the ECO, r20 (ps)
+     - r15 (ps)
    * - top registers
+     - 584.9 to 609.3, mean 597.1
      - 564.4 to 641.5, mean 591.5
    * - SRAM clock pins
+     - 575.6 to 596.1, mean 586.1
      - 552.1 to 582.6, mean 563.8
    * - lane registers
+     - 581.9 to 597.9, mean 589.1
      - 581.0 to 604.2, mean 595.0
 
 To keep the figure on your side:
@@ -294,8 +310,8 @@ To keep the figure on your side:
   constraints.
 
 The views are measured from the port without a driver, so they read about
-16 ps lower than the figures above (mean 575.3 ps over the top's 3,189
-CLK_CORE pins at SS in the r15 view, against 591.2 ps with the driver in the
+14 ps lower than the figures above (mean 582.9 ps over the top's 3,189
+CLK_CORE pins at SS in the r20 view, against 596.9 ps with the driver in the
 top's final report).
 
 Resets
@@ -415,7 +431,7 @@ Supply pins and feed points
 
 The supply pins are the top's M7 straps, 0.544 um wide, in ``VDD`` and
 ``VSS`` pairs every 5.4 um across the die and over the whole height of the
-core. In r15 there were 80 straps of each net, with ``VDD`` centred at
+core. In r20 there were 80 straps of each net, with ``VDD`` centred at
 x = 4.528 um plus a multiple of 5.4 um and ``VSS`` 0.8 um west of it.
 
 The chip's grid feeds the block from M8 straps that cross it every 10.8 um
@@ -427,21 +443,21 @@ for each rail and land on every M7 strap of the top along its whole length:
    * - rail
      - M8 straps, y from the die's lower edge
      - rows
-     - feed points, r15
+     - feed points, r20
    * - ``VDD``
-     - 5.4 um plus a multiple of 10.8 um (5.4 to 124.2 um)
-     - 12
-     - 960, on 80 straps
+     - 5.4 um plus a multiple of 10.8 um (5.4 to 102.6 um)
+     - 10
+     - 800, on 80 straps
    * - ``VSS``
-     - multiples of 10.8 um (10.8 to 129.6 um)
-     - 12
-     - 960, on 80 straps
+     - multiples of 10.8 um (10.8 to 108.0 um)
+     - 10
+     - 800, on 80 straps
 
 Sign-off feeds each rail at these crossings only, as ideal supplies. The
 points are listed in ``signoff/adccal.feeds.toml``, which
 ``scripts/feed_points.tcl`` writes from the final layout (``make
 feed-points``). ``make feed-points-check`` compares the committed file with
-the layout and passed in r15. The file must be written again whenever the
+the layout and passed in r20. The file must be written again whenever the
 M7 straps move.
 
 To keep the top's drop within its 2% share, you must provide:
@@ -449,7 +465,7 @@ To keep the top's drop within its 2% share, you must provide:
 * M8 straps of both nets on exactly these rows, over the whole width of the
   block,
 * a via stack from each M8 strap to every M7 strap that it crosses, so that
-  all 960 points of each rail are fed,
+  all 800 points of each rail are fed,
 * a grid above that holds every feed point at the supply voltage, because
   the block's figures assume ideal supplies there. The drop in your grid up
   to these points is not part of the block's shares.
@@ -480,20 +496,20 @@ through their own M6 straps, so you never connect to a lane directly.
      - value
      - run
    * - static drop inside a lane, fed over its M6 pins
-     - 0.21% (1.48 mV) on VDD, 0.22% (1.51 mV) on VSS
-     - r15
-   * - static drop in the top, fed at the 960 points of each rail
-     - 0.93% (6.52 mV) on VDD at ``lane_clock_root`` (206.2, 103.4 um), 0.85% (5.94 mV) on VSS at the SRAM clock buffer ``sram_clock_1_0_0_1`` (266.2, 131.2 um)
-     - r15
+     - 0.21% (1.49 mV) on VDD, 0.22% (1.56 mV) on VSS
+     - r20
+   * - static drop in the top, fed at the 800 points of each rail
+     - 0.92% (6.42 mV) on VDD and 1.35% (9.47 mV) on VSS, both at ``lane_clock_root`` (206.2, 85.1 um)
+     - r20
    * - lane and top together, worst rail
-     - 1.14% (VDD) against 3%
-     - r15
+     - 1.57% (VSS) against 3%
+     - r20
    * - power of one lane, workload
      - 5.15 mW
-     - r15
+     - r20
    * - power of the block, workload
-     - 163.3 mW, of it 126.9 mW in the 16 SRAMs, 20.6 mW in the four lanes and 15.8 mW in the top's logic
-     - r15
+     - 162.9 mW, of it 126.9 mW in the 16 SRAMs, 20.6 mW in the four lanes and 15.4 mW in the top's logic
+     - r20
 
 The top's drop depends on where the roots of the clock trees are placed.
 In r13 the same grid read 1.47% on VDD at ``lane_clock_root``, because the
@@ -502,7 +518,9 @@ buffers sat on the same VDD rail beside it, in a row segment that ends at
 x = 206.55 um. In r15 ``core_clock_tree`` landed two rows higher, on another
 rail, and the drop at ``lane_clock_root`` fell to 0.93%. The top's figure can
 therefore move by about half a point between layouts of the same design,
-and it stayed below its 2% share in both.
+and it stayed below its 2% share in both. In r20 the shorter die has 800
+feed points a rail in place of 960, and the drop peaks again at
+``lane_clock_root``, 1.35% on VSS.
 
 Each 128x64 SRAM counts with 8.35 mW (5.85 mW from its typical Liberty view
 at the workload and a planning allowance of 2.5 mW), and each 256x64 with
@@ -516,8 +534,11 @@ judged.
 Floorplan, layers and keep-outs
 -------------------------------
 
-The block is 435.024 x 136.080 um (59,198 um2) and each lane 99.792 x
-51.840 um (5,173.2 um2). The flow holds the lane at this outline, which it
+The block is 435.024 x 110.160 um (47,922 um2) and each lane 99.792 x
+51.840 um (5,173.2 um2). The lanes sit in a row at y = 6.48 um with 10.8 um
+channels, and the SRAMs along the north edge, with their origins on the
+2.16 um grid of rows and M4 tracks, so the banks end 2.04 um below the core's
+north edge. Release 1.0 was 136.080 um tall (59,198 um2). The flow holds the lane at this outline, which it
 had at the RTL freeze, because sizing it from its cell area made it one site
 wider in r11 and the block then missed its area goal. The converter ports and
 ``lclk0`` to ``lclk3`` are on the south edge, each group under its own lane,
@@ -637,26 +658,24 @@ clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
    * - lane
      - 18
      - 180 and 18
-     - 1.0% of 17,971
+     - 1.0% of 17,929
      - 16.5 x 16.6 um
      - 8.3 um and 17.2 um
    * - top
      - 28
      - 280 and 28
-     - 1.0% of 28,500
-     - 36.0 x 26.8 um
-     - 21.3 um and 85.1 um
+     - 1.0% of 28,215
+     - 19.6 x 27.0 um
+     - 19.9 um and 96.9 um
 
 The distance is taken along rows and columns from every 2 um of every eighth
-row to the nearest cluster centre. The lane's figures come from its final
-layout, and the top's from a placement on the power grid database of run r16.
-In the top, 28 points of a 12 x 5 grid are kept: 12 along the lanes' north
-edge (y = 68.2 um), 11 in the band below the SRAMs (y = 94.9 um) and 5
-between the SRAMs (y = 121.6 um). The other two lines fall on the lanes. The
-strip of port buffers south of the lanes (5.4 um tall) and the 10.8 um
-channels between them hold no cluster, so the farthest point, at the
-south-east corner of the strip, is 85.1 um from one. Inside the lanes, the
-lanes' own spares serve.
+row to the nearest cluster centre. The figures come from the placement of
+run r20. In the top, 28 points of a 22 x 4 grid are kept: 19 in the rows
+between the lanes' north edge and the banks (y = 68.7 um) and 9 between the
+SRAMs (y = 95.7 um). The other lines fall on the lanes. The strip of port
+buffers south of the lanes (5.4 um tall) and the 10.8 um channels between
+them hold no cluster, so the farthest point, in the strip at x = 216.7 um, is
+96.9 um from one. Inside the lanes, the lanes' own spares serve.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -684,8 +703,8 @@ Views
 
 ``make views`` writes every view of both levels from their final databases
 into ``build/adccal_lane/`` and ``build/adccal/``. The views are build
-products and are never committed. In r15, with 12 threads, it took 104 s for
-the lane and 109 s for the top.
+products and are never committed. In r20, with 12 threads, it took 123 s for
+the lane and 144 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -752,23 +771,23 @@ from the launching flop's clock pin to the synchronizer.
 
    * - bus
      - corner
-     - arrival of bits 0 to 3, early to late, r15 (ps)
-     - spread, r15 (limit 120 ps)
-     - launch, r15 (limit 750 ps)
+     - arrival of bits 0 to 3, early to late, r20 (ps)
+     - spread, r20 (limit 120 ps)
+     - launch, r20 (limit 750 ps)
    * - ``u_laneN/align.pointer_sync``, every lane
      - SS
-     - 239.4 to 290.2
-     - 50.7 ps
-     - 101.7 ps
+     - 238.5 to 304.6
+     - 66.1 ps
+     - 116.5 ps
    * -
      - FF
-     - 141.6 to 167.4
-     - 25.8 ps
-     - 50.7 ps
+     - 140.6 to 173.2
+     - 32.6 ps
+     - 57.2 ps
 
-All four lanes agree within 0.1 ps. The lane alone gave a spread of 49.4 ps
-at SS and 24.7 ps at FF. ``make gray-report`` wrote these figures in r15,
-with every bit, into ``build/reports/gray_report.txt``, and its excerpt is
+All four lanes agree within 0.1 ps. The lane alone gave a spread of 64.8 ps
+at SS and 31.5 ps at FF. In r15 the spread was 50.7 ps at SS and 25.8 ps at
+FF. ``make gray-report`` wrote these figures in r20, with every bit, into ``build/reports/gray_report.txt``, and its excerpt is
 committed as ``runs/gray_report.txt``. The own check makes the same
 measurement into ``build/own-checks/gray_report/``.
 
@@ -784,7 +803,8 @@ presents it on ``dout``. A case fails above 24 core cycles, when lanes differ
 with no skew, when a word mixes samples, on an alignment error, or when the
 tick is re-placed with the lanes at rest. In r15 the simulation ran on the
 RTL, on the RTL top over the lane's final netlist, and on both levels' final
-netlists, and all 109 cases passed with the same figures in each:
+netlists, and all 109 cases passed with the same figures in each. Run r20
+gave the same table on all three:
 
 .. list-table::
    :header-rows: 1
@@ -856,16 +876,20 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
      - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
 
-Run r15 leaves these margins thin:
+Run r20 leaves these margins thin:
 
-* The top's CLK_CORE port registers lie 44.9 ps from their mean against
-  47.1 ps.
-* Flat hold at FF is +3.0 ps, against the 4 to 6 ps by which flat timing can
-  read a block's hold worse than the block alone.
-* The latest CLK_CORE sink lies 3.5 ps inside the 645 ps edge of its window
-  at SS, and the earliest 7.1 ps inside the 545 ps edge.
+* Hold at FF is +3.3 ps at the top and in flat timing, and hold at SS
+  +5.2 ps at the top, short of the flow's 10 ps hold margin though above
+  zero. The worst paths end on the SRAMs' write data (``acc[9]``'s
+  ``wdata_in`` at FF), whose clocks the trim moved about 22 ps later, and the
+  ECO repairs hold on its final extraction only below zero.
 * The DRC deck ran on sign-off's default draw of windows at each level, and
   the other windows were not checked.
+* The ECO routes two nets again by name (``feed_residue[57]`` and
+  ``scan_enable_l0_9_net``), because sign-off's routing check found an M4
+  corner-spacing marker between them in run r18 that the router had passed.
+  A layout change can put such a marker elsewhere, and only sign-off's check
+  shows it.
 
 Closed since run r11
 --------------------

@@ -301,3 +301,33 @@ beside this table.
      - 0
      - 0 router markers, 1 sign-off marker
      - 3198.0 um2 of cells, 24,748 cells, die 47,922.2 um2
+   * - r19
+     - 64214a7 (make signoff, stopped after 11 minutes)
+     - adccal_lane
+     - detailed routing, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - same stages as r18 up to the stop
+   * - r20
+     - 181a80c (one uninterrupted make signoff, release 1.1)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +13.6
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 3224.0 um2 of cells, 17,282 cells, 66.0%, die 5,173.2 um2
+   * - r20
+     - 181a80c (one uninterrupted make signoff, release 1.1)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +32.2
+     - 0.0
+     - +3.3 (+5.2 at SS, +10.0 at TT)
+     - 0
+     - 0
+     - 3198.0 um2 of cells, 24,748 cells, die 47,922.2 um2
