@@ -24,8 +24,8 @@ buildable from its tag. Since release 1.0:
 |---|---|---|
 | top outline | 435.024 x 136.080 um, 59,198.1 um2 | 435.024 x 110.160 um, 47,922.2 um2 |
 | top logic utilization | 10.4% | 16.0% |
-| M6 tracks kept free over each lane | nine 1.8 um bands, 229 routable of 810 | nine 2.16 um bands, 279 of 810 |
-| spare cells | none | 198 in the lane (18 clusters), 308 in the top (28 clusters), 1% of the cells |
+| M6 tracks kept free over each lane | nine 1.8 um bands, about 229 of 810 by the wide-spacing count (worked out by hand) | nine 2.16 um bands, 279 of 810 (views stage) |
+| spare cells | none | 198 in the lane (18 clusters), 308 in the top (28 clusters), about 1% of the cells, tie cells included |
 | CLK_CORE at SS, every sink | 552.1 to 641.5 ps, skew 89.5 ps | 575.6 to 609.3 ps, skew 33.7 ps |
 | top CLK_CORE port registers from the mean | 44.9 ps (limit 47.1 ps) | 23.2 ps |
 | repeatability | two runs of one commit differed from the lane's clock stage | two builds of one commit gave the same checksum for every stage (run r18) |
