@@ -15,9 +15,10 @@ passed every own check. Release 1.1 changed the layouts and not the
 function: the top is shorter, the lanes keep wider M6 bands, both levels
 carry spare cells and the CLK_CORE tree is balanced on the extracted wires.
 Each figure below names its run. Figures of r20 come from the final layouts,
-views and reports of that run. Figures of r15 (release 1.0, commit 2cf4387)
-stand where release 1.1 did not change what they describe, such as the
-ports, resets and scan chains. ``make signoff`` or ``make views`` on commit
+views and reports of that run. Figures that name r15 (release 1.0, commit
+2cf4387) were not taken again from r20. Most describe what release 1.1 did
+not change, such as the ports, resets and scan chains, and the others are
+release 1.0's layout figures, which r20's can differ from. ``make signoff`` or ``make views`` on commit
 181a80c writes the same files into ``build/``.
 
 Ports and budgets
