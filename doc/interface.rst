@@ -111,17 +111,20 @@ PCLK domain and answers without wait states.
 =========  ================  ======  ============  =============================================
 address    name              access  reset         fields
 =========  ================  ======  ============  =============================================
-``0x000``  ``ID``            RO      ``0xADCA0001`` block identifier
+``0x000``  ``ID``            RO      ``0xADCA0011`` block identifier; ``[7:4]`` metal revision
+                                                   (1 since release 1.2)
 ``0x004``  ``CTRL``          RW      ``0x00000017`` ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
                                                    ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
                                                    ``[8]`` RELOAD (write 1, reads 0)
 ``0x008``  ``WIN_LEN``       RW      ``0x00020000`` ``[23:0]`` window length in core cycles,
                                                    values below 64 act as 64, at most
                                                    524288
-``0x00C``  ``STATUS``        RO      0             ``[3:0]`` lane aligned, ``[7:4]`` trims loaded,
-                                                   ``[8]`` INIT_DONE, ``[9]`` BUSY (drain,
-                                                   update or reload), ``[10]`` open window,
-                                                   ``[11]`` output valid
+``0x00C``  ``STATUS``        RO,     0             ``[3:0]`` lane aligned, ``[7:4]`` trims loaded,
+                             W1C                   ``[8]`` INIT_DONE, ``[9]`` BUSY (drain,
+                             [15:12]               update or reload), ``[10]`` open window,
+                                                   ``[11]`` output valid, ``[15:12]``
+                                                   ALIGN_ERR: bit ``12+n`` lane ``n`` raised
+                                                   ``align_err`` (write 1 to clear)
 ``0x010``  ``ALIGN_ERR_CNT`` RO      0             ``[15:0]`` ``align_err`` pulses, all lanes,
                                                    saturating
 ``0x014``  ``TICK_MOVE_CNT`` RO      0             ``[15:0]`` late moves and pull-ins of the
@@ -137,7 +140,17 @@ address    name              access  reset         fields
 
 Reads of any other address return 0 with ``apb_pslverr`` high, and writes to
 them are ignored with ``apb_pslverr`` high. Writes to RO registers are ignored
-without an error. Counters are cleared only by ``rst_core_n``. ``CTRL`` and
+without an error. Counters are cleared only by ``rst_core_n``.
+
+``STATUS.ALIGN_ERR`` (since release 1.2) tells software which lane lost its
+alignment; ``ALIGN_ERR_CNT`` still counts the pulses of all four lanes
+together. Bit ``12+n`` is set by lane ``n``'s ``align_err`` pulse, one core
+cycle after the pulse reaches the register block, the same registered pulse
+that ``ALIGN_ERR_CNT`` counts. It stays set until software writes ``STATUS``
+with a 1 in that bit; a 0 there leaves the bit as it is. When a pulse and
+the clearing write fall in one core cycle, the bit stays set. Every other
+bit of ``STATUS`` stays read-only: a write to ``STATUS`` changes nothing
+else and completes without an error. ``rst_core_n`` clears the four bits. ``CTRL`` and
 ``WIN_LEN`` drive the lanes and the engine as static settings: change
 ``DITHER_EN`` and ``TRIM_EN`` only while the output is not used, and a new
 ``WIN_LEN`` is taken when the next window opens. ``UPD_EN`` and ``UPD_STEP``

@@ -80,7 +80,8 @@ output_ns = [0.0, 5.0]
 figure = "bench_samples_per_cycle"
 min = 8.0
 
-# the outline at RTL freeze: four lanes in a row with their channels, the port strip and the macro row
+# the outline sized to its macros and logic: four lanes in a row with their channels, the port strip,
+# and a macro row as tall as the 256x64 images
 [[goal]]
 figure = "die_area_um2"
-max = 59200
+max = 48000
