@@ -128,17 +128,45 @@ build/$(1)/logs/views.time: build/$(1)/6_final.odb flow/abstract.tcl flow/handof
 	echo "views: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee build/$(1)/logs/views.time
 $(call view_files,$(1)): build/$(1)/logs/views.time ;
 endef
-$(eval $(call views_rule,$(LANE)))
 $(eval $(call views_rule,$(TOP),$(LANE_VIEWS)))
 .PHONY: views lane-views top-views
 lane-views: $(LANE_VIEWS)
 top-views: $(TOP_VIEWS)
 views: lane-views top-views
 
+# Release 1.1, the base of the metal-only change
+# Both levels' layouts are release 1.1's, built in a worktree of its commit with its own flow and at the thread
+# count of its stage checksums, which must equal the committed list. The lane is then used as built.
+BASE_COMMIT := 181a80c
+BASE := build/base
+BASE_SUMS := runs/r20_release_1_1.checksums.txt
+BASE_STAMP := $(BASE)/build/checksums.txt
+.PHONY: base
+base: $(BASE_STAMP)
+	@if [ ! -L build/$(LANE) ]; then rm -rf build/$(LANE); fi
+	@ln -sfn base/build/$(LANE) build/$(LANE)
+	@echo "base: build/$(LANE) is release 1.1's lane"
+$(BASE_STAMP): $(BASE_SUMS) scripts/build_release.sh scripts/stage_checksums.sh
+	@echo "== base: release 1.1 from commit $(BASE_COMMIT)"
+	@scripts/build_release.sh $(BASE_COMMIT) $(BASE) 12 > build/base.log 2>&1 || { tail -20 build/base.log; exit 1; }
+	@tail -1 build/base.log
+	@scripts/stage_checksums.sh $@.new $(BASE) > build/base_checksums.log
+	@if diff <(grep -v '^#' $(BASE_SUMS)) $@.new; then \
+	  mv $@.new $@; echo "base: every stage checksum equals release 1.1's ($(BASE_SUMS))"; \
+	else \
+	  echo "base: FAIL, the rebuilt layouts differ from release 1.1's ($(BASE_SUMS))"; exit 1; \
+	fi
+$(LANE_VIEWS) $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.clocks.tcl logs/views.time,build/$(LANE)/$(file)): \
+  $(BASE_STAMP) ;
+
+# Apply the metal-only change to release 1.1's top
+build/$(TOP)/6_final.odb: build/%/6_final.odb: $(BASE_STAMP) build/%/1_synth.v flow/patch.tcl flow/%.patch \
+  flow/final_outputs.tcl $(COMMON) flow/%.cfg.tcl constraints/%.func.sdc
+	$(call openroad_stage,6_patch,patch)
+
 # The top's clock stage and ECO delay each lane's clock pin by the lane's insertion from that pin
 build/$(TOP)/5_cts.odb: build/$(LANE)/$(LANE).clocks.tcl
 build/$(TOP)/5_eco.odb: build/$(LANE)/$(LANE).clocks.tcl
-build/$(TOP)/6_final.odb: build/$(LANE)/6_final.gds
 build/$(TOP)/2_floorplan.odb: build/$(LANE)/$(LANE).lef
 
 # Gray-bus report and lane latency simulation, from the final databases and netlists
@@ -254,7 +282,7 @@ OWN_STAGE ?= final
 OWN := build/own-checks
 ifeq ($(OWN_STAGE),place)
 OWN_LANE_ODB ?= build/$(LANE)/4_place.odb
-OWN_TOP_ODB ?= build/$(TOP)/4_place.odb
+OWN_TOP_ODB ?= $(firstword $(wildcard build/$(TOP)/4_place.odb) $(BASE)/build/$(TOP)/4_place.odb)
 OWN_LANE_NETLIST ?= $(OWN)/netlists/$(LANE).v
 OWN_TOP_NETLIST ?= $(OWN)/netlists/$(TOP).v
 OWN_LANE_SPEF ?= $(OWN)/netlists/$(LANE)_{corner}.spef
@@ -275,7 +303,10 @@ OWN_TOP_ODB_SPEF ?= $(OWN_TOP_SPEF)
 OWN_CLOCKS ?= propagated
 OWN_VIEWS :=
 endif
-OWN_CHECKS := slvt_share utilization clock_report gray_report flat_timing latency_sim scan_shift_sim reset_xsim
+# The spare check reads flow/LEVEL.patch where it exists, unless these name another patch description
+OWN_LANE_PATCH ?=
+OWN_TOP_PATCH ?=
+OWN_CHECKS := slvt_share utilization spare_check clock_report gray_report flat_timing latency_sim scan_shift_sim reset_xsim
 # The hand-off constraints have a bad-input test of their own
 OWN_TESTS := $(OWN_CHECKS) handoff_sdc
 
@@ -298,6 +329,8 @@ own-checks: $(OWN_VIEWS)
 	}; \
 	check slvt_share env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) $(OPENROAD) scripts/slvt_share.tcl; \
 	check utilization env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) $(OPENROAD) scripts/utilization.tcl; \
+	check spare_check env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) LANE_PATCH="$(OWN_LANE_PATCH)" \
+	  TOP_PATCH="$(OWN_TOP_PATCH)" $(OPENROAD) scripts/spare_check.tcl; \
 	check clock_report $(PYTHON) scripts/clock_report.py --lane-odb $(OWN_LANE_ODB) --top-odb $(OWN_TOP_ODB) \
 	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-spef "$(OWN_TOP_ODB_SPEF)"; \
 	check gray_report env CLOCKS=$(OWN_CLOCKS) $(PYTHON) scripts/gray_report.py --threads $(THREADS) --lane-odb $(OWN_LANE_ODB) \
@@ -327,28 +360,31 @@ own-checks-test:
 	[ $${#failed[@]} -eq 0 ]
 
 # Checksums of every stage's netlist and database, to compare two runs of one commit
+# The lane's stages are release 1.1's, and the top's are the new synthesis and the change.
+PATCH_STAGES := 1_synth.v 6_patch.odb 6_final.odb 6_final.v
 .PHONY: checksums
 checksums:
-	@scripts/stage_checksums.sh
+	@TOP_STAGES="$(PATCH_STAGES)" scripts/stage_checksums.sh
 
 # Full sign-off run
-# Both levels are rebuilt from the sources to GDS, then the sign-off command and the own checks run.
-# It takes hours, so it stays out of CI; each step runs even after an earlier one failed.
+# Release 1.1 is built from its commit and checked against its checksums, the top is changed in the metal
+# layers, then the sign-off command and the own checks run. It takes hours, so it stays out of CI; each step
+# runs even after an earlier one failed. A base whose checksums were already proved is kept.
 .PHONY: signoff
 signoff:
-	@rm -rf build/$(LANE) build/$(TOP) build/signoff build/own-checks
+	@rm -rf build/$(TOP) build/signoff build/own-checks
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== signoff: $$*"; "$$@" || { echo "signoff: failed: $$*"; failed+=("$$*"); }; }; \
+	step $(MAKE) --no-print-directory base; \
 	step $(MAKE) --no-print-directory $(TOP)-final views THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory feed-points-check THREADS=$(THREADS); \
-	step $(MAKE) --no-print-directory $(TOP)-congestion THREADS=$(THREADS); \
 	step signoff run signoff/$(LANE).toml --record -j $(THREADS); \
 	step signoff run signoff/$(TOP).toml --record -j $(THREADS); \
 	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory own-checks-test THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory gray-report latency-sim THREADS=$(THREADS) REPORT_RUN="make signoff at $$(git rev-parse --short HEAD)"; \
-	step scripts/stage_checksums.sh; \
+	step env TOP_STAGES="$(PATCH_STAGES)" scripts/stage_checksums.sh; \
 	for item in "$${failed[@]}"; do echo "signoff: failed step: $$item"; done; \
 	echo "signoff: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

@@ -27,7 +27,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--mark", help="file of instance names to draw in white, one a line")
     args = parser.parse_args()
+    marked = set()
+    if args.mark:
+        with open(args.mark) as handle:
+            marked = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -36,6 +41,7 @@ def main():
     # The cells name a GDS with FOREIGN, so take their LEF geometry instead
     config.macro_resolution_mode = 1
     config.produce_blockages = True
+    config.instance_property_name = 1
     options.lefdef_config = config
     source = db.Layout()
     source.read(args.def_file, options)
@@ -47,9 +53,18 @@ def main():
     top = layout.create_cell(placed.name)
     layers = {name: layout.layer(1000 + index, 0, name) for index, (name, _, _) in enumerate(CLASSES)}
     counts = dict.fromkeys(layers, 0)
+    mark_layer = layout.layer(3000, 0, "marked")
+    found = set()
     for inst in placed.each_inst():
         if inst.cell.name.upper().startswith("VIA"):
             continue
+
+        # Draw a marked cell as a white square a few pixels wide around it
+        name = str(inst.property(1) or "").replace("\\", "")
+        if name in marked:
+            halo = int(1.2 / layout.dbu)
+            top.shapes(mark_layer).insert(inst.bbox().enlarged(halo, halo))
+            found.add(name)
         for name, pattern, _ in CLASSES:
             if pattern.search(inst.cell.name):
                 top.shapes(layers[name]).insert(inst.bbox())
@@ -72,6 +87,12 @@ def main():
         target = layout.layer(2000 + len(styles), 0, name)
         top.shapes(target).insert(placed.shapes(index))
         styles[target] = style
+
+    if marked:
+        missing = marked - found
+        if missing:
+            raise SystemExit("layout_image: no cell " + " ".join(sorted(missing)[:5]))
+        styles[mark_layer] = (0xffffff, 0)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -96,6 +117,8 @@ def main():
     height = int(args.width * box.height() / box.width()) + 1
     view.save_image(args.out, args.width, height)
     summary = ", ".join(f"{count} {name}" for name, count in counts.items() if count)
+    if marked:
+        summary += f", {len(found)} marked"
     print(f"layout_image: {args.out} ({args.width} x {height}), {summary}")
 
 

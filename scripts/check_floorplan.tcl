@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/$level.cfg.tcl
+source $root/scripts/layout_measures.tcl
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/$level/4_place.odb"}]
 puts "check_floorplan: $level from $odb"
 read_db $odb
@@ -35,25 +36,13 @@ proc area {box} {
   return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
-# Utilisation of the standard cells, outside the blocks
-set cell_area 0.0
-set block_area 0.0
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-  if {[[$inst getMaster] isBlock]} {
-    set block_area [expr {$block_area + [area [$inst getBBox]]}]
-  } else {
-    set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
-  }
-}
-set core [$block getCoreArea]
-set utilisation [expr {$cell_area / ([area $core] - $block_area)}]
+# Utilisation of the standard cells, outside the blocks and without the fill
+set utilisation [cell_utilisation $block]
+set ratio [expr {[dict get $utilisation cells] / [dict get $utilisation free]}]
+set unplaced [dict get $utilisation unplaced]
 lassign $utilisation_bounds low high
-result [expr {$unplaced == 0 && $utilisation >= $low && $utilisation <= $high}] utilisation \
-  [format "%.1f%% within %.0f to %.0f%%, %d unplaced" [expr {100 * $utilisation}] \
+result [expr {$unplaced == 0 && $ratio >= $low && $ratio <= $high}] utilisation \
+  [format "%.1f%% within %.0f to %.0f%%, %d unplaced" [expr {100 * $ratio}] \
     [expr {100 * $low}] [expr {100 * $high}] $unplaced]
 
 # M6 bands kept free over a third of the lane
@@ -136,6 +125,7 @@ result [expr {$wrong eq ""}] "pin sides" \
 
 # Macros placed, inside the core, facing their pairs
 if {$level eq "adccal"} {
+  set core [$block getCoreArea]
   set macros {}
   set bad {}
   foreach inst [$block getInsts] {
@@ -185,32 +175,6 @@ proc follow {net} {
     }
   }
   return $found
-}
-
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return "none"
-    }
-    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set input [$driver findITerm $pin]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return "none"
-    }
-    set net [$input getNet]
-  }
-  return "none"
 }
 
 array set on_chain {}
@@ -281,31 +245,6 @@ result [expr {$chains > 0 && $problems eq ""}] "scan chains" \
   "$chains chains, $flops flops[expr {$problems eq "" ? "" : ": [lrange $problems 0 3]"}]"
 
 # Spare cells fixed, off the chains and off the clock nets
-proc tie_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc clock_net {net} {
-  if {[$net getSigType] eq "CLOCK"} {
-    return 1
-  }
-  if {[tie_net $net]} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] in {CLK GCLK} && [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set spares 0
 set clusters {}
 set used 0

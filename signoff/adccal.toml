@@ -4,10 +4,23 @@ include = ["signoff/adccal.limits.toml", "signoff/adccal.feeds.toml"]
 design = "design.json"
 patience = 3
 
+# The top's build folder, and release 1.1's final top, which the metal-only change starts from
+[vars]
+top = "build/adccal"
+base = "build/base/build/adccal/6_final.odb"
+
 [files]
-synth = "build/adccal/1_synth.v"
-odb = "build/adccal/6_final.odb"
-gds = "build/adccal/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# Release 1.2 changes release 1.1's top in the metal layers alone
+[frozen]
+start = "$base"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M7", "M8", "M9", "V7", "V8", "V9"]
+except = ["spare_06_dffhqn_0", "spare_07_dffhqn_0", "spare_08_dffhqn_0", "spare_22_dffhqn_0"]
+reason = "the used spare flops are clocked from the nearest CLK_CORE leaf net, so each is a new clock sink"
 
 [[mode]]
 name = "func"
