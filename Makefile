@@ -19,6 +19,7 @@ COMMON := flow/common.tcl flow/layout_image.py
 
 # Run an OpenROAD stage of the level in $*, with its log and wall time
 define openroad_stage
+	@if [ -L build/$* ]; then echo "$*: build/$* is release 1.1's $*, which is never rebuilt here"; exit 1; fi
 	@mkdir -p build/$*/logs
 	@echo "== $*: $(1)"
 	@LEVEL=$* $(3) /usr/bin/time -f "$(1): %e s" -o build/$*/logs/$(1).time \
@@ -53,6 +54,7 @@ top-final: $(TOP)-final
 build/$(LANE)/1_synth.v: $(LANE_RTL)
 build/$(TOP)/1_synth.v: $(TOP_RTL)
 build/%/1_synth.v: flow/synth.tcl flow/%.cfg.tcl
+	@if [ -L build/$* ]; then echo "$*: build/$* is release 1.1's $*, which is never rebuilt here"; exit 1; fi
 	@mkdir -p build/$*/logs
 	@echo "== $*: synthesis"
 	@LEVEL=$* /usr/bin/time -f "1_synth: %e s" -o build/$*/logs/1_synth.time \
@@ -135,32 +137,37 @@ top-views: $(TOP_VIEWS)
 views: lane-views top-views
 
 # Release 1.1, the base of the metal-only change
-# Both levels' layouts are release 1.1's, built in a worktree of its commit with its own flow and at the thread
-# count of its stage checksums, which must equal the committed list. The lane is then used as built.
+# Both levels' layouts are release 1.1's, built in a worktree of its commit with its own flow. The base is always
+# built at 12 threads, whatever THREADS says, because its checksums were taken there. Every make base sums the
+# stages and the lane's views again and stops unless they equal the committed list; the proof, outside the
+# worktree, changes only when the sums do. The lane is then used as built, through a link.
 BASE_COMMIT := 181a80c
 BASE := build/base
 BASE_SUMS := runs/r20_release_1_1.checksums.txt
-BASE_STAMP := $(BASE)/build/checksums.txt
-.PHONY: base
-base: $(BASE_STAMP)
-	@if [ ! -L build/$(LANE) ]; then rm -rf build/$(LANE); fi
-	@ln -sfn base/build/$(LANE) build/$(LANE)
-	@echo "base: build/$(LANE) is release 1.1's lane"
-$(BASE_STAMP): $(BASE_SUMS) scripts/build_release.sh scripts/stage_checksums.sh
+BASE_PROOF := build/base.proof
+.PHONY: base FORCE
+base: $(BASE_PROOF)
+$(BASE_PROOF): FORCE
+	@mkdir -p build
 	@echo "== base: release 1.1 from commit $(BASE_COMMIT)"
 	@scripts/build_release.sh $(BASE_COMMIT) $(BASE) 12 > build/base.log 2>&1 || { tail -20 build/base.log; exit 1; }
 	@tail -1 build/base.log
-	@scripts/stage_checksums.sh $@.new $(BASE) > build/base_checksums.log
-	@if diff <(grep -v '^#' $(BASE_SUMS)) $@.new; then \
-	  mv $@.new $@; echo "base: every stage checksum equals release 1.1's ($(BASE_SUMS))"; \
+	@LANE_VIEWS=1 scripts/stage_checksums.sh build/base.sums $(BASE) > build/base_checksums.log \
+	  || { tail -5 build/base_checksums.log; exit 1; }
+	@if diff <(grep -v '^#' $(BASE_SUMS)) build/base.sums; then \
+	  cmp -s build/base.sums $@ || cp build/base.sums $@; \
+	  echo "base: all $$(wc -l < $@) sums equal release 1.1's ($(BASE_SUMS))"; \
 	else \
-	  echo "base: FAIL, the rebuilt layouts differ from release 1.1's ($(BASE_SUMS))"; exit 1; \
+	  rm -f $@; echo "base: FAIL, the rebuilt release 1.1 differs from $(BASE_SUMS)"; exit 1; \
 	fi
+	@if [ ! -L build/$(LANE) ]; then rm -rf build/$(LANE); fi
+	@ln -sfn base/build/$(LANE) build/$(LANE)
+	@echo "base: build/$(LANE) is release 1.1's lane"
 $(LANE_VIEWS) $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.clocks.tcl logs/views.time,build/$(LANE)/$(file)): \
-  $(BASE_STAMP) ;
+  $(BASE_PROOF) ;
 
 # Apply the metal-only change to release 1.1's top
-build/$(TOP)/6_final.odb: build/%/6_final.odb: $(BASE_STAMP) build/%/1_synth.v flow/patch.tcl flow/%.patch \
+build/$(TOP)/6_final.odb: build/%/6_final.odb: $(BASE_PROOF) build/%/1_synth.v flow/patch.tcl flow/%.patch \
   flow/final_outputs.tcl $(COMMON) flow/%.cfg.tcl constraints/%.func.sdc
 	$(call openroad_stage,6_patch,patch)
 

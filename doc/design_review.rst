@@ -447,3 +447,128 @@ budgets, the power plan and the congestion at global route sound.
        positions, and the views stage counts the bands' tracks on the top's
        own grid, clear of its straps.
      - views stage of run r18
+
+Release 1.2 metal-only change
+-----------------------------
+
+The register change of release 1.2 (``STATUS.ALIGN_ERR`` and ``ID``
+``0xADCA0011``), the patch plan on release 1.1's spare cells and the proof
+of the base were reviewed against the requirements before the release run.
+The review traced every gate of the third draft of ``flow/adccal.patch``
+through release 1.1's final netlist with the kit's cell functions and found
+the flags' next values, the STATUS write decode, the flag outputs and the ID
+read equal to the RTL. The STATUS read term equals it only with one-hot
+states and the answer register's clock gate, as intended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N5
+     - ``make signoff`` removes ``build/adccal``, and the patch stage wrote
+       neither ``spares.txt`` nor ``scan_chains.txt`` back, so the spare check
+       and the scan shift simulation could not run on the changed top.
+     - high
+     - The patch stage copies both lists from the base's top, since the
+       change moves no cell.
+     - spare check and scan shift simulation in the release run
+   * - N6
+     - The testbench still expected ``ID`` ``0xADCA0001`` after the RTL
+       change, so the bench, coverage and mutant checks failed (seen in run
+       r22).
+     - high
+     - The testbench's STATUS and ID cases land with the RTL change, before
+       the release run.
+     - sign-off ``bench``, ``mutants`` and ``coverage`` at both levels in the
+       release run
+   * - N7
+     - The proof of the base was ``build/base/build/checksums.txt``, a file
+       that release 1.1's own ``make signoff`` writes, so a copied or old
+       build folder passed as proved without any comparison.
+     - high
+     - The proof is ``build/base.proof``, outside the worktree. Every ``make
+       base`` runs the release's build (up to date in seconds once built),
+       sums the files again and compares them with the committed list.
+     - ``make base`` in the development folder from an empty worktree
+       before the release run, and in the release run
+   * - N8
+     - Through the ``build/adccal_lane`` link, the lane's from-source stages
+       could write into the proved base, and without the link the top's
+       change could read another lane.
+     - medium
+     - Every OpenROAD and synthesis stage refuses a level whose folder is a
+       link, the link is made where the proof is written, and the patch
+       stage stops unless ``build/adccal_lane`` is the base's lane.
+     - ``make lane`` on the linked folder stops; patch stage's check
+   * - N9
+     - The requirements keep an ECO's RTL and scripts as they are and put
+       its RTL and test changes in ``eco/`` with a sign-off configuration of
+       its own. Release 1.2 changes the RTL and testbench in place, and the
+       base needs the full git history.
+     - medium
+     - Kept as a deliberate deviation: the change was asked for in the RTL,
+       and release 1.1's design stays as it is at its own commit, which
+       ``make base`` rebuilds with its own scripts. ``build_release.sh`` prunes
+       stale worktrees and stops with a clear message when the commit is not
+       in the clone. The integration notes say that a full clone is needed.
+     - ``build_release.sh`` messages
+   * - N10
+     - The proof covered the 20 stage files only. The top's sign-off and GDS
+       read the lane's LEF, Liberty, SPEF, constraints and GDS, and a reused
+       worktree was not checked for local changes.
+     - medium
+     - The list holds the lane's 13 views as well (the GDS summed with its
+       time stamps set to zero, the SPEF without its date line; run r18's
+       lane gave the same sums), and a worktree with local changes is
+       refused.
+     - ``make base`` in the release run
+   * - N11
+     - "A pulse in the same cycle as the clear" did not say whether the pulse
+       is taken at the input or after the register, nor in which cycle a
+       write takes effect, and requests that meet had no row for it.
+     - medium
+     - The interface document gives the write's effective core cycle, the
+       outcome for a pulse in that cycle, the one before and any earlier
+       one, and a row under "Where requests meet". It tells software to read
+       ``ALIGN_ERR_CNT`` after a clear.
+     - testbench case of a clear in the cycle of a new pulse and its
+       neighbours
+   * - N12
+     - The four flag flops are spares with no scan input, against full scan,
+       and the miss was only in the integration notes.
+     - medium
+     - Listed in the README and in the integration notes with its figures
+       (4 of 3,256 flops, and 23 cells whose faults scan cannot reach).
+     - scan shift simulation of the 10 top chains (unchanged); not covered
+       by any fault simulation
+   * - N13
+     - The read term follows the new synthesis's choice, which a later
+       synthesis of other RTL could change, and the 75 rerouted nets include
+       four clock leaf nets and reset nets, with new wires of 140 to 170 um
+       on x1 drivers.
+     - medium
+     - The patch header states the reliance. Sign-off's ``equiv`` compares
+       the change with the netlist that each run synthesises, so a
+       different choice fails the run. The long flag lines are driven by
+       spare buffers, and sign-off's timing, slew and clock checks judge
+       the rest.
+     - sign-off ``equiv``, ``electrical``, ``slack`` and the clock report in
+       the release run
+   * - N14
+     - Only ``ID[7:4]`` was described, and releases 1.0 and 1.1 read the
+       same value.
+     - low
+     - The interface document gives ``ID`` as a table of fields and says
+       why 1.0 and 1.1 read alike.
+     - testbench ``ID`` checks
+   * - N15
+     - The base is built at 12 threads whatever ``THREADS`` says.
+     - low
+     - Stated in the Makefile and the README. The base's checksums were
+       taken at 12 threads.
+     - none needed

@@ -693,11 +693,187 @@ size, because legalising or resizing it changes the base layers. Route only
 the touched nets again, as an incremental global route followed by detailed
 routing.
 
-A spare flop that you use needs a clock from the nearest leaf of its tree and
-is not on any chain. Rename every spare that you use (``dbInst rename``) to
-drop the ``spare_`` prefix. The floorplan check (``make check-floorplan``)
-fails a placement where a ``spare_`` cell is loose, on a chain or on a clock
-net, or where a cluster is incomplete.
+A spare flop that you use needs a clock from the nearest CLK_CORE leaf net
+and is not on any chain. A used spare keeps its name, because a check that
+matches cells by name would read a rename as one cell removed and another
+added. The patch description lists it instead. The floorplan check (``make
+check-floorplan``) fails a placement where a ``spare_`` cell is loose, on a
+chain or on a clock net, or where a cluster is incomplete.
+
+Patch description
+~~~~~~~~~~~~~~~~~
+
+A metal-only change of a level is listed in ``flow/LEVEL.patch``, one
+statement a line. A ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - statement
+     - meaning
+   * - ``use SPARE PIN=NET [PIN=NET ...]``
+     - the spare's pins on these nets, with a comment that says what the gate implements
+   * - ``move INST PIN NEW_NET OLD_NET``
+     - an existing cell's pin leaves ``OLD_NET`` for ``NEW_NET``
+
+A ``use`` lists every pin of the spare that leaves its tie net or gets a net,
+the output included. Inputs that it does not list stay on the cluster's tie
+net. Nets are named as in the database, and a net may be an existing one or
+a new one. Instances are named as in the database, without the backslashes
+that the netlist puts before the brackets of a bus bit, for example:
+
+.. code-block:: text
+
+   use  spare_19_nand2_0  A=net1840 B=_03263_ Y=eco_gated_n  # eco_gated_n = !(next & !answer_data[12])
+   use  spare_19_inv_0    A=eco_gated_n Y=eco_gated         # eco_gated = next & !answer_data[12]
+   move u_apb_regs.answer_data[12]$_DFF_P_  D  eco_gated  net1840
+
+A level without a description must have every spare unused. The lane has
+none.
+
+Spare check
+~~~~~~~~~~~
+
+``make own-checks`` runs the spare check (``scripts/spare_check.tcl``) on the
+final layouts of both levels. It reads ``spares.txt`` and ``scan_chains.txt``
+beside each database and the level's patch description where one exists.
+``OWN_LANE_PATCH`` and ``OWN_TOP_PATCH`` name another description, which
+must then exist. The check passes a level when every line below holds, and
+it prints the used spares with their masters and comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - line
+     - holds when
+   * - clusters
+     - every cluster that ``spare_clusters`` and ``spare_mix`` set is complete, each cell of its master in the mix
+   * - places
+     - every spare and tie cell is FIRM or LOCKED at the place, orientation and master that ``spares.txt`` gives
+   * - scan
+     - no spare is on a chain of ``scan_chains.txt`` or drives a net that reaches a scan input or scan enable
+   * - unused
+     - every spare that the description does not use has dont_touch, every input on its own cluster's tie net and every output open, and no pin on a clock net
+   * - use
+     - the used spares are exactly those of the description, every pin on the net that it gives, every used flop's ``CLK`` on a CLK_CORE leaf net, and every moved pin on its new net
+   * - utilisation
+     - the cell area without fill and decap, over the core area outside the blocks, lies within ``utilisation_bounds``
+
+A used spare may read a net that also feeds a scan input, but it must not
+drive one. Fill and decap cells are left out of the utilisation, so the
+figure on a final layout is that of the logic (66.0% in the lane and 16.0%
+in the top for run r20) and the figure on a placement does not change. The
+floorplan check takes its utilisation line from the same code.
+
+Note that the check cannot see a pin that the change moved without listing
+it, because it has no netlist before the change to compare with. Its
+bad-input test (``make own-checks-test``) damages copies of the final
+layouts and must see the check fail on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - damage
+     - reason given
+   * - a lane spare moved by one site
+     - cells off their places
+   * - a lane cluster without its buffer
+     - cells missing from their clusters
+   * - a top spare with an input off its tie net that the description does not use
+     - spares in use, not in the patch description
+   * - a top spare that the description uses with an output that the layout leaves open
+     - used spares, the output open
+   * - a top spare flop on a clock net that the description does not list
+     - spares in use, not in the patch description, CLK on a clock net
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 adds ``STATUS.ALIGN_ERR`` and raises the metal revision in
+``ID`` to 1 (``0xADCA0011``), in the metal layers alone. Both lanes and the
+top's base layers, which are every cell, its place and the fill, are
+release 1.1's. The top's new logic is made of its spare cells and new
+wiring.
+
+``make signoff`` builds release 1.1 first. ``make base`` checks commit
+181a80c out in a worktree (``build/base``), builds both levels there with
+that commit's own flow at 12 threads and compares the 20 stage checksums
+with ``runs/r20_release_1_1.checksums.txt``. It stops on any difference.
+``build/adccal_lane`` is then a link to the base's lane, which is used as
+built. The patch stage (``flow/patch.tcl``, ``make top-final``) reads the
+base's final top, applies ``flow/adccal.patch`` and routes the touched nets
+again. It then writes the final database, netlist, GDS and parasitics as the
+final stage does. ``build/adccal/1_synth.v`` is the synthesis of the new RTL
+and serves as the reference netlist for sign-off's ``equiv`` check.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - function
+     - clusters
+     - spares
+   * - STATUS read and write decode, beside the register read mux
+     - 21, 06
+     - NAND2, NOR2 and BUF in 21, NAND2 in 06
+   * - ``align_err_flag[0]`` to ``[3]``, each set by its lane's registered pulse, kept, cleared by a write of 1, reset by ``rst_n``
+     - 06, 08, 22, 07, beside the lanes' ``align_err`` registers
+     - per bit two NOR2, two INV, an AO22 and a DFFHQN, with a BUF for the long flag lines of bits 13 and 14 and a NAND2 that inverts the write data of bit 14
+   * - read data of bits 12 to 15 into ``answer_data``
+     - 20, 02, 19, 21
+     - one AO22 a bit: the old next value, or the flag on a STATUS read
+   * - ``apb_prdata[4]`` on a read of ``ID`` (PCLK)
+     - 00
+     - NAND2, NOR2 and AO22
+
+The change uses 38 of the top's 280 spares in nine clusters, moves five pins
+of release 1.1 cells (the ``D`` pins of ``answer_data[12]`` to ``[14]`` and
+of ``apb_prdata[4]``, and the input of the buffer ``place1843`` ahead of
+``answer_data[15]``) and routes 75 nets again. Every used spare keeps its
+name. The description gives each statement with the gate's function, and its
+header lists what each release 1.1 net carries. The four flag flops take
+their clocks from the nearest ungated CLK_CORE leaf nets
+(``clknet_leaf_33``, ``_29``, ``_18`` and ``_28`` of ``clk_core_regs``).
+
+The read term of ``answer_data`` tests only ``core_state[1] & image_done``
+(release 1.1's ``net2192``), not the RTL's CORE_EXEC and image tests. The
+register's clock gate opens only in CORE_EXEC without an image access or
+when an image access ends, so both give the same register values. The
+synthesis of the new RTL takes the shorter form, and sign-off's ``equiv``
+compares each register's next value with that netlist, so the patch must
+take it too. A patch built from the RTL's expression passed ``rtl`` and
+failed ``equiv`` (run r21).
+
+The new wires run on M1 to M4, since the patch stage gives M5 and above a
+global-route adjustment of 1.0. Every net that gains or loses a pin is
+routed again whole, and 14 such nets had segments on M5 and M6 in release
+1.1, so those layers change too (run r21). M7 to M9 and the supply nets keep
+their wiring, and sign-off's ``frozen`` check compares them with release
+1.1's database along with the ports, pins, outline, placement, base layers
+and clock tree. The only exception it allows is the four spare flops as new
+clock sinks.
+
+Scan
+~~~~
+
+The four flag flops (``spare_06_dffhqn_0``, ``spare_08_dffhqn_0``,
+``spare_22_dffhqn_0`` and ``spare_07_dffhqn_0``, the RTL's
+``align_err_flag[0]`` to ``[3]``) are plain DFFHQN spares with no scan input,
+so they are on no chain. They are 4 of the top's 3,256 registers. Scan can
+neither set nor observe them, so the faults of 23 cells are not covered by
+scan: the four flops, their next-state gates (per bit two NOR2, an INV and an
+AO22), the STATUS write NAND2 and its buffer, and the NAND2 that inverts the
+write data of bit 14. The read path of the flags is observed at
+``answer_data``, but only with the flags at values that scan cannot set.
+No fault simulation was run to give a coverage figure. This is a listed miss
+of release 1.2. Software can test the bits in function mode with the
+register sequence of the testbench's STATUS cases.
 
 Views
 -----

@@ -108,49 +108,70 @@ Registers in the core domain are reached through a four-phase handshake, so
 an access to them takes wait states (about 6 PCLK cycles). ``ID`` is in the
 PCLK domain and answers without wait states.
 
-=========  ================  ======  ============  =============================================
-address    name              access  reset         fields
-=========  ================  ======  ============  =============================================
-``0x000``  ``ID``            RO      ``0xADCA0011`` block identifier; ``[7:4]`` metal revision
-                                                   (1 since release 1.2)
-``0x004``  ``CTRL``          RW      ``0x00000017`` ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
-                                                   ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
-                                                   ``[8]`` RELOAD (write 1, reads 0)
-``0x008``  ``WIN_LEN``       RW      ``0x00020000`` ``[23:0]`` window length in core cycles,
-                                                   values below 64 act as 64, at most
-                                                   524288
-``0x00C``  ``STATUS``        RO,     0             ``[3:0]`` lane aligned, ``[7:4]`` trims loaded,
-                             W1C                   ``[8]`` INIT_DONE, ``[9]`` BUSY (drain,
-                             [15:12]               update or reload), ``[10]`` open window,
-                                                   ``[11]`` output valid, ``[15:12]``
-                                                   ALIGN_ERR: bit ``12+n`` lane ``n`` raised
-                                                   ``align_err`` (write 1 to clear)
-``0x010``  ``ALIGN_ERR_CNT`` RO      0             ``[15:0]`` ``align_err`` pulses, all lanes,
-                                                   saturating
-``0x014``  ``TICK_MOVE_CNT`` RO      0             ``[15:0]`` late moves and pull-ins of the
-                                                   tick, saturating
-``0x018``  ``SKIP_CNT``      RO      0             output samples withheld by a pull-in,
-                                                   saturating
-``0x01C``  ``DROP_CNT``      RO      0             feed words dropped, saturating
-``0x020``  ``WIN_CNT``       RO      0             windows completed, wrapping
-``0x400``  ``IMAGE``         RW      0             active image, 256 words of 64 bits:
- ..                                                word ``k`` low half at ``0x400 + 8k``,
-``0xBFC``                                          high half at ``0x404 + 8k``
-=========  ================  ======  ============  =============================================
+=========  =================  =======  ==============  ==============================================
+address    name               access   reset           fields
+=========  =================  =======  ==============  ==============================================
+``0x000``  ``ID``             RO       ``0xADCA0011``  block identifier, see below
+``0x004``  ``CTRL``           RW       ``0x00000017``  ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
+                                                       ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
+                                                       ``[8]`` RELOAD (write 1, reads 0)
+``0x008``  ``WIN_LEN``        RW       ``0x00020000``  ``[23:0]`` window length in core cycles,
+                                                       values below 64 act as 64, at most
+                                                       524288
+``0x00C``  ``STATUS``         RO, W1C  0               ``[3:0]`` lane aligned, ``[7:4]`` trims loaded,
+                                                       ``[8]`` INIT_DONE, ``[9]`` BUSY (drain,
+                                                       update or reload), ``[10]`` open window,
+                                                       ``[11]`` output valid, ``[15:12]``
+                                                       ALIGN_ERR: bit ``12+n`` lane ``n`` raised
+                                                       ``align_err`` (write 1 to clear)
+``0x010``  ``ALIGN_ERR_CNT``  RO       0               ``[15:0]`` ``align_err`` pulses, all lanes,
+                                                       saturating
+``0x014``  ``TICK_MOVE_CNT``  RO       0               ``[15:0]`` late moves and pull-ins of the
+                                                       tick, saturating
+``0x018``  ``SKIP_CNT``       RO       0               output samples withheld by a pull-in,
+                                                       saturating
+``0x01C``  ``DROP_CNT``       RO       0               feed words dropped, saturating
+``0x020``  ``WIN_CNT``        RO       0               windows completed, wrapping
+``0x400``  ``IMAGE``          RW       0               active image, 256 words of 64 bits:
+ ..                                                    word ``k`` low half at ``0x400 + 8k``,
+``0xBFC``                                              high half at ``0x404 + 8k``
+=========  =================  =======  ==============  ==============================================
 
 Reads of any other address return 0 with ``apb_pslverr`` high, and writes to
 them are ignored with ``apb_pslverr`` high. Writes to RO registers are ignored
 without an error. Counters are cleared only by ``rst_core_n``.
 
+``ID`` holds these fields. Releases 1.0 and 1.1 both read ``0xADCA0001``,
+because release 1.1 changed the layout and not the function.
+
+=========  ==========  =====================================================
+bits       value       field
+=========  ==========  =====================================================
+``31:16``  ``0xADCA``  block code
+``15:8``   ``0x00``    reserved, reads 0
+``7:4``    1           metal revision: 0 up to release 1.1, raised by each
+                       change made in the metal layers alone
+``3:0``    1           base revision: raised by each change of the base
+                       layers that software can see
+=========  ==========  =====================================================
+
 ``STATUS.ALIGN_ERR`` (since release 1.2) tells software which lane lost its
-alignment; ``ALIGN_ERR_CNT`` still counts the pulses of all four lanes
-together. Bit ``12+n`` is set by lane ``n``'s ``align_err`` pulse, one core
-cycle after the pulse reaches the register block, the same registered pulse
-that ``ALIGN_ERR_CNT`` counts. It stays set until software writes ``STATUS``
-with a 1 in that bit; a 0 there leaves the bit as it is. When a pulse and
-the clearing write fall in one core cycle, the bit stays set. Every other
-bit of ``STATUS`` stays read-only: a write to ``STATUS`` changes nothing
-else and completes without an error. ``rst_core_n`` clears the four bits. ``CTRL`` and
+alignment, while ``ALIGN_ERR_CNT`` still counts the pulses of all four lanes
+together. Bit ``12+n`` is set by lane ``n``'s ``align_err`` pulse and stays
+set until software writes ``STATUS`` with a 1 in that bit. A 0 there leaves
+the bit as it is. The register block registers the pulse once, as it does
+for ``ALIGN_ERR_CNT``, and sets the bit from that copy. A write to
+``STATUS`` takes effect in one core cycle, the cycle in which the core side
+performs it, which lies between the access's setup phase and
+``apb_pready``. Every other bit of ``STATUS`` stays read-only, so a write
+changes nothing else and completes without an error. ``rst_core_n`` clears
+the four bits.
+
+A pulse at the block's ``align_err`` input in the cycle in which the
+clearing write takes effect, in the cycle before it, or later, leaves the
+bit set. A pulse two or more cycles before that cycle is cleared with the
+bit. To count what a clear may hide, read ``ALIGN_ERR_CNT`` after the clear
+and compare it with its value before the ``STATUS`` read. ``CTRL`` and
 ``WIN_LEN`` drive the lanes and the engine as static settings: change
 ``DITHER_EN`` and ``TRIM_EN`` only while the output is not used, and a new
 ``WIN_LEN`` is taken when the next window opens. ``UPD_EN`` and ``UPD_STEP``
@@ -178,6 +199,9 @@ trim write after ``trim_apply``, before the     included in the copy; the engine
 boundary                                        because a reload, and a window close with updates
                                                 on, wait for the lanes' copy
 two ``trim_apply`` before one boundary          one copy
+``align_err`` pulse and a write of 1 to its     the bit stays set if the pulse is at the input in the
+``STATUS.ALIGN_ERR`` bit                        write's core cycle, the cycle before it or later, and
+                                                is cleared if it came two or more cycles before
 APB access during ``rst_core_n``                core registers and ``IMAGE``: completes in its first
                                                 access cycle, ``apb_pslverr`` high, read data 0;
                                                 ``ID`` answers normally

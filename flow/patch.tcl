@@ -5,9 +5,20 @@ source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
 set base_odb [expr {[info exists ::env(PATCH_BASE)] ? $::env(PATCH_BASE) : "$root/build/base/build/$level/6_final.odb"}]
 set patch_file $flow_dir/$level.patch
+
+# Take the lane that the base was built with
+set base_lane [file dirname [file dirname $base_odb]]/adccal_lane/6_final.odb
+if {[file normalize $root/build/adccal_lane/6_final.odb] ne [file normalize $base_lane]} {
+  error "patch: build/adccal_lane is not the base's lane [file dirname $base_lane]"
+}
 read_db $base_odb
 set block [ord::get_db_block]
 puts "patch: $patch_file on $base_odb"
+
+# Keep the base's spare and chain lists beside the new database, since the change moves no cell
+foreach list {spares.txt scan_chains.txt} {
+  file copy -force [file dirname $base_odb]/$list $build_dir/$list
+}
 
 # Record every cell's master, place and orientation
 proc cell_record {block} {

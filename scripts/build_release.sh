@@ -14,12 +14,22 @@ folder=$2
 threads=${3:-12}
 targets=${4:-adccal-final lane-views}
 
-# Check out the commit, or reuse a worktree that holds it
-wanted=$(git rev-parse --verify "$commit^{commit}")
+# Check out the commit, or reuse a clean worktree that holds it
+# The commit must be in this clone's history, so a shallow clone or a copy without .git cannot build a release.
+if ! wanted=$(git rev-parse --verify --quiet "$commit^{commit}"); then
+  echo "build_release: commit $commit is not in this clone's history (a full clone is needed)"
+  exit 1
+fi
+git worktree prune
 if [ -e "$folder" ]; then
   found=$(git -C "$folder" rev-parse HEAD 2>/dev/null || true)
   if [ "$found" != "$wanted" ]; then
     echo "build_release: $folder exists and does not hold $commit"
+    exit 1
+  fi
+  if [ -n "$(git -C "$folder" status --porcelain)" ]; then
+    echo "build_release: the worktree $folder has local changes"
+    git -C "$folder" status --short | head -5
     exit 1
   fi
   echo "build_release: reusing the worktree $folder at $commit"

@@ -65,6 +65,18 @@ def split_layers(text):
     return pieces
 
 
+def points(text):
+    """Return the absolute points of a routing statement, leaving out via rectangles."""
+    text = re.sub(r"RECT\s*\([^)]*\)", "", text)
+    result = []
+    x = y = None
+    for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", text):
+        x = x if match.group(1) == "*" else int(match.group(1))
+        y = y if match.group(2) == "*" else int(match.group(2))
+        result.append((x, y))
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
@@ -79,14 +91,18 @@ def main():
 
     changed = []
     layers = defaultdict(int)
+    boxes = {}
     for net in sorted(set(before) | set(after)):
         old = before.get(net, set())
         new = after.get(net, set())
         if old == new:
             continue
         changed.append(net)
-        for layer, _ in old ^ new:
+        for layer, text in old ^ new:
             layers[layer] += 1
+            for x, y in points(text):
+                low_x, low_y, high_x, high_y = boxes.get(layer, (x, y, x, y))
+                boxes[layer] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
     for layer in sorted(set(fills_before) | set(fills_after)):
         if fills_before[layer] != fills_after[layer]:
             layers["fill " + layer] += 1
@@ -96,7 +112,9 @@ def main():
     print(f"route_diff: {len(before)} nets before, {len(after)} after")
     print(f"route_diff: {len(signal)} signal nets and {len(special)} supply nets routed differently")
     for layer in sorted(layers):
-        print(f"route_diff: layer {layer}: {layers[layer]} pieces added or removed")
+        box = boxes.get(layer)
+        where = f", within x {box[0] / 1000:.3f} to {box[2] / 1000:.3f} um, y {box[1] / 1000:.3f} to {box[3] / 1000:.3f} um" if box else ""
+        print(f"route_diff: layer {layer}: {layers[layer]} pieces added or removed{where}")
     print("route_diff: layers changed: " + (" ".join(sorted(layers)) or "none"))
     if arguments.report:
         with open(arguments.report, "w") as handle:

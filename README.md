@@ -94,14 +94,14 @@ package) for `make model`.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks on both levels, the top's fault copies, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
-| `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level, databases in `build/LEVEL/` |
-| `make lane-final`, `make top-final` | clock trees, routing, the ECO on the routed layout (repair on extracted wires at SS, TT and FF) and the final layout with its GDS |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints per mode), see `doc/integration.rst` |
+| `make base` | builds release 1.1 (commit 181a80c) in the worktree `build/base` with its own flow at 12 threads, whatever `THREADS` says, and stops unless its stage and lane view checksums equal `runs/r20_release_1_1.checksums.txt`; `build/adccal_lane` then links to its lane |
+| `make top-final` | the metal-only change of release 1.1's top (`flow/patch.tcl` with `flow/adccal.patch`): the final layout, netlist, GDS and parasitics in `build/adccal/` |
+| `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level from the sources, in `build/LEVEL/` (refused while `build/adccal_lane` is release 1.1's lane) |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints per mode), the lane's from the base, see `doc/integration.rst` |
 | `make gray-report`, `make latency-sim` | the Gray-bus report of the final databases, and the lane latency simulation on the RTL and the final netlists |
 | `make own-checks`, `make own-checks-test` | the project's own checks on the final layouts, and each check on its bad input |
-| `make LEVEL-congestion` | the congestion heat map of a level's global route, `build/LEVEL/5_grt.congestion.png` |
 | `make checksums` | an MD5 of every stage's netlist and database, to compare two runs of one commit |
-| `make signoff` | rebuilds both levels from the sources and runs sign-off and the own checks (hours, outside CI) |
+| `make signoff` | builds and proves the base, applies the change, and runs sign-off and the own checks (hours, outside CI) |
 | `make bench` | every run of the testbench in Verilator |
 | `make model` | the Murphi models of the buffer protocol and the bank pipeline |
 
