@@ -548,7 +548,7 @@ states and the answer register's clock gate, as intended.
        by any fault simulation
    * - N13
      - The read term follows the new synthesis's choice, which a later
-       synthesis of other RTL could change, and the 75 rerouted nets include
+       synthesis of other RTL could change, and the 77 rerouted nets include
        four clock leaf nets and reset nets, with new wires of 140 to 170 um
        on x1 drivers.
      - medium

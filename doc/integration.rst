@@ -9,17 +9,22 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.1 is commit 181a80c. Run r20, one uninterrupted ``make signoff``
-from a clean clone of that commit, gave SIGNOFF PASS at both levels and
-passed every own check. Release 1.1 changed the layouts and not the
-function: the top is shorter, the lanes keep wider M6 bands, both levels
-carry spare cells and the CLK_CORE tree is balanced on the extracted wires.
-Each figure below names its run. Figures of r20 come from the final layouts,
-views and reports of that run. Figures that name r15 (release 1.0, commit
-2cf4387) were not taken again from r20. Most describe what release 1.1 did
-not change, such as the ports, resets and scan chains, and the others are
-release 1.0's layout figures, which r20's can differ from. ``make signoff`` or ``make views`` on commit
-181a80c writes the same files into ``build/``.
+Release 1.2 is commit d9be2de. Run r23, one uninterrupted ``make signoff``
+from a clean clone of that commit, rebuilt release 1.1 from its commit,
+proved it by its checksums, changed the top in the metal layers and gave
+SIGNOFF PASS at both levels. Every own check passed. Release 1.2 adds
+``STATUS.ALIGN_ERR`` and the metal revision in ``ID``, on 40 of the top's
+spare cells, and leaves every cell, its place and the fill as release 1.1
+has them. The section "Metal-only change of release 1.2" describes it.
+Each figure below names its run. Figures of r23 come from its final
+layouts, views and reports. The lane of r23 is release 1.1's, so its figures
+equal r20's. Figures that name r20 (release 1.1, commit 181a80c) or r15
+(release 1.0, commit 2cf4387) were not taken again from r23. Most describe
+what the later releases did not change, such as the ports, resets and scan
+chains, and the others are the earlier layouts' figures, which the changed
+top's can differ from by the coupling of its new wires (hold at FF at the
+top is +3.1 ps in r23 against +3.3 ps in r20). ``make signoff`` or ``make
+views`` on commit d9be2de writes the same files into ``build/``.
 
 Ports and budgets
 -----------------
@@ -721,13 +726,15 @@ A ``use`` lists every pin of the spare that leaves its tie net or gets a net,
 the output included. Inputs that it does not list stay on the cluster's tie
 net. Nets are named as in the database, and a net may be an existing one or
 a new one. Instances are named as in the database, without the backslashes
-that the netlist puts before the brackets of a bus bit, for example:
+that the netlist puts before the brackets of a bus bit. For example, these
+lines of ``flow/adccal.patch`` decode a STATUS read and give bit 12 of the
+answer register the flag on such a read:
 
 .. code-block:: text
 
-   use  spare_19_nand2_0  A=net1840 B=_03263_ Y=eco_gated_n  # eco_gated_n = !(next & !answer_data[12])
-   use  spare_19_inv_0    A=eco_gated_n Y=eco_gated         # eco_gated = next & !answer_data[12]
-   move u_apb_regs.answer_data[12]$_DFF_P_  D  eco_gated  net1840
+   use spare_21_nor2_0 A=patch_status_select_n B=_07513_ Y=patch_status_read
+   use spare_19_ao22_0 A1=net1840 A2=net1840 B1=patch_status_read_west B2=patch_flag_0 Y=patch_answer_12
+   move u_apb_regs.answer_data[12]$_DFF_P_ D patch_answer_12 net1840
 
 A level without a description must have every spare unused. The lane has
 none.
@@ -820,22 +827,23 @@ The change
      - clusters
      - spares
    * - STATUS read and write decode, beside the register read mux
-     - 21, 06
-     - NAND2, NOR2 and BUF in 21, NAND2 in 06
+     - 21, 07
+     - NAND2, NOR2 and BUF in 21 (read), NAND2 and BUF in 07 (write)
    * - ``align_err_flag[0]`` to ``[3]``, each set by its lane's registered pulse, kept, cleared by a write of 1, reset by ``rst_n``
      - 06, 08, 22, 07, beside the lanes' ``align_err`` registers
-     - per bit two NOR2, two INV, an AO22 and a DFFHQN, with a BUF for the long flag lines of bits 13 and 14 and a NAND2 that inverts the write data of bit 14
+     - per bit two NOR2, two INV, an AO22 and a DFFHQN, with a BUF for the long flag lines of bits 12 to 14 and a NAND2 that inverts the write data of bit 14
    * - read data of bits 12 to 15 into ``answer_data``
-     - 20, 02, 19, 21
+     - 19, 02, 20, 21
      - one AO22 a bit: the old next value, or the flag on a STATUS read
    * - ``apb_prdata[4]`` on a read of ``ID`` (PCLK)
      - 00
      - NAND2, NOR2 and AO22
 
-The change uses 38 of the top's 280 spares in nine clusters, moves five pins
+The change uses 40 of the top's 280 spares in nine clusters, moves five pins
 of release 1.1 cells (the ``D`` pins of ``answer_data[12]`` to ``[14]`` and
 of ``apb_prdata[4]``, and the input of the buffer ``place1843`` ahead of
-``answer_data[15]``) and routes 75 nets again. Every used spare keeps its
+``answer_data[15]``) and routes 77 nets again, and the router moved one
+more beside them. Every used spare keeps its
 name. The description gives each statement with the gate's function, and its
 header lists what each release 1.1 net carries. The four flag flops take
 their clocks from the nearest ungated CLK_CORE leaf nets
@@ -852,8 +860,10 @@ failed ``equiv`` (run r21).
 
 The new wires run on M1 to M4, since the patch stage gives M5 and above a
 global-route adjustment of 1.0. Every net that gains or loses a pin is
-routed again whole, and 14 such nets had segments on M5 and M6 in release
-1.1, so those layers change too (run r21). M7 to M9 and the supply nets keep
+routed again whole, and 11 such nets had segments on M5 and M6 in release
+1.1, so those layers change too (runs r21 and r23). Every changed shape lies
+at y = 60.8 um or above, north of the lanes (which end at 58.32 um), so the
+M6 bands over the lanes are as they were. M7 to M9 and the supply nets keep
 their wiring, and sign-off's ``frozen`` check compares them with release
 1.1's database along with the ports, pins, outline, placement, base layers
 and clock tree. The only exception it allows is the four spare flops as new
@@ -1053,20 +1063,28 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
      - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
 
-Run r20 leaves these margins thin:
+Run r23 leaves these margins thin and these items open:
 
-* Hold at FF is +3.3 ps at the top and in flat timing, and hold at SS
-  +5.2 ps at the top, short of the flow's 10 ps hold margin though above
+* Hold at FF is +3.1 ps at the top and in flat timing, and hold at SS
+  +5.1 ps at the top, short of the flow's 10 ps hold margin though above
   zero. The worst paths end on the SRAMs' write data (``acc[9]``'s
-  ``wdata_in`` at FF), whose clocks the trim moved about 22 ps later, and the
-  ECO repairs hold on its final extraction only below zero.
+  ``wdata_in`` at FF), whose clocks release 1.1's trim moved about 22 ps
+  later. Its ECO repairs hold on its final extraction only below zero, and
+  the metal-only change adds no cell, so it could not repair hold.
+* The four ALIGN_ERR flag flops are on no scan chain, so scan does not cover
+  23 cells (section "Scan" above). This is a listed miss of release 1.2.
+* The change's STATUS read term follows the new synthesis's choice for a
+  state that the one-hot machine never reaches. Sign-off's ``equiv``
+  compares them on every run, so a different choice fails the run.
+* M5 and M6 change with the 11 nets that gained or lost a pin and had
+  segments there. The change holds no old wire in place.
 * The DRC deck ran on sign-off's default draw of windows at each level, and
   the other windows were not checked.
-* The ECO routes two nets again by name (``feed_residue[57]`` and
+* Release 1.1's ECO routes two nets again by name (``feed_residue[57]`` and
   ``scan_enable_l0_9_net``), because sign-off's routing check found an M4
   corner-spacing marker between them in run r18 that the router had passed.
-  A layout change can put such a marker elsewhere, and only sign-off's check
-  shows it.
+  The metal-only change does not carry that list, and its routing passed
+  sign-off's check.
 
 Closed since run r11
 --------------------

@@ -331,3 +331,43 @@ beside this table.
      - 0
      - 0
      - 3198.0 um2 of cells, 24,748 cells, die 47,922.2 um2
+   * - r21
+     - drafts of the patch on r20's top (4 and 6 threads, scratch folders)
+     - adccal
+     - patch stage, sign-off ``equiv``, ``frozen``, ``rtl`` only
+     - -49.1, then +32.2
+     - -49.1, then 0.0
+     - +0.5, then +3.1
+     - 0
+     - 0 router markers
+     - 38 to 43 spares used, die 47,922.2 um2
+   * - r22
+     - 6b1933e with the patch stage of e66e3d0 (make signoff in the development folder, base copied from r20)
+     - adccal
+     - sign-off (SIGNOFF FAIL: testbench ID, slew on the STATUS write decode)
+     - +32.2
+     - 0.0
+     - +3.1 (+5.1 at SS, +10.1 at TT)
+     - 0
+     - 0
+     - 38 spares used, die 47,922.2 um2
+   * - r23
+     - d9be2de (one uninterrupted make signoff, release 1.2)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 26 checks), release 1.1's lane rebuilt and proved
+     - +13.6
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 3224.0 um2 of cells, 17,282 cells, 66.0%, die 5,173.2 um2
+   * - r23
+     - d9be2de (one uninterrupted make signoff, release 1.2)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks with ``frozen``), metal-only change
+     - +32.2
+     - 0.0
+     - +3.1 (+5.1 at SS, +10.1 at TT)
+     - 0
+     - 0
+     - 3198.0 um2 of cells, 24,748 cells, 40 spares used, die 47,922.2 um2

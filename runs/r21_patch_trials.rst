@@ -60,8 +60,9 @@ those nets too, and the same layers changed.
 Third draft
 -----------
 
-The third draft is the description committed with this record: 38 spares in
-nine clusters, five pins moved, 75 nets routed again.
+The third draft, committed in e66e3d0, has 38 spares in nine clusters, five
+pins moved and 75 nets routed again. Run r22 then moved two of its gates and
+added two buffers for the slew limit.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ nine clusters, five pins moved, 75 nets routed again.
      - pass, pass, pass
 
 M5 and M6 still change, because every net that gains or loses a pin is routed
-again whole, and 14 of the 75, among them ``core_wdata[12]`` and ``[13]``,
+again whole, and 11 of the 75, among them ``core_wdata[12]`` and ``[13]``,
 whose every buffered copy runs on M6, had segments there in release 1.1.
 The new wires themselves stay on M1 to M4. Nothing changed on M7 to M9
 or on the supply nets, which ``frozen`` checks. Keeping the old wires of such nets would

@@ -12,19 +12,19 @@ adccal,bench_skew_latency_lane0,22.01
 adccal,bench_skew_latency_lane1,18.01
 adccal,bench_skew_latency_lane2,18.01
 adccal,bench_skew_latency_lane3,14.01
-adccal,cell_area_um2,3160.08
-adccal,core_area_um2,57795.6
-adccal,die_area_um2,59198.1
+adccal,cell_area_um2,3198.01
+adccal,core_area_um2,46609.3
+adccal,die_area_um2,47922.2
 adccal,excepted_endpoints,7036
 adccal,exceptions,11
-adccal,hold_slack_ns,0.010052
+adccal,hold_slack_ns,0.003061
 adccal,max_delays_ns,0.75
 adccal,period_ns,0.941176
-adccal,power_mw,163.318
-adccal,setup_slack_ns,0.03141
-adccal,synth_cells,17735
-adccal,timed_endpoints,21034
-adccal,wire_length_um,204961
+adccal,power_mw,162.879
+adccal,setup_slack_ns,0.032157
+adccal,synth_cells,17444
+adccal,timed_endpoints,21042
+adccal,wire_length_um,204050
 adccal_lane,bench_drift_latency_lane0,23
 adccal_lane,bench_drift_latency_lane1,19.01
 adccal_lane,bench_drift_latency_lane2,19.01
@@ -38,16 +38,16 @@ adccal_lane,bench_skew_latency_lane0,22.01
 adccal_lane,bench_skew_latency_lane1,18.01
 adccal_lane,bench_skew_latency_lane2,18.01
 adccal_lane,bench_skew_latency_lane3,14.01
-adccal_lane,cell_area_um2,3204.14
+adccal_lane,cell_area_um2,3224.05
 adccal_lane,core_area_um2,4914.74
 adccal_lane,die_area_um2,5173.22
 adccal_lane,excepted_endpoints,11870
 adccal_lane,exceptions,11
-adccal_lane,hold_slack_ns,0.009875
+adccal_lane,hold_slack_ns,0.010015
 adccal_lane,max_delays_ns,1.05
 adccal_lane,period_ns,0.941176
-adccal_lane,power_mw,5.14821
-adccal_lane,setup_slack_ns,0.012756
+adccal_lane,power_mw,5.15062
+adccal_lane,setup_slack_ns,0.01364
 adccal_lane,synth_cells,13992
 adccal_lane,timed_endpoints,28179
-adccal_lane,wire_length_um,91621.5
+adccal_lane,wire_length_um,91265.1

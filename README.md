@@ -8,79 +8,105 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level after routing, run r20: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow](runs/img/r20_adccal_final.png)
+![Top level after the metal-only change, run r23: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow, and the 40 used spares and 5 cells whose pins moved in white](runs/img/r23_adccal_patch.png)
 
-**Release 1.1 is commit 181a80c.** Run r20, one uninterrupted `make signoff`
-from a clean clone of that commit, gave **SIGNOFF PASS at both levels**
-(lane 27 checks, top 30), and every own check passed on its databases
-(8 of 8, and each of the 9 checks failed on its bad input). Its record is
-`runs/r20_release_1_1.rst`, and the table below gives its figures.
+**Release 1.2 is commit d9be2de.** Run r23, one uninterrupted `make signoff`
+from a clean clone of that commit, built release 1.1 from its commit, found
+all 33 of its stage and lane view checksums equal to release 1.1's list,
+changed the top in the metal layers through its spare cells and gave
+**SIGNOFF PASS at both levels**, with sign-off's `frozen` check against
+release 1.1's final top. Every own check passed, and each failed on its bad
+input. Its record is `runs/r23_release_1_2.rst`, and the table below gives
+its figures.
 
-Release 1.1 changes the layouts only. The RTL, constraints and testbench are
-those of release 1.0 (commit 2cf4387, tag 1.0, run r15), which stays
-buildable from its tag. Since release 1.0:
+Release 1.2 adds `STATUS.ALIGN_ERR`, one write-1-to-clear bit a lane that
+tells software which lane lost its alignment, and reads `ID` as
+`0xADCA0011` (metal revision 1). The lanes and the top's cells, places and
+fill are release 1.1's. The change uses 40 of the top's 280 spares, moves
+five pins and routes 77 nets again (plus one that the router moved beside
+them) on M1 to M6. M7 to M9, the supply grid and the M6 bands over the lanes
+are unchanged. The integration notes describe the change.
 
-| change | release 1.0 (r15) | release 1.1 (r20) |
+## Releases
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | 2cf4387 | r15 | the first sign-off at the requirements' targets |
+| 1.1 | 181a80c | r20 | the layouts: top 47,922 um2 (was 59,198 um2), 2.16 um M6 bands, spare cells, CLK_CORE skew 33.7 ps at SS, repeatable builds |
+| 1.2 | d9be2de | r23 | a metal-only change of the top on 1.1's spares: `STATUS.ALIGN_ERR` and `ID` `0xADCA0011` |
+
+The repository carries no tags, so a release is named by its commit. To
+build one, run `scripts/build_release.sh COMMIT FOLDER` from a full clone
+(not a shallow one). It checks the commit out as a git worktree in FOLDER
+and builds both levels' final layouts there with that commit's own flow,
+at 12 threads unless a third argument says otherwise. `make -C FOLDER
+signoff THREADS=12` then runs that release's own full sign-off. Release
+1.1's sums are in `runs/r20_release_1_1.checksums.txt`, and `make base`
+builds and proves it this way. Release 1.2's are in its run record.
+
+Since release 1.1:
+
+| change | release 1.1 (r20) | release 1.2 (r23) |
 |---|---|---|
-| top outline | 435.024 x 136.080 um, 59,198.1 um2 | 435.024 x 110.160 um, 47,922.2 um2 |
-| top logic utilization | 10.4% | 16.0% |
-| M6 tracks kept free over each lane | nine 1.8 um bands, about 229 of 810 by the wide-spacing count (worked out by hand) | nine 2.16 um bands, 279 of 810 (views stage) |
-| spare cells | none | 198 in the lane (18 clusters), 308 in the top (28 clusters), about 1% of the cells, tie cells included |
-| CLK_CORE at SS, every sink | 552.1 to 641.5 ps, skew 89.5 ps | 575.6 to 609.3 ps, skew 33.7 ps |
-| top CLK_CORE port registers from the mean | 44.9 ps (limit 47.1 ps) | 23.2 ps |
-| repeatability | two runs of one commit differed from the lane's clock stage | two builds of one commit gave the same checksum for every stage (run r18) |
+| `STATUS[15:12]` | reads 0 | ALIGN_ERR, set by each lane's `align_err`, write 1 to clear |
+| `ID` | `0xADCA0001` | `0xADCA0011` |
+| used spares (top) | none | 40 of 280, in 9 clusters; 4 flops are new CLK_CORE sinks off the scan chains |
+| layers whose wiring changed | none | M1 to M6 and V1 to V5, all north of the lanes |
+| testbench | release 1.0's cases | adds the ALIGN_ERR and ID cases |
 
-What stays open is listed in `signoff/pending`: three mutants that survive
-the testbench, each with the reason no port shows it. The thinnest margins
-of r20 are hold at FF, +3.3 ps at the top and in flat timing, and hold at SS,
-+5.2 ps at the top, both short of the flow's 10 ps hold margin though above
-zero.
+What stays open: the three mutants in `signoff/pending` that survive the
+testbench, each with the reason no port shows it, and a listed miss of
+release 1.2. The four ALIGN_ERR flag registers are spare flops with no scan
+input, so scan does not cover them or 19 gates around them (23 cells). The
+thinnest margins are hold at FF, +3.1 ps at the top and in flat timing, and
+hold at SS, +5.1 ps at the top. Both are above zero but short of the flow's
+10 ps hold margin.
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
-counterexample, a bench case or a review finding) in its commit.
+counterexample, a bench case, a review finding or a release's change) in its
+commit.
 
 ## Targets and results
 
-Figures of run r20 (commit 181a80c, release 1.1) unless another run is named.
+Figures of run r23 (commit d9be2de, release 1.2) unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r20, 181a80c |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r20, 181a80c |
-| die area | lane 5,180 um2, top 59,200 um2 (release 1.1 aims at 48,000 um2) | lane 5,173.2 um2, top 47,922.2 um2 | r20, 181a80c |
-| setup at SS, extracted | 0 | lane +13.6 ps, top +32.2 ps | r20, 181a80c |
-| hold at SS, TT and FF, extracted | 0 | lane +10.0 ps at FF; top +5.2, +10.0 and +3.3 ps | r20, 181a80c |
-| flat timing, top with lanes | 0 | func +32.2 ps setup at SS, +3.3 ps hold at FF; shift +319.1 ps and +3.3 ps | r20 (own check) |
-| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 575.6 to 609.3 ps (mean 590.3), skew 33.7 ps at SS; 316.9 to 364.7 ps, skew 47.8 ps at FF | r20 (own check) |
-| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane LCLK 41.5 ps, top CLK_CORE 23.2 ps | r20, 181a80c |
-| clock-pin slew at TT | 60 ps | lane 27.6 ps, top 27.2 ps | r20, 181a80c |
-| Gray-bus spread and launch | 120 ps, 750 ps | 66.1 ps and 116.5 ps at SS, 32.6 ps and 57.2 ps at FF | r20 (own check) |
-| static IR drop | 1% lane, 2% top | lane 0.22%, top 1.35% (800 feed points per rail) | r20, 181a80c |
-| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 0 router markers | r20, 181a80c |
-| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r20 |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | 109 of 109 skew, window and drift cases pass, at most 22.50 | `make latency-sim` on the RTL and both levels' netlists, r20 |
-| SLVT share of cells | at most 35% | lane 8.7%, top 6.5% | r20 (own check) |
-| utilization | lane 50 to 72% (sized at 56%) | lane 66.0%, top 16.0% of the core outside the macros | r20 (own check) |
-| M6 tracks free over each lane | a third, 270 of 810 | 279 | r20 (views stage) |
-| spare cells | about 1% of each level's cells | lane 198, top 308 in the final netlists; in the lane's final layout all 18 clusters complete, none on a chain or clock net | r20 (placement reports; floorplan check's spare line, run by hand on the lane's final layout) |
-| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r20 (own check) |
-| no unknown control output after reset | none | none | four-state reset simulation, r20 |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r20 |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r20 |
-| coverage | 90% of lines and branches | top 98.5% and 97.1%, lane 100% | sign-off `coverage`, r20 |
-| power (workload) | none | lane 5.15 mW, top 162.9 mW | r20, 181a80c |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks (the clone had no lock to compare; `signoff lock` passes) | r23, d9be2de |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `frozen` against release 1.1's top among them | r23, d9be2de |
+| metal-only change | cells added, removed, moved and resized 0; M7 to M9, supply grid and lanes' M6 bands unchanged | 0, 0, 0, 0; 78 nets routed again; wiring changed on M1 to M6 and V1 to V5, all at y = 60.8 um or above | r23 (sign-off `frozen`, `scripts/route_diff.py`) |
+| base is release 1.1 | every stage and lane view checksum equal | 33 of 33 | r23 (`make base`) |
+| die area | lane 5,180 um2, top 59,200 um2 (release 1.2 aims at 48,000 um2) | lane 5,173.2 um2, top 47,922.2 um2 | r23, d9be2de |
+| setup at SS, extracted | 0 | lane +13.6 ps, top +32.2 ps | r23, d9be2de |
+| hold at SS, TT and FF, extracted | 0 | lane +10.0 ps at FF; top +5.1, +10.1 and +3.1 ps | r23, d9be2de |
+| flat timing, top with lanes | 0 | func +32.2 ps setup at SS, +3.1 ps hold at FF; shift +319.1 ps and +3.1 ps | r23 (own check) |
+| CLK_CORE insertion and skew, all levels, the used spare flops included | 595 +/- 50 ps, 100 ps | 578.3 to 609.2 ps (mean 590.3), skew 30.9 ps at SS over 20,735 sinks; 317.7 to 364.7 ps, skew 47.0 ps at FF | r23 (own check) |
+| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane LCLK 41.5 ps, top CLK_CORE 11.1 ps | r23, d9be2de |
+| clock-pin slew at TT | 60 ps | lane 27.6 ps, top 27.2 ps | r23, d9be2de |
+| signal slew at SS | 320 ps | lane 284.0 ps, top 293.9 ps | r23, d9be2de |
+| Gray-bus spread and launch | 120 ps, 750 ps | 66.1 ps and 116.5 ps at SS, 32.6 ps and 57.2 ps at FF | r23 (own check) |
+| static IR drop | 1% lane, 2% top | lane 0.22%, top 1.35% (800 feed points per rail) | r23, d9be2de |
+| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 0 router markers | r23, d9be2de |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r23 |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 109 of 109 skew, window and drift cases pass, at most 22.50 | `make latency-sim` on the RTL and both levels' netlists, r23 |
+| SLVT share of cells | at most 35% | lane 8.7%, top 6.5% | r23 (own check) |
+| utilization | lane 50 to 72% (sized at 56%) | lane 66.0%, top 16.0% of the core outside the macros | r23 (own check) |
+| M6 tracks free over each lane | a third, 270 of 810 | 279 | r20 (views stage; the change leaves the bands as they were) |
+| spare cells | about 1% of each level's cells | lane 198 with 18 complete clusters, none used; top 308 with 28 complete clusters, 40 used as the patch description says, 240 unused spares tied and open | r23 (spare check) |
+| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length; the 4 flag flops are on none (listed miss) | r23 (own check) |
+| no unknown control output after reset | none | none | four-state reset simulation, r23 |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r23 |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r23 |
+| coverage | 90% of lines and branches | top 98.46% and 97.14%, lane 100% | sign-off `coverage`, r23 |
+| power (workload) | none | lane 5.15 mW, top 162.9 mW | r23, d9be2de |
 
-Run r18 (e59054a) had the same layouts up to the top's ECO and failed one
-routing marker at the top and the own clock report on the spare flops
-(`runs/r18_first_release_candidate.rst`); commits 64214a7 and 181a80c fix
-both. Run r17 judged the new outline on its own (`runs/r17_top_outline.rst`).
-Run r15 (2cf4387) is release 1.0 (`runs/r15_closing_run.rst`), and run r16
-repeated it with an extended testbench (`runs/r16_bench_rerun.rst`).
-Run r11 (commit 3098134, one uninterrupted `make signoff`) failed only the
-die-area goals and two slew pins; its record is `runs/r11_first_clean_run.rst`.
-Run r12 passed on the content of f6487bc but was finished by hand
-(`runs/r12_held_outline.rst`). Run r13 (71d8529) was the first uninterrupted
-pass, before the fixes of review cases R2, R3 and R6 (`runs/r13_clean_signoff.rst`).
+Runs r21 and r22 tried the change on run r20's top and in a first
+`make signoff` (`runs/r21_patch_trials.rst`, `runs/r22_first_patch_signoff.rst`).
+Run r20 (181a80c) is release 1.1 (`runs/r20_release_1_1.rst`), run r18
+(e59054a) its first candidate, and run r17 judged its outline. Run r15
+(2cf4387) is release 1.0 (`runs/r15_closing_run.rst`), and run r16 repeated
+it with an extended testbench. Run r11 (3098134) was the first uninterrupted
+`make signoff`, and run r13 (71d8529) the first that passed.
 
 ## Using it
 
@@ -111,7 +137,7 @@ package) for `make model`.
 
 `make latency-sim` skews the lanes by -2, 0 and +2 lane cycles in every
 combination, puts one or two lanes' edges in their synchronizer window, and
-drifts all lanes together. In run r20 all 109 cases pass with the same
+drifts all lanes together. In run r23 all 109 cases pass with the same
 figures on the RTL, on the RTL top over the lane's netlist, and on both
 levels' final netlists, in core cycles from the capturing LCLK edge to
 `dout`:
