@@ -453,7 +453,10 @@ Release 1.2 metal-only change
 
 The register change of release 1.2 (``STATUS.ALIGN_ERR`` and ``ID``
 ``0xADCA0011``), the patch plan on release 1.1's spare cells and the proof
-of the base were reviewed against the requirements before the release run.
+of the base were reviewed against the requirements after the trials of run
+r21 on scratch copies and while run r22, the first ``make signoff`` of the
+change, ran. Every finding was fixed or answered before the release run
+r23.
 The review traced every gate of the third draft of ``flow/adccal.patch``
 through release 1.1's final netlist with the kit's cell functions and found
 the flags' next values, the STATUS write decode, the flag outputs and the ID

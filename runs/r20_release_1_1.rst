@@ -130,3 +130,17 @@ trim moved later, and the ECO repairs hold on its last extraction only below
 zero. Flat timing reads the same +3.3 ps. The DRC deck ran on sign-off's
 default draw of windows. The top's static drop rose from 0.93% to 1.35%,
 at ``lane_clock_root``, with 800 feed points a rail in place of 960.
+
+Checksums
+---------
+
+The run's ``make checksums`` list, with the lane's 13 views summed later
+from the same build folder, is ``runs/r20_release_1_1.checksums.txt``. It is
+release 1.1's list. A second ``make signoff`` of 181a80c at 12 threads on
+another machine of the same kind (03:46 to 05:13 on 2026-12-25, ending
+``signoff: 9 passed, 0 failed`` with r20's figures) gave the same sums for
+all 20 stage files, and nothing differed. The lane views' sums of run r18,
+whose lane stages were the same, equal r20's once the GDS time stamps and
+the SPEF date line are left out. Release 1.2's ``make base`` rebuilt
+181a80c twice, in the development folder and in run r23, and each time all
+33 sums equalled the list.
