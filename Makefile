@@ -12,6 +12,10 @@ export PYTHON_EXE ?= $(shell command -v python3)
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# The layout stages and views always run at 12 threads, whatever THREADS says, because release 1.1's checksums
+# were taken there and the base must repeat them
+FLOW_THREADS := 12
+OPENROAD_FLOW := openroad -exit -no_init -threads $(FLOW_THREADS)
 json_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
 TOP_RTL := $(wildcard $(call json_list,design.json,d["files"]))
 LANE_RTL := $(wildcard $(call json_list,designs/$(LANE).json,d["files"]))
@@ -19,11 +23,10 @@ COMMON := flow/common.tcl flow/layout_image.py
 
 # Run an OpenROAD stage of the level in $*, with its log and wall time
 define openroad_stage
-	@if [ -L build/$* ]; then echo "$*: build/$* is release 1.1's $*, which is never rebuilt here"; exit 1; fi
 	@mkdir -p build/$*/logs
 	@echo "== $*: $(1)"
 	@LEVEL=$* $(3) /usr/bin/time -f "$(1): %e s" -o build/$*/logs/$(1).time \
-	  $(OPENROAD) flow/$(2).tcl > build/$*/logs/$(1).log 2>&1 \
+	  $(OPENROAD_FLOW) flow/$(2).tcl > build/$*/logs/$(1).log 2>&1 \
 	  || (tail -20 build/$*/logs/$(1).log; exit 1)
 	@cat build/$*/logs/$(1).time
 endef
@@ -54,7 +57,6 @@ top-final: $(TOP)-final
 build/$(LANE)/1_synth.v: $(LANE_RTL)
 build/$(TOP)/1_synth.v: $(TOP_RTL)
 build/%/1_synth.v: flow/synth.tcl flow/%.cfg.tcl
-	@if [ -L build/$* ]; then echo "$*: build/$* is release 1.1's $*, which is never rebuilt here"; exit 1; fi
 	@mkdir -p build/$*/logs
 	@echo "== $*: synthesis"
 	@LEVEL=$* /usr/bin/time -f "1_synth: %e s" -o build/$*/logs/1_synth.time \
@@ -103,88 +105,114 @@ build/%/5_grt.congestion.png: build/%/5_grt.odb flow/congestion_image.tcl $(COMM
 	  > build/$*/logs/congestion.log 2>&1 || (tail -20 build/$*/logs/congestion.log; exit 1)
 	@grep "^congestion:" build/$*/logs/congestion.log
 
-# Hand-off views of a level, from its final database
+# Hand-off views of a level, from its final database in a folder (the level's own unless a variant names another)
 # The top reads the lane's abstract, timing views, SPEF and GDS as a hard block, and the chip reads the top's.
 # Each timing view comes from a session of its own corner, and each mode's constraints from another session.
-view_files = build/$(1)/$(1).lef build/$(1)/$(1).gds build/$(1)/$(1).v build/$(1)/$(1).pg.v build/$(1)/$(1).clocks.tcl \
-  $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,func shift,build/$(1)/$(1).$(mode).sdc)
-LANE_VIEWS := $(call view_files,$(LANE))
-TOP_VIEWS := $(call view_files,$(TOP))
+view_files = $(2)/$(1).lef $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).pg.v $(2)/$(1).clocks.tcl \
+  $(foreach corner,ss tt ff,$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+  $(foreach mode,func shift,$(2)/$(1).$(mode).sdc)
+LANE_VIEWS := $(call view_files,$(LANE),build/$(LANE))
+TOP_VIEWS := $(call view_files,$(TOP),build/$(TOP))
 
 # The time record stands as the target. The abstract is replaced only when it changes, so that rewriting the
 # lane's views leaves the top's floorplan, which reads the abstract, up to date. A dry run (make -n or -q)
 # cannot see that and lists the top's stages as well.
 define views_rule
-build/$(1)/logs/views.time: build/$(1)/6_final.odb flow/abstract.tcl flow/handoff_sdc.tcl $(COMMON) \
-  flow/$(1).cfg.tcl $(foreach mode,func shift ports,constraints/$(1).$(mode).sdc) $(2)
-	@mkdir -p build/$(1)/logs
-	@echo "== $(1): views"
+$(2)/logs/views.time: $(2)/6_final.odb flow/abstract.tcl flow/handoff_sdc.tcl $(COMMON) \
+  flow/$(1).cfg.tcl $(foreach mode,func shift ports,constraints/$(1).$(mode).sdc) $(3)
+	@mkdir -p $(2)/logs
+	@echo "== $(1): views in $(2)"
 	@start=$$$$(date +%s); \
 	for session in CORNER=ss CORNER=tt CORNER=ff MODE=func MODE=shift; do \
-	  log=build/$(1)/logs/views_$$$${session#*=}.log; \
+	  log=$(2)/logs/views_$$$${session#*=}.log; \
 	  echo "views: $(1) $$$$session"; \
-	  env LEVEL=$(1) $$$$session $(OPENROAD) flow/abstract.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  env LEVEL=$(1) BUILD_DIR=$(2) $$$$session $(OPENROAD_FLOW) flow/abstract.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep "^abstract: .*\(insertion\|bands\|exceptions\|unchanged\)" $$$$log; \
 	done; \
-	echo "views: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee build/$(1)/logs/views.time
-$(call view_files,$(1)): build/$(1)/logs/views.time ;
+	echo "views: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(2)/logs/views.time
+$(call view_files,$(1),$(2)): $(2)/logs/views.time ;
 endef
-$(eval $(call views_rule,$(TOP),$(LANE_VIEWS)))
+$(eval $(call views_rule,$(LANE),build/$(LANE)))
+$(eval $(call views_rule,$(TOP),build/$(TOP),$(LANE_VIEWS)))
 .PHONY: views lane-views top-views
 lane-views: $(LANE_VIEWS)
 top-views: $(TOP_VIEWS)
 views: lane-views top-views
 
-# Release 1.1, the base of the metal-only change
-# Both levels' layouts are release 1.1's, built in a worktree of its commit with its own flow. The base is always
-# built at 12 threads, whatever THREADS says, because its checksums were taken there. Every make base sums the
-# stages and the lane's views again and stops unless they equal the committed list; the proof, outside the
-# worktree, changes only when the sums do. The lane is then used as built, through a link.
-BASE_COMMIT := 181a80c
-BASE := build/base
+# The top's clock stage and ECO delay each lane's clock pin by the lane's insertion from that pin
+build/$(TOP)/5_cts.odb: build/$(LANE)/$(LANE).clocks.tcl
+build/$(TOP)/5_eco.odb: build/$(LANE)/$(LANE).clocks.tcl
+build/$(TOP)/6_final.odb: build/$(LANE)/6_final.gds
+build/$(TOP)/2_floorplan.odb: build/$(LANE)/$(LANE).lef
+
+# Proof of the base: release 1.1 as the tree builds it
+# The lane's and the top's stages and the lane's views are summed on every make base, and the proof is written
+# only where all 33 sums equal release 1.1's list, which stops the change on any difference. The proof's file
+# changes only when the sums do, so that a proved base does not make the change out of date.
 BASE_SUMS := runs/r20_release_1_1.checksums.txt
 BASE_PROOF := build/base.proof
 .PHONY: base FORCE
 base: $(BASE_PROOF)
-$(BASE_PROOF): FORCE
-	@mkdir -p build
-	@echo "== base: release 1.1 from commit $(BASE_COMMIT)"
-	@scripts/build_release.sh $(BASE_COMMIT) $(BASE) 12 > build/base.log 2>&1 || { tail -20 build/base.log; exit 1; }
-	@tail -1 build/base.log
-	@LANE_VIEWS=1 scripts/stage_checksums.sh build/base.sums $(BASE) > build/base_checksums.log \
-	  || { tail -5 build/base_checksums.log; exit 1; }
+$(BASE_PROOF): build/$(TOP)/6_final.odb build/$(TOP)/6_final.v $(LANE_VIEWS) FORCE
+	@echo "== base: sums of release 1.1's stages and lane views"
+	@LANE_VIEWS=1 scripts/stage_checksums.sh build/base.sums > build/base_checksums.log \
+	  || { tail -5 build/base_checksums.log; rm -f $@; exit 1; }
 	@if diff <(grep -v '^#' $(BASE_SUMS)) build/base.sums; then \
 	  cmp -s build/base.sums $@ || cp build/base.sums $@; \
 	  echo "base: all $$(wc -l < $@) sums equal release 1.1's ($(BASE_SUMS))"; \
 	else \
-	  rm -f $@; echo "base: FAIL, the rebuilt release 1.1 differs from $(BASE_SUMS)"; exit 1; \
+	  rm -f $@; echo "base: FAIL, the tree's release 1.1 differs from $(BASE_SUMS)"; exit 1; \
 	fi
-	@if [ ! -L build/$(LANE) ]; then rm -rf build/$(LANE); fi
-	@ln -sfn base/build/$(LANE) build/$(LANE)
-	@echo "base: build/$(LANE) is release 1.1's lane"
-$(LANE_VIEWS) $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.clocks.tcl logs/views.time,build/$(LANE)/$(file)): \
-  $(BASE_PROOF) ;
 
-# Apply the metal-only change to release 1.1's top
-build/$(TOP)/6_final.odb: build/%/6_final.odb: $(BASE_PROOF) build/%/1_synth.v flow/patch.tcl flow/%.patch \
-  flow/final_outputs.tcl $(COMMON) flow/%.cfg.tcl constraints/%.func.sdc
-	$(call openroad_stage,6_patch,patch)
 
-# The top's clock stage and ECO delay each lane's clock pin by the lane's insertion from that pin
-build/$(TOP)/5_cts.odb: build/$(LANE)/$(LANE).clocks.tcl
-build/$(TOP)/5_eco.odb: build/$(LANE)/$(LANE).clocks.tcl
-build/$(TOP)/2_floorplan.odb: build/$(LANE)/$(LANE).lef
+# The change of release 1.2: STATUS.ALIGN_ERR and the new ID, made in the metal layers through the spares
+# Its sources are a copy of rtl/ and tb/ with eco/rtl.patch and eco/tb.patch applied, and its layout is the spare
+# map eco/adccal.spares applied by eco/patch.tcl to the proved base's final top. Everything it writes lies in
+# build/eco (sources) and build/adccal_eco (synthesis, layout and hand-off views), never in the base's folders.
+ECO_SRC := build/eco
+ECO := build/$(TOP)_eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_VIEWS := $(call view_files,$(TOP),$(ECO))
+.PHONY: eco eco-copy eco-synth eco-final eco-views
+eco: eco-final eco-views
+eco-copy: $(ECO_SRC)/design.json
+eco-synth: $(ECO)/1_synth.v
+eco-final: $(ECO)/6_final.odb
+eco-views: $(ECO_VIEWS)
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(TOP_RTL) $(wildcard tb/*) scripts/eco_copy.sh
+	@echo "== eco: patched copy of rtl/ and tb/"
+	@scripts/eco_copy.sh $(ECO_SRC)
+
+$(ECO)/1_synth.v: $(ECO_SRC)/design.json flow/synth.tcl flow/$(TOP).cfg.tcl
+	@mkdir -p $(ECO)/logs
+	@echo "== $(TOP) change: synthesis of $(ECO_SRC)/rtl"
+	@LEVEL=$(TOP) BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SRC)/rtl /usr/bin/time -f "1_synth: %e s" -o $(ECO)/logs/1_synth.time \
+	  yosys -q -l $(ECO)/logs/1_synth.log -c flow/synth.tcl
+	@cat $(ECO)/logs/1_synth.time
+
+$(ECO)/6_final.odb: $(BASE_PROOF) $(ECO)/1_synth.v eco/patch.tcl eco/$(TOP).spares flow/final_outputs.tcl $(COMMON) \
+  flow/$(TOP).cfg.tcl constraints/$(TOP).func.sdc scripts/route_diff.py
+	@mkdir -p $(ECO)/logs
+	@echo "== $(TOP) change: 6_patch on build/$(TOP)/6_final.odb"
+	@LEVEL=$(TOP) BUILD_DIR=$(ECO) PATCH_BASE=build/$(TOP)/6_final.odb /usr/bin/time -f "6_patch: %e s" \
+	  -o $(ECO)/logs/6_patch.time $(OPENROAD_FLOW) eco/patch.tcl > $(ECO)/logs/6_patch.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/6_patch.log; exit 1)
+	@grep "^patch:" $(ECO)/logs/6_patch.log
+	@cat $(ECO)/logs/6_patch.time
+$(eval $(call views_rule,$(TOP),$(ECO),$(LANE_VIEWS)))
 
 # Gray-bus report and lane latency simulation, from the final databases and netlists
-# REPORT_RUN names the run that built the databases in the reports.
+# They judge the top that OWN_TOP names (below): the change unless OWN_TOP=base. REPORT_RUN names the run that
+# built the databases in the reports.
 REPORT_RUN ?= an unnamed build
 LATENCY_VIEWS ?= rtl lane-netlist netlists
 .PHONY: gray-report latency-sim
 gray-report:
 	@mkdir -p build/reports
 	@echo "== gray-report: $(REPORT_RUN)"
-	@CLOCKS=propagated $(PYTHON) scripts/gray_report.py --threads $(THREADS) --run "$(REPORT_RUN)" \
+	@CLOCKS=propagated RTL_DIR=$(OWN_RTL_DIR) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF="$(OWN_TOP_SPEF)" \
+	  $(PYTHON) scripts/gray_report.py --threads $(THREADS) --run "$(REPORT_RUN)" \
 	  --out build/reports/gray_report --report build/reports/gray_report.txt --excerpt runs/gray_report.txt
 
 # Each view runs even after an earlier one failed
@@ -193,21 +221,25 @@ latency-sim:
 	@failed=(); \
 	for view in $(LATENCY_VIEWS); do \
 	  echo "== latency-sim: $$view"; \
-	  $(PYTHON) scripts/latency_sim.py --view $$view --threads $(THREADS) --work build/reports/latency_sim/$$view \
+	  RTL_DIR=$(OWN_RTL_DIR) TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	    $(PYTHON) scripts/latency_sim.py --view $$view --threads $(THREADS) --work build/reports/latency_sim/$$view \
 	    --table build/reports/latency_$$view.txt || failed+=("$$view"); \
 	done; \
 	for view in "$${failed[@]}"; do echo "latency-sim: failed: $$view"; done; \
 	[ $${#failed[@]} -eq 0 ]
 
-# The committed feed points must match the final layout's M7 straps
+# The committed feed points must match the M7 straps of release 1.1's final top and of the change's
 .PHONY: feed-points-check
-feed-points-check: build/$(TOP)/6_final.odb
+feed-points-check: build/$(TOP)/6_final.odb $(ECO)/6_final.odb
 	@echo "== feed-points-check"
-	@ODB=build/$(TOP)/6_final.odb OUT=build/$(TOP)/feeds.toml $(OPENROAD) scripts/feed_points.tcl > build/$(TOP)/logs/feed_points.log 2>&1 \
-	  || { tail -5 build/$(TOP)/logs/feed_points.log; exit 1; }
-	@diff -q signoff/$(TOP).feeds.toml build/$(TOP)/feeds.toml > /dev/null \
-	  || { echo "feed-points-check: FAIL, signoff/$(TOP).feeds.toml differs from the layout's straps (make feed-points)"; exit 1; }
-	@echo "feed-points-check: signoff/$(TOP).feeds.toml matches the layout"
+	@for odb in $^; do \
+	  folder=$$(dirname $$odb); \
+	  ODB=$$odb OUT=$$folder/feeds.toml $(OPENROAD) scripts/feed_points.tcl > $$folder/logs/feed_points.log 2>&1 \
+	    || { tail -5 $$folder/logs/feed_points.log; exit 1; }; \
+	  diff -q signoff/$(TOP).feeds.toml $$folder/feeds.toml > /dev/null \
+	    || { echo "feed-points-check: FAIL, signoff/$(TOP).feeds.toml differs from the straps of $$odb (make feed-points)"; exit 1; }; \
+	  echo "feed-points-check: signoff/$(TOP).feeds.toml matches $$odb"; \
+	done
 
 .PHONY: feed-points
 feed-points: build/$(TOP)/6_final.odb
@@ -264,13 +296,17 @@ bench: $(BENCH)/obj/V$(BENCH_TOP)
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Everything that CI runs
-# Each step runs even after an earlier one failed, so that one run shows every fault.
+# Each step runs even after an earlier one failed, so that one run shows every fault. The top's mutants and
+# coverage run on the change's patched copy, the released RTL; release 1.1's top gets its bench and fault copy
+# here and its mutants and coverage in make signoff, to keep CI near 20 minutes.
 ci:
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== ci: $$*"; "$$@" || { echo "ci: failed: $$*"; failed+=("$$*"); }; }; \
 	step signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage; \
-	step signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults; \
+	step signoff run signoff/$(TOP).toml --only lock,design,bench,faults; \
+	step $(MAKE) --no-print-directory eco-copy; \
+	step signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage; \
 	step $(PYTHON) -m pytest -q tests; \
 	step $(MAKE) --no-print-directory ci-flow; \
 	step signoff run signoff/$(LANE).toml --early build/$(LANE)/4_place_gp.odb; \
@@ -285,11 +321,27 @@ ci:
 # Own checks: what the sign-off command does not measure
 # OWN_STAGE=final judges the final databases, netlists and SPEF, and fails where they are missing.
 # OWN_STAGE=place runs on the placed databases, with netlists and SPEF estimated from placement and ideal clocks in the flat view.
+# OWN_TOP=eco (the default) judges the released top, which is the change, with the change's RTL and spare map;
+# OWN_TOP=base judges release 1.1's top with the tree's RTL, in a folder of its own. A placed top is always
+# release 1.1's, since the change moves no cell.
 OWN_STAGE ?= final
+OWN_TOP ?= eco
+ifeq ($(OWN_TOP),base)
+OWN := build/own-checks-base
+OWN_TOP_DIR := build/$(TOP)
+OWN_RTL_DIR := rtl
+OWN_TOP_PATCH ?=
+else ifeq ($(OWN_TOP),eco)
 OWN := build/own-checks
+OWN_TOP_DIR := $(ECO)
+OWN_RTL_DIR := $(ECO_SRC)/rtl
+OWN_TOP_PATCH ?= eco/$(TOP).spares
+else
+$(error OWN_TOP is eco or base, not $(OWN_TOP))
+endif
 ifeq ($(OWN_STAGE),place)
 OWN_LANE_ODB ?= build/$(LANE)/4_place.odb
-OWN_TOP_ODB ?= $(firstword $(wildcard build/$(TOP)/4_place.odb) $(BASE)/build/$(TOP)/4_place.odb)
+OWN_TOP_ODB ?= build/$(TOP)/4_place.odb
 OWN_LANE_NETLIST ?= $(OWN)/netlists/$(LANE).v
 OWN_TOP_NETLIST ?= $(OWN)/netlists/$(TOP).v
 OWN_LANE_SPEF ?= $(OWN)/netlists/$(LANE)_{corner}.spef
@@ -298,21 +350,22 @@ OWN_LANE_ODB_SPEF ?= estimate
 OWN_TOP_ODB_SPEF ?= estimate
 OWN_CLOCKS ?= ideal
 OWN_VIEWS := own-placed-views
+OWN_TOP_CHAINS ?= build/$(TOP)/scan_chains.txt
 else
 OWN_LANE_ODB ?= build/$(LANE)/6_final.odb
-OWN_TOP_ODB ?= build/$(TOP)/6_final.odb
+OWN_TOP_ODB ?= $(OWN_TOP_DIR)/6_final.odb
 OWN_LANE_NETLIST ?= build/$(LANE)/6_final.v
-OWN_TOP_NETLIST ?= build/$(TOP)/6_final.v
+OWN_TOP_NETLIST ?= $(OWN_TOP_DIR)/6_final.v
 OWN_LANE_SPEF ?= build/$(LANE)/6_final_{corner}.spef
-OWN_TOP_SPEF ?= build/$(TOP)/6_final_{corner}.spef
+OWN_TOP_SPEF ?= $(OWN_TOP_DIR)/6_final_{corner}.spef
 OWN_LANE_ODB_SPEF ?= $(OWN_LANE_SPEF)
 OWN_TOP_ODB_SPEF ?= $(OWN_TOP_SPEF)
 OWN_CLOCKS ?= propagated
 OWN_VIEWS :=
+OWN_TOP_CHAINS ?= $(OWN_TOP_DIR)/scan_chains.txt
 endif
-# The spare check reads flow/LEVEL.patch where it exists, unless these name another patch description
+# The spare check reads the spare maps named here; a level without one must have every spare unused
 OWN_LANE_PATCH ?=
-OWN_TOP_PATCH ?=
 OWN_CHECKS := slvt_share utilization spare_check clock_report gray_report flat_timing latency_sim scan_shift_sim reset_xsim
 # The hand-off constraints have a bad-input test of their own
 OWN_TESTS := $(OWN_CHECKS) handoff_sdc
@@ -321,11 +374,12 @@ OWN_TESTS := $(OWN_CHECKS) handoff_sdc
 
 # The placed databases are read as they stand, never rebuilt from here
 own-placed-views:
-	@scripts/placed_views.sh
+	@OUT=$(OWN)/netlists scripts/placed_views.sh
 
-# Each check runs even after an earlier one failed; its full output is in build/own-checks/NAME.log
+# Each check runs even after an earlier one failed; its full output is in $(OWN)/NAME.log
 own-checks: $(OWN_VIEWS)
 	@mkdir -p $(OWN); \
+	echo "own-checks: top $(OWN_TOP_ODB), lane $(OWN_LANE_ODB), RTL $(OWN_RTL_DIR)"; \
 	passed=0; failed=(); \
 	check() { \
 	  name=$$1; shift; echo "== own-checks: $$name"; \
@@ -339,16 +393,17 @@ own-checks: $(OWN_VIEWS)
 	check spare_check env LANE_ODB=$(OWN_LANE_ODB) TOP_ODB=$(OWN_TOP_ODB) LANE_PATCH="$(OWN_LANE_PATCH)" \
 	  TOP_PATCH="$(OWN_TOP_PATCH)" $(OPENROAD) scripts/spare_check.tcl; \
 	check clock_report $(PYTHON) scripts/clock_report.py --lane-odb $(OWN_LANE_ODB) --top-odb $(OWN_TOP_ODB) \
-	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-spef "$(OWN_TOP_ODB_SPEF)"; \
-	check gray_report env CLOCKS=$(OWN_CLOCKS) $(PYTHON) scripts/gray_report.py --threads $(THREADS) --lane-odb $(OWN_LANE_ODB) \
-	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-netlist $(OWN_TOP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
-	  --top-spef "$(OWN_TOP_SPEF)" --flat-lane-spef "$(OWN_LANE_SPEF)"; \
+	  --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-spef "$(OWN_TOP_ODB_SPEF)" --out $(OWN)/clock_report; \
+	check gray_report env CLOCKS=$(OWN_CLOCKS) RTL_DIR=$(OWN_RTL_DIR) $(PYTHON) scripts/gray_report.py --threads $(THREADS) \
+	  --lane-odb $(OWN_LANE_ODB) --lane-spef "$(OWN_LANE_ODB_SPEF)" --top-netlist $(OWN_TOP_NETLIST) \
+	  --lane-netlist $(OWN_LANE_NETLIST) --top-spef "$(OWN_TOP_SPEF)" --flat-lane-spef "$(OWN_LANE_SPEF)" --out $(OWN)/gray_report; \
 	check flat_timing env CLOCKS=$(OWN_CLOCKS) $(PYTHON) scripts/flat_timing.py --top-netlist $(OWN_TOP_NETLIST) \
-	  --lane-netlist $(OWN_LANE_NETLIST) --top-spef "$(OWN_TOP_SPEF)" --lane-spef "$(OWN_LANE_SPEF)"; \
-	check latency_sim $(PYTHON) scripts/latency_sim.py --threads $(THREADS); \
+	  --lane-netlist $(OWN_LANE_NETLIST) --top-spef "$(OWN_TOP_SPEF)" --lane-spef "$(OWN_LANE_SPEF)" --out $(OWN)/flat_timing; \
+	check latency_sim env RTL_DIR=$(OWN_RTL_DIR) $(PYTHON) scripts/latency_sim.py --threads $(THREADS) \
+	  --work $(OWN)/latency_sim/rtl; \
 	check scan_shift_sim $(PYTHON) scripts/scan_shift_sim.py --lane-odb $(OWN_LANE_ODB) --top-odb $(OWN_TOP_ODB) \
-	  --threads $(THREADS); \
-	check reset_xsim $(PYTHON) scripts/reset_xsim.py; \
+	  --top-chains $(OWN_TOP_CHAINS) --threads $(THREADS) --work $(OWN)/scan_shift_sim; \
+	check reset_xsim env RTL_DIR=$(OWN_RTL_DIR) $(PYTHON) scripts/reset_xsim.py --work $(OWN)/reset_xsim; \
 	for name in "$${failed[@]}"; do echo "own-checks: failed: $$name"; done; \
 	echo "own-checks: $$passed passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]
@@ -367,31 +422,40 @@ own-checks-test:
 	[ $${#failed[@]} -eq 0 ]
 
 # Checksums of every stage's netlist and database, to compare two runs of one commit
-# The lane's stages are release 1.1's, and the top's are the new synthesis and the change.
-PATCH_STAGES := 1_synth.v 6_patch.odb 6_final.odb 6_final.v
+# Release 1.1's 33 sums as make base takes them, and the change's synthesis, databases and netlist, which must
+# equal release 1.2's (run r23) since the change is the same spare map on the same base.
+ECO_SUMS := runs/r23_release_1_2.checksums.txt
 .PHONY: checksums
 checksums:
-	@TOP_STAGES="$(PATCH_STAGES)" scripts/stage_checksums.sh
+	@LANE_VIEWS=1 LEVELS="$(LANE) $(TOP) $(TOP)_eco" scripts/stage_checksums.sh build/checksums.txt
+	@if diff <(grep -v '^#' $(BASE_SUMS); grep -v '^#' $(ECO_SUMS)) build/checksums.txt; then \
+	  echo "checksums: all $$(wc -l < build/checksums.txt) sums equal $(BASE_SUMS) and $(ECO_SUMS)"; \
+	else \
+	  echo "checksums: FAIL, the sums above differ from $(BASE_SUMS) and $(ECO_SUMS)"; exit 1; \
+	fi
 
 # Full sign-off run
-# Release 1.1 is built from its commit and checked against its checksums, the top is changed in the metal
-# layers, then the sign-off command and the own checks run. It takes hours, so it stays out of CI; each step
-# runs even after an earlier one failed. A base whose checksums were already proved is kept.
+# Both levels of release 1.1 are built from the tree and proved against release 1.1's sums, the change is made
+# on that top, and the sign-off command runs on the lane, release 1.1's top and the change. The own checks judge
+# the released layouts (the lane and the change) and release 1.1's top. It takes hours, so it stays out of CI;
+# each step runs even after an earlier one failed.
 .PHONY: signoff
 signoff:
-	@rm -rf build/$(TOP) build/signoff build/own-checks
+	@rm -rf build/$(LANE) build/$(TOP) $(ECO) $(ECO_SRC) build/base.proof build/signoff build/own-checks build/own-checks-base
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== signoff: $$*"; "$$@" || { echo "signoff: failed: $$*"; failed+=("$$*"); }; }; \
 	step $(MAKE) --no-print-directory base; \
-	step $(MAKE) --no-print-directory $(TOP)-final views THREADS=$(THREADS); \
+	step $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory feed-points-check THREADS=$(THREADS); \
 	step signoff run signoff/$(LANE).toml --record -j $(THREADS); \
 	step signoff run signoff/$(TOP).toml --record -j $(THREADS); \
+	step signoff run signoff/$(TOP)_eco.toml --record -j $(THREADS); \
 	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \
+	step $(MAKE) --no-print-directory own-checks OWN_TOP=base THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory own-checks-test THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory gray-report latency-sim THREADS=$(THREADS) REPORT_RUN="make signoff at $$(git rev-parse --short HEAD)"; \
-	step env TOP_STAGES="$(PATCH_STAGES)" scripts/stage_checksums.sh; \
+	step $(MAKE) --no-print-directory checksums; \
 	for item in "$${failed[@]}"; do echo "signoff: failed step: $$item"; done; \
 	echo "signoff: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

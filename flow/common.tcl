@@ -5,7 +5,8 @@ set stage_start [clock seconds]
 set level $::env(LEVEL)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_dir $root/flow
-set build_dir $root/build/$level
+# A variant of a level, such as a change of its layout, builds in a folder of its own
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root/build/$level"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $build_dir

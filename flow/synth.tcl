@@ -4,9 +4,11 @@ yosys -import
 
 set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+# The RTL folder; a change's synthesis reads its patched copy
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 file mkdir $build
 source flow/$level.cfg.tcl
-puts "synth: $level into $build"
+puts "synth: $level from $rtl_dir into $build"
 
 # Collect the slow corner libraries
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -45,7 +47,7 @@ foreach module $synth_blackboxes {
 if {[info exists ::env(NUM_BINS)]} {
     lappend slang_args -G NUM_BINS=$::env(NUM_BINS)
 }
-read_slang {*}$slang_args {*}[lsort [glob rtl/*.v]]
+read_slang {*}$slang_args {*}[lsort [glob $rtl_dir/*.v]]
 setattr -unset init
 hierarchy -check -top $synth_top
 

@@ -6,7 +6,7 @@ import glob
 import os
 import re
 
-from own_check import ROOT, Check, add_view, session_rows
+from own_check import ROOT, RTL_DIR, Check, add_view, session_rows
 
 CORNERS = ("ss", "ff")
 check = Check("gray_report")
@@ -15,7 +15,7 @@ check = Check("gray_report")
 # Multi-bit synchronizers in the RTL, each of which must carry a Gray code
 def rtl_buses():
     found = []
-    for path in sorted(glob.glob(os.path.join(ROOT, "rtl/*.v"))):
+    for path in sorted(glob.glob(os.path.join(RTL_DIR, "*.v"))):
         with open(path) as file:
             text = file.read()
         module = re.search(r"^module (\w+)", text, re.M)
@@ -88,7 +88,7 @@ def main():
     # Gray buses in the RTL
     buses = rtl_buses()
     if not buses:
-        check.fail("no multi-bit synchronizer in rtl/")
+        check.fail("no multi-bit synchronizer in " + RTL_DIR)
     for module, instance, data, width in buses:
         check.say(f"RTL: {module}.{instance} takes {data}, {width} bits")
         if "gray" not in data.lower():

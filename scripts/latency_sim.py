@@ -10,7 +10,7 @@ import re
 import subprocess
 from concurrent.futures import ThreadPoolExecutor
 
-from own_check import ROOT, Check, cell_models
+from own_check import ROOT, RTL_DIR, Check, cell_models
 
 NAME = "latency_sim"
 LANE = "adccal_lane"
@@ -64,7 +64,7 @@ def netlist_models(work, netlists):
 
 # Sources of a view: the RTL, the RTL top over the lane's netlist, or both levels' netlists
 def sources(view, work, lane_netlist, top_netlist):
-    rtl = sorted(glob.glob(os.path.join(ROOT, "rtl/*.v")))
+    rtl = sorted(glob.glob(os.path.join(RTL_DIR, "*.v")))
     macros = [os.path.join(ROOT, f"macros/{macro}.v") for macro in MACROS]
     if view == "rtl":
         return rtl + macros

@@ -10,6 +10,9 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# The RTL that the checks read: the tree's, or a change's patched copy named in RTL_DIR
+RTL_DIR = os.path.join(ROOT, os.environ.get("RTL_DIR", "rtl"))
+
 # Sign-off views of both levels
 VIEWS = {
     "lane-odb": "build/adccal_lane/6_final.odb",

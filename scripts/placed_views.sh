@@ -8,11 +8,6 @@ mkdir -p "$out"
 status=0
 for level in adccal_lane adccal; do
   odb=build/$level/4_place.odb
-
-  # Take release 1.1's placement for a level changed in the metal layers
-  if [ ! -f "$odb" ] && [ -f "build/base/build/$level/4_place.odb" ]; then
-    odb=build/base/build/$level/4_place.odb
-  fi
   for corner in ss ff; do
     echo "placed_views: $level at $corner from $odb"
     LEVEL=$level ODB=$odb CORNER=$corner OUT=$out openroad -exit -no_init -threads 4 scripts/write_netlist.tcl \

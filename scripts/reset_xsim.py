@@ -7,7 +7,7 @@ import os
 import re
 import subprocess
 
-from own_check import ROOT, Check
+from own_check import ROOT, RTL_DIR, Check
 
 NAME = "reset_xsim"
 check = Check(NAME)
@@ -22,13 +22,13 @@ def main():
     check.require_tools("iverilog", "vvp")
     work = os.path.join(ROOT, args.work)
     os.makedirs(work, exist_ok=True)
-    sources = sorted(glob.glob(os.path.join(ROOT, "rtl/*.v"))) + sorted(glob.glob(os.path.join(ROOT, "macros/*.v")))
+    sources = sorted(glob.glob(os.path.join(RTL_DIR, "*.v"))) + sorted(glob.glob(os.path.join(ROOT, "macros/*.v")))
     if not sources:
-        check.fail("no RTL in rtl/")
+        check.fail("no RTL in " + RTL_DIR)
     bench = os.path.join(ROOT, "scripts/reset_xsim_tb.v")
 
     # Build and run
-    check.say(f"compiling {len(sources)} RTL and memory files with Icarus")
+    check.say(f"compiling {len(sources)} RTL and memory files from {os.path.relpath(RTL_DIR, ROOT)} with Icarus")
     binary = os.path.join(work, "sim")
     build = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", f"{NAME}_tb", bench] + sources,
                            cwd=ROOT, capture_output=True, text=True)

@@ -261,9 +261,6 @@ foreach {level prefix} {adccal_lane LANE adccal TOP} {
   if {$patch_path ne "" && ![file exists $patch_path]} {
     stop "no patch description $patch_path for $level"
   }
-  if {$patch_path eq "" && [file exists $root/flow/$level.patch]} {
-    set patch_path $root/flow/$level.patch
-  }
   say "$level from $odb, $spares_path and $chains_path"
   set listed [read_spares $spares_path]
   set chained [read_chains $chains_path]

@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Stage checksums
 # Two runs of one commit at one thread count must list the same sums. ROOT is the checkout whose build folder
-# is read, and a level's stages can be set in LANE_STAGES or TOP_STAGES. With LANE_VIEWS=1 the lane's hand-off
-# views are listed too. A GDS is summed with its time stamps set to zero and a SPEF without its date line,
+# is read. LEVELS lists the folders (adccal_lane and adccal by default; adccal_eco is the change), and their
+# stages can be set in LANE_STAGES, TOP_STAGES or ECO_STAGES. With LANE_VIEWS=1 the lane's hand-off views are
+# listed too. A GDS is summed with its time stamps set to zero and a SPEF without its date line,
 # because both record when they were written.
 set -uo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
 out=${1:-build/checksums.txt}
 root=${2:-.}
+eco_stages="1_synth.v 6_patch.odb 6_final.odb 6_final.v"
 stages="1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 5_grt.odb 5_route.odb 5_eco.odb 6_final.odb 6_final.v"
 views="6_final.gds adccal_lane.lef adccal_lane.v adccal_lane.pg.v adccal_lane.clocks.tcl adccal_lane.func.sdc \
 adccal_lane.shift.sdc adccal_lane_ss.lib adccal_lane_tt.lib adccal_lane_ff.lib adccal_lane_ss.spef adccal_lane_tt.spef \
@@ -25,13 +27,16 @@ digest() {
 
 missing=0
 : > "$out.part"
-for level in adccal_lane adccal; do
-  if [ $level = adccal_lane ]; then
-    list=${LANE_STAGES:-$stages}
-    [ "${LANE_VIEWS:-0}" = 1 ] && list="$list $views"
-  else
-    list=${TOP_STAGES:-$stages}
-  fi
+for level in ${LEVELS:-adccal_lane adccal}; do
+  case $level in
+    adccal_lane)
+      list=${LANE_STAGES:-$stages}
+      [ "${LANE_VIEWS:-0}" = 1 ] && list="$list $views"
+      ;;
+    adccal) list=${TOP_STAGES:-$stages} ;;
+    adccal_eco) list=${ECO_STAGES:-$eco_stages} ;;
+    *) echo "stage_checksums: unknown level $level"; exit 2 ;;
+  esac
   for stage in $list; do
     file=$root/build/$level/$stage
     if [ -f "$file" ] && sum=$(digest "$file") && [ -n "$sum" ]; then

@@ -11,16 +11,8 @@ failed=0
 status=0
 
 # Placed databases unless the caller names others
-# A level changed in the metal layers keeps release 1.1's placement, in the base's build folder.
-placed_odb() {
-  if [ ! -f "build/$1/4_place.odb" ] && [ -f "build/base/build/$1/4_place.odb" ]; then
-    echo "build/base/build/$1/4_place.odb"
-  else
-    echo "build/$1/4_place.odb"
-  fi
-}
-lane_odb=${LANE_ODB:-$(placed_odb adccal_lane)}
-top_odb=${TOP_ODB:-$(placed_odb adccal)}
+lane_odb=${LANE_ODB:-build/adccal_lane/4_place.odb}
+top_odb=${TOP_ODB:-build/adccal/4_place.odb}
 views=build/own-checks/netlists
 
 say() {

@@ -2,24 +2,26 @@
 # Spare check against damaged final layouts
 source "$(dirname "$0")/test_common.sh"
 
-# The cases damage final layouts, whose spare and chain lists lie beside them
+# The cases damage final layouts, whose spare and chain lists lie beside them: by default the lane and the
+# change's top, with the change's spare map
 lane_odb=${LANE_ODB:-build/adccal_lane/6_final.odb}
-top_odb=${TOP_ODB:-build/adccal/6_final.odb}
+top_odb=${TOP_ODB:-build/adccal_eco/6_final.odb}
+top_spares=${TOP_PATCH-eco/adccal.spares}
 for odb in "$lane_odb" "$top_odb"; do
   for file in "$odb" "$(dirname "$odb")/spares.txt" "$(dirname "$odb")/scan_chains.txt"; do
     [ -f "$file" ] || give_up "no $file"
   done
 done
 
-# Start each level's description from its own, or from an empty one
+# Start the top's description from its spare map, or from an empty one, and the lane's from an empty one
 rm -f "$work"/*.patch "$work"/*.odb
-for level in adccal_lane adccal; do
-  if [ -f "flow/$level.patch" ]; then
-    cp "flow/$level.patch" "$work/$level.patch"
-  else
-    echo "# no change" > "$work/$level.patch"
-  fi
-done
+echo "# no change" > "$work/adccal_lane.patch"
+if [ -n "$top_spares" ]; then
+  [ -f "$top_spares" ] || give_up "no $top_spares"
+  cp "$top_spares" "$work/adccal.patch"
+else
+  echo "# no change" > "$work/adccal.patch"
+fi
 
 # Damage a copy of a level's database with the script on stdin, then run the check, which must fail
 # The script prints the spare that it damaged, and the pattern names it as $spare.

@@ -1,10 +1,20 @@
-# Metal-only change
+# Metal-only change: the spare map applied to the base's final top, written to the change's own folder
+# LEVEL names the level, BUILD_DIR the change's folder, and PATCH_BASE the base's final database (by default the
+# level's own final database, which the tree builds as release 1.1).
 
 set ::env(CORNER) {ss tt ff}
-source [file join [file dirname [info script]] common.tcl]
+set eco_dir [file normalize [file dirname [info script]]]
+source [file join $eco_dir .. flow common.tcl]
 set clock_tree_built 1
-set base_odb [expr {[info exists ::env(PATCH_BASE)] ? $::env(PATCH_BASE) : "$root/build/base/build/$level/6_final.odb"}]
-set patch_file $flow_dir/$level.patch
+set base_odb [file normalize [expr {[info exists ::env(PATCH_BASE)] ? $::env(PATCH_BASE) : "$root/build/$level/6_final.odb"}]]
+set patch_file $eco_dir/$level.spares
+
+# Never write into the base's folders
+foreach folder [list [file dirname $base_odb] $root/build/$level $root/build/adccal_lane] {
+  if {[file normalize $build_dir] eq [file normalize $folder]} {
+    error "patch: the change would write into the base's folder $folder; give it a BUILD_DIR of its own"
+  }
+}
 
 # Take the lane that the base was built with
 set base_lane [file dirname [file dirname $base_odb]]/adccal_lane/6_final.odb
