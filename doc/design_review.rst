@@ -457,7 +457,7 @@ of the base were reviewed against the requirements after the trials of run
 r21 on scratch copies and while run r22, the first ``make signoff`` of the
 change, ran. Every finding was fixed or answered before the release run
 r23.
-The review traced every gate of the third draft of ``flow/adccal.patch``
+The review traced every gate of the third draft of ``flow/adccal.patch`` (now ``eco/adccal.spares``)
 through release 1.1's final netlist with the kit's cell functions and found
 the flags' next values, the STATUS write decode, the flag outputs and the ID
 read equal to the RTL. The STATUS read term equals it only with one-hot
@@ -514,12 +514,15 @@ states and the answer register's clock gate, as intended.
        its own. Release 1.2 changes the RTL and testbench in place, and the
        base needs the full git history.
      - medium
-     - Kept as a deliberate deviation: the change was asked for in the RTL,
-       and release 1.1's design stays as it is at its own commit, which
-       ``make base`` rebuilds with its own scripts. ``build_release.sh`` prunes
-       stale worktrees and stops with a clear message when the commit is not
-       in the clone. The integration notes say that a full clone is needed.
-     - ``build_release.sh`` messages
+     - Closed by release 1.2.1. The tree's RTL, testbench, constraints and
+       the lane's and top's configurations are release 1.1's again, and
+       ``make`` builds both levels from the checkout, proved against release
+       1.1's 33 sums. The change is ``eco/rtl.patch`` and ``eco/tb.patch``,
+       applied to a copy in ``build/eco/``, and the spare map with its stage
+       in ``eco/``, writing to ``build/adccal_eco/``. It has its own
+       configuration, ``signoff/adccal_eco.toml``, with the top's locked
+       limits, a ``[frozen]`` table and its own goals.
+     - run r24 (``make signoff`` of release 1.2.1)
    * - N10
      - The proof covered the 20 stage files only. The top's sign-off and GDS
        read the lane's LEF, Liberty, SPEF, constraints and GDS, and a reused
@@ -575,3 +578,48 @@ states and the answer register's clock gate, as intended.
      - Stated in the Makefile and the README. The base's checksums were
        taken at 12 threads.
      - none needed
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 after its release run r23 reported the findings
+below. Release 1.2.1 answers them, and N9 above is closed by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N16
+     - Run r23's clone lay where sign-off found no locked limits, so both of
+       its sign-off runs printed ``N/A`` for ``lock``.
+     - medium
+     - The release run's clone lies beside the locked limits, and ``lock``
+       must pass in each of its three configurations.
+     - run r24
+   * - N17
+     - Two port tables of the interface document and one table of the
+       testbench notes did not render. Rendering every document showed two
+       more such tables in the specification.
+     - low
+     - Tables realigned. ``tests/test_docs.py`` renders every document, and
+       the testbench notes as the change patches them, and fails on any
+       docutils warning.
+     - ``tests/test_docs.py`` in CI
+   * - N18
+     - CI did not run the change's sources through sign-off.
+     - medium
+     - CI makes the patched copy and runs ``lock``, ``design``, ``bench``,
+       ``mutants`` and ``coverage`` on ``signoff/adccal_eco.toml`` as well.
+     - ``make ci``
+   * - N19
+     - Hold at the top is thin: +3.1 ps at FF and +5.1 ps at SS, on SRAM
+       write data. A metal-only change cannot add hold buffers.
+     - low
+     - Listed in the README with its path. Sign-off passes, and the margin
+       stays as release 1.1 built it.
+     - sign-off ``slack``, run r24

@@ -9,22 +9,28 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.2 is commit d9be2de. Run r23, one uninterrupted ``make signoff``
-from a clean clone of that commit, rebuilt release 1.1 from its commit,
-proved it by its checksums, changed the top in the metal layers and gave
-SIGNOFF PASS at both levels. Every own check passed. Release 1.2 adds
+Release 1.2 is commit d9be2de (run r23). Release 1.2.1 keeps its layouts,
+byte for byte, with the change kept in the ECO form of the requirements. The
+tree holds release 1.1 as frozen, and the change lives in ``eco/`` with its
+own sign-off configuration. ``make signoff`` builds the lane and release
+1.1's top from the tree, proves both by release 1.1's checksums, applies the
+change, compares the changed top with release 1.2's checksums and signs off
+the lane, release 1.1's top and the change. Release 1.2 added
 ``STATUS.ALIGN_ERR`` and the metal revision in ``ID``, on 40 of the top's
-spare cells, and leaves every cell, its place and the fill as release 1.1
-has them. The section "Metal-only change of release 1.2" describes it.
+spare cells, and left every cell, its place and the fill as release 1.1 has
+them. The section "Metal-only change of release 1.2" describes it. The
+released top is the change, and its hand-off views are those that ``make
+eco-views`` writes into ``build/adccal_eco/``.
+
 Each figure below names its run. Figures of r23 come from its final
 layouts, views and reports. The lane of r23 is release 1.1's, so its figures
-equal r20's. Figures that name r20 (release 1.1, commit 181a80c) or r15
-(release 1.0, commit 2cf4387) were not taken again from r23. Most describe
-what the later releases did not change, such as the ports, resets and scan
-chains, and the others are the earlier layouts' figures, which the changed
-top's can differ from by the coupling of its new wires (hold at FF at the
-top is +3.1 ps in r23 against +3.3 ps in r20). ``make signoff`` or ``make
-views`` on commit d9be2de writes the same files into ``build/``.
+equal r20's.
+Figures that name r20 (release 1.1, commit 181a80c) or r15 (release 1.0,
+commit 2cf4387) were not taken again. Most describe what the later releases
+did not change, such as the ports, resets and scan chains, and the others
+are the earlier layouts' figures, which the changed top's can differ from by
+the coupling of its new wires (hold at FF at the top is +3.1 ps in r23
+against +3.3 ps in r20).
 
 Ports and budgets
 -----------------
@@ -701,15 +707,15 @@ routing.
 A spare flop that you use needs a clock from the nearest CLK_CORE leaf net
 and is not on any chain. A used spare keeps its name, because a check that
 matches cells by name would read a rename as one cell removed and another
-added. The patch description lists it instead. The floorplan check (``make
+added. The spare map lists it instead. The floorplan check (``make
 check-floorplan``) fails a placement where a ``spare_`` cell is loose, on a
 chain or on a clock net, or where a cluster is incomplete.
 
-Patch description
-~~~~~~~~~~~~~~~~~
+Spare map
+~~~~~~~~~
 
-A metal-only change of a level is listed in ``flow/LEVEL.patch``, one
-statement a line. A ``#`` starts a comment.
+A metal-only change of a level is listed in a spare map, one statement a
+line, such as the top's ``eco/adccal.spares``. A ``#`` starts a comment.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +733,7 @@ the output included. Inputs that it does not list stay on the cluster's tie
 net. Nets are named as in the database, and a net may be an existing one or
 a new one. Instances are named as in the database, without the backslashes
 that the netlist puts before the brackets of a bus bit. For example, these
-lines of ``flow/adccal.patch`` decode a STATUS read and give bit 12 of the
+lines of ``eco/adccal.spares`` decode a STATUS read and give bit 12 of the
 answer register the flag on such a read:
 
 .. code-block:: text
@@ -736,17 +742,19 @@ answer register the flag on such a read:
    use spare_19_ao22_0 A1=net1840 A2=net1840 B1=patch_status_read_west B2=patch_flag_0 Y=patch_answer_12
    move u_apb_regs.answer_data[12]$_DFF_P_ D patch_answer_12 net1840
 
-A level without a description must have every spare unused. The lane has
-none.
+A level without a spare map must have every spare unused. The lane has
+none, and neither has release 1.1's top.
 
 Spare check
 ~~~~~~~~~~~
 
 ``make own-checks`` runs the spare check (``scripts/spare_check.tcl``) on the
-final layouts of both levels. It reads ``spares.txt`` and ``scan_chains.txt``
-beside each database and the level's patch description where one exists.
-``OWN_LANE_PATCH`` and ``OWN_TOP_PATCH`` name another description, which
-must then exist. The check passes a level when every line below holds, and
+final layouts of the lane and the change, and ``make own-checks OWN_TOP=base``
+on the lane and release 1.1's top. It reads ``spares.txt`` and
+``scan_chains.txt`` beside each database and the spare map that
+``OWN_LANE_PATCH`` or ``OWN_TOP_PATCH`` names, which must then exist. For the
+change ``OWN_TOP_PATCH`` is ``eco/adccal.spares``, and the other cases have
+none. The check passes a level when every line below holds, and
 it prints the used spares with their masters and comments.
 
 .. list-table::
@@ -762,9 +770,9 @@ it prints the used spares with their masters and comments.
    * - scan
      - no spare is on a chain of ``scan_chains.txt`` or drives a net that reaches a scan input or scan enable
    * - unused
-     - every spare that the description does not use has dont_touch, every input on its own cluster's tie net and every output open, and no pin on a clock net
+     - every spare that the spare map does not use has dont_touch, every input on its own cluster's tie net and every output open, and no pin on a clock net
    * - use
-     - the used spares are exactly those of the description, every pin on the net that it gives, every used flop's ``CLK`` on a CLK_CORE leaf net, and every moved pin on its new net
+     - the used spares are exactly those of the spare map, every pin on the net that it gives, every used flop's ``CLK`` on a CLK_CORE leaf net, and every moved pin on its new net
    * - utilisation
      - the cell area without fill and decap, over the core area outside the blocks, lies within ``utilisation_bounds``
 
@@ -789,11 +797,11 @@ layouts and must see the check fail on each:
      - cells off their places
    * - a lane cluster without its buffer
      - cells missing from their clusters
-   * - a top spare with an input off its tie net that the description does not use
+   * - a top spare with an input off its tie net that the spare map does not use
      - spares in use, not in the patch description
-   * - a top spare that the description uses with an output that the layout leaves open
+   * - a top spare that the spare map uses with an output that the layout leaves open
      - used spares, the output open
-   * - a top spare flop on a clock net that the description does not list
+   * - a top spare flop on a clock net that the spare map does not list
      - spares in use, not in the patch description, CLK on a clock net
 
 Metal-only change of release 1.2
@@ -805,16 +813,46 @@ top's base layers, which are every cell, its place and the fill, are
 release 1.1's. The top's new logic is made of its spare cells and new
 wiring.
 
-``make signoff`` builds release 1.1 first. ``make base`` checks commit
-181a80c out in a worktree (``build/base``), builds both levels there with
-that commit's own flow at 12 threads and compares the 20 stage checksums
-with ``runs/r20_release_1_1.checksums.txt``. It stops on any difference.
-``build/adccal_lane`` is then a link to the base's lane, which is used as
-built. The patch stage (``flow/patch.tcl``, ``make top-final``) reads the
-base's final top, applies ``flow/adccal.patch`` and routes the touched nets
-again. It then writes the final database, netlist, GDS and parasitics as the
-final stage does. ``build/adccal/1_synth.v`` is the synthesis of the new RTL
-and serves as the reference netlist for sign-off's ``equiv`` check.
+The tree holds release 1.1 as it was frozen. ``rtl/``, the testbench, the
+constraints and the sign-off configurations of the lane and the top
+(``signoff/adccal_lane.toml``, ``signoff/adccal.toml``) are release 1.1's,
+and ``make`` builds both levels' release 1.1 databases from the checkout
+alone. The layout stages and views always run at 12 threads, because release
+1.1's checksums were taken there. ``make base`` sums the 20 stage files of
+both levels and the lane's 13 views and writes ``build/base.proof`` only
+when all 33 sums equal ``runs/r20_release_1_1.checksums.txt``. The change
+cannot start without that proof, so any difference stops it.
+
+The change lives in ``eco/`` and builds into folders of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file or folder
+     - content
+   * - ``eco/rtl.patch``, ``eco/tb.patch``
+     - the RTL change and the testbench's added cases, as patches for ``patch -p1`` against the frozen files
+   * - ``build/eco/``
+     - ``make eco-copy``: a copy of ``rtl/`` and ``tb/`` with both patches applied, and a ``design.json`` that names the copy
+   * - ``eco/adccal.spares``, ``eco/patch.tcl``
+     - the spare map and the stage that applies it (section "Spare map")
+   * - ``build/adccal_eco/``
+     - the change's synthesis of the patched RTL (``make eco-synth``), the changed layout (``make eco-final``, stage ``6_patch``) and the released top's hand-off views (``make eco-views``)
+   * - ``signoff/adccal_eco.toml``
+     - the change's sign-off configuration, with the top's locked limits, a ``[frozen]`` table against ``build/adccal/6_final.odb`` and the change's own goals
+
+The patch stage reads release 1.1's final top from ``build/adccal/``,
+applies the spare map and routes the touched nets again. It then writes the
+final database, netlist, GDS and parasitics into ``build/adccal_eco/`` as
+the final stage does, and it stops if its folder is one of the base's.
+``build/adccal_eco/1_synth.v`` is the synthesis of the patched RTL and
+serves as the reference netlist for sign-off's ``equiv`` check. The three
+configurations share the top's modes, macros, budgets and crossings through
+``signoff/adccal.common.toml``. ``signoff/adccal_eco.toml`` adds the goals
+of the change: no cell added, removed, resized or moved, at most 80 nets
+routed again, no wire added on M7 (release 1.1 has 2.368 um there) and none
+on M8 or M9.
 
 The change
 ~~~~~~~~~~
@@ -844,7 +882,7 @@ of release 1.1 cells (the ``D`` pins of ``answer_data[12]`` to ``[14]`` and
 of ``apb_prdata[4]``, and the input of the buffer ``place1843`` ahead of
 ``answer_data[15]``) and routes 77 nets again, and the router moved one
 more beside them. Every used spare keeps its
-name. The description gives each statement with the gate's function, and its
+name. The spare map gives each statement with the gate's function, and its
 header lists what each release 1.1 net carries. The four flag flops take
 their clocks from the nearest ungated CLK_CORE leaf nets
 (``clknet_leaf_33``, ``_29``, ``_18`` and ``_28`` of ``clk_core_regs``).
@@ -882,16 +920,19 @@ AO22), the STATUS write NAND2 and its buffer, and the NAND2 that inverts the
 write data of bit 14. The read path of the flags is observed at
 ``answer_data``, but only with the flags at values that scan cannot set.
 No fault simulation was run to give a coverage figure. This is a listed miss
-of release 1.2. Software can test the bits in function mode with the
+of release 1.2 and 1.2.1. Software can test the bits in function mode with the
 register sequence of the testbench's STATUS cases.
 
 Views
 -----
 
-``make views`` writes every view of both levels from their final databases
-into ``build/adccal_lane/`` and ``build/adccal/``. The views are build
-products and are never committed. In r20, with 12 threads, it took 123 s for
-the lane and 144 s for the top.
+The released top is the change. ``make eco-views`` writes its views from
+the changed layout into ``build/adccal_eco/``, and ``make lane-views`` writes
+the lane's into ``build/adccal_lane/``. Take both from there. ``make
+top-views`` writes release 1.1's top views into ``build/adccal/``, which
+serve only to compare the two tops. The views are build products and are
+never committed. In r20, with 12 threads, they took 123 s for the lane and
+144 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -1067,12 +1108,14 @@ Run r23 leaves these margins thin and these items open:
 
 * Hold at FF is +3.1 ps at the top and in flat timing, and hold at SS
   +5.1 ps at the top, short of the flow's 10 ps hold margin though above
-  zero. The worst paths end on the SRAMs' write data (``acc[9]``'s
-  ``wdata_in`` at FF), whose clocks release 1.1's trim moved about 22 ps
-  later. Its ECO repairs hold on its final extraction only below zero, and
+  zero. The worst path at FF ends on an SRAM's write data (``acc[9]``'s
+  ``bypass_word[37]`` into ``wdata_in[37]``), whose clock release 1.1's trim
+  moved about 22 ps later. The worst at SS lies inside a bank
+  (``acc[12]``'s ``drain_positive`` into ``bypass_word[35]``). Its ECO repairs hold on its final extraction only below zero, and
   the metal-only change adds no cell, so it could not repair hold.
 * The four ALIGN_ERR flag flops are on no scan chain, so scan does not cover
-  23 cells (section "Scan" above). This is a listed miss of release 1.2.
+  23 cells (section "Scan" above). This is a listed miss of releases 1.2
+  and 1.2.1.
 * The change's STATUS read term follows the new synthesis's choice for a
   state that the one-hot machine never reaches. Sign-off's ``equiv``
   compares them on every run, so a different choice fails the run.

@@ -8,33 +8,33 @@ specification.
 Top ports
 ---------
 
-=====================  ====  =====  ==========  ==========================================
-port                   dir   width  clock       use
-=====================  ====  =====  ==========  ==========================================
-``clk_core``           in    1                  CLK_CORE, 1.0625 GHz
-``lclk0`` .. ``lclk3`` in    1                  LCLK0..3, 531.25 MHz, from converter lane n
-``pclk``               in    1                  PCLK, 100 MHz
-``rst_core_n``         in    1      async       core reset, active low
-``rst_lane0_n`` .. 3   in    1      async       lane resets, active low
-``presetn``            in    1      async       APB reset, active low
-``adcN_dec``           in    56     LCLKN       decisions, four samples
-``adcN_dith``          in    56     LCLKN       applied dither bits, four samples
-``adcN_frame``         in    1      LCLKN       frame marker
-``adcN_prbs``          out   56     LCLKN       dither to the converter
-``dout``               out   112    CLK_CORE    corrected samples, ``dout[14*i +: 14]`` is sample ``8m+i``
-``dout_valid``         out   1      CLK_CORE    ``dout`` holds eight valid samples
-``apb_psel``           in    1      PCLK        APB3
-``apb_penable``        in    1      PCLK
-``apb_pwrite``         in    1      PCLK
-``apb_paddr``          in    12     PCLK        byte address, bits 1:0 ignored
-``apb_pwdata``         in    32     PCLK
-``apb_prdata``         out   32     PCLK
-``apb_pready``         out   1      PCLK
-``apb_pslverr``        out   1      PCLK
-``scan_en``            in    1      shift       scan enable, 0 in function
-``scan_in``            in    10     shift       chains: ``2n``, ``2n+1`` lane n; 8 CLK_CORE; 9 PCLK
-``scan_out``           out   10     shift
-=====================  ====  =====  ==========  ==========================================
+======================  ====  =====  ==========  ==========================================
+port                    dir   width  clock       use
+======================  ====  =====  ==========  ==========================================
+``clk_core``            in    1                  CLK_CORE, 1.0625 GHz
+``lclk0`` .. ``lclk3``  in    1                  LCLK0..3, 531.25 MHz, from converter lane n
+``pclk``                in    1                  PCLK, 100 MHz
+``rst_core_n``          in    1      async       core reset, active low
+``rst_lane0_n`` .. 3    in    1      async       lane resets, active low
+``presetn``             in    1      async       APB reset, active low
+``adcN_dec``            in    56     LCLKN       decisions, four samples
+``adcN_dith``           in    56     LCLKN       applied dither bits, four samples
+``adcN_frame``          in    1      LCLKN       frame marker
+``adcN_prbs``           out   56     LCLKN       dither to the converter
+``dout``                out   112    CLK_CORE    corrected samples, ``dout[14*i +: 14]`` is sample ``8m+i``
+``dout_valid``          out   1      CLK_CORE    ``dout`` holds eight valid samples
+``apb_psel``            in    1      PCLK        APB3
+``apb_penable``         in    1      PCLK
+``apb_pwrite``          in    1      PCLK
+``apb_paddr``           in    12     PCLK        byte address, bits 1:0 ignored
+``apb_pwdata``          in    32     PCLK
+``apb_prdata``          out   32     PCLK
+``apb_pready``          out   1      PCLK
+``apb_pslverr``         out   1      PCLK
+``scan_en``             in    1      shift       scan enable, 0 in function
+``scan_in``             in    10     shift       chains: ``2n``, ``2n+1`` lane n; 8 CLK_CORE; 9 PCLK
+``scan_out``            out   10     shift
+======================  ====  =====  ==========  ==========================================
 
 ``N`` is 0 to 3. Converter inputs are captured at the rising edge of their
 lane clock, and ``adcN_prbs`` is launched from it. Sample fields and the
@@ -43,39 +43,39 @@ slice of each are given in the specification (slice mapping).
 Lane ports
 ----------
 
-==================  ====  =====  ==========  ============================================
-port                dir   width  clock       use
-==================  ====  =====  ==========  ============================================
-``lclk``            in    1                  lane clock
-``clk_core``        in    1                  core clock
-``rst_lane_n``      in    1      async       lane reset
-``rst_core_n``      in    1      async       core reset
-``adc_dec``         in    56     LCLK        as ``adcN_dec``
-``adc_dith``        in    56     LCLK        as ``adcN_dith``
-``adc_frame``       in    1      LCLK        as ``adcN_frame``
-``adc_prbs``        out   56     LCLK        as ``adcN_prbs``
-``lane_dout``       out   28     CLK_CORE    ``[13:0]`` even, ``[27:14]`` odd position of the pair
-``lane_dout_valid`` out   1      CLK_CORE
-``feed_valid``      out   1      CLK_CORE    one cycle per slot
-``feed_slice``      out   2      CLK_CORE    local slice of the fed sample
-``feed_residue``    out   16     CLK_CORE    residue ``r``, signed
-``feed_bins``       out   28     CLK_CORE    ``feed_bins[2j+1:2j]`` is ``b[j]``
-``feed_signs``      out   14     CLK_CORE    applied dither bits ``a[13:0]``
-``frame_seen``      out   1      CLK_CORE    pulse: a marker entry became visible
-``frame_tick``      in    1      CLK_CORE    pulse: start of a frame's reads
-``lane_aligned``    out   1      CLK_CORE    lane is in RUN
-``align_err``       out   1      CLK_CORE    pulse: marker or occupancy check failed
-``trim_wen``        in    1      CLK_CORE    shadow trim write
-``trim_addr``       in    6      CLK_CORE    ``{slice[1:0], bit[3:0]}``
-``trim_wdata``      in    32     CLK_CORE    ``{bin3, bin2, bin1, bin0}``, 8 bits each
-``trim_apply``      in    1      CLK_CORE    pulse: copy shadow to active at the next frame
-``cfg_dither_en``   in    1      static      PRBS outputs enabled
-``cfg_trim_en``     in    1      static      corrector uses the trims
-``cfg_lane_id``     in    2      static      lane number, selects the PRBS seed
-``scan_en``         in    1      shift
-``scan_in``         in    2      shift       chain 0 LCLK, chain 1 CLK_CORE
-``scan_out``        out   2      shift
-==================  ====  =====  ==========  ============================================
+===================  ====  =====  ==========  ============================================
+port                 dir   width  clock       use
+===================  ====  =====  ==========  ============================================
+``lclk``             in    1                  lane clock
+``clk_core``         in    1                  core clock
+``rst_lane_n``       in    1      async       lane reset
+``rst_core_n``       in    1      async       core reset
+``adc_dec``          in    56     LCLK        as ``adcN_dec``
+``adc_dith``         in    56     LCLK        as ``adcN_dith``
+``adc_frame``        in    1      LCLK        as ``adcN_frame``
+``adc_prbs``         out   56     LCLK        as ``adcN_prbs``
+``lane_dout``        out   28     CLK_CORE    ``[13:0]`` even, ``[27:14]`` odd position of the pair
+``lane_dout_valid``  out   1      CLK_CORE
+``feed_valid``       out   1      CLK_CORE    one cycle per slot
+``feed_slice``       out   2      CLK_CORE    local slice of the fed sample
+``feed_residue``     out   16     CLK_CORE    residue ``r``, signed
+``feed_bins``        out   28     CLK_CORE    ``feed_bins[2j+1:2j]`` is ``b[j]``
+``feed_signs``       out   14     CLK_CORE    applied dither bits ``a[13:0]``
+``frame_seen``       out   1      CLK_CORE    pulse: a marker entry became visible
+``frame_tick``       in    1      CLK_CORE    pulse: start of a frame's reads
+``lane_aligned``     out   1      CLK_CORE    lane is in RUN
+``align_err``        out   1      CLK_CORE    pulse: marker or occupancy check failed
+``trim_wen``         in    1      CLK_CORE    shadow trim write
+``trim_addr``        in    6      CLK_CORE    ``{slice[1:0], bit[3:0]}``
+``trim_wdata``       in    32     CLK_CORE    ``{bin3, bin2, bin1, bin0}``, 8 bits each
+``trim_apply``       in    1      CLK_CORE    pulse: copy shadow to active at the next frame
+``cfg_dither_en``    in    1      static      PRBS outputs enabled
+``cfg_trim_en``      in    1      static      corrector uses the trims
+``cfg_lane_id``      in    2      static      lane number, selects the PRBS seed
+``scan_en``          in    1      shift
+``scan_in``          in    2      shift       chain 0 LCLK, chain 1 CLK_CORE
+``scan_out``         out   2      shift
+===================  ====  =====  ==========  ============================================
 
 Every lane port is registered inside the lane, so a path across the lane
 boundary starts or ends at a flop on each side.
@@ -142,7 +142,12 @@ them are ignored with ``apb_pslverr`` high. Writes to RO registers are ignored
 without an error. Counters are cleared only by ``rst_core_n``.
 
 ``ID`` holds these fields. Releases 1.0 and 1.1 both read ``0xADCA0001``,
-because release 1.1 changed the layout and not the function.
+because release 1.1 changed the layout and not the function. Releases 1.2
+and 1.2.1 read ``0xADCA0011`` and have ``STATUS.ALIGN_ERR``. Their change is
+kept as a patch of release 1.1's RTL (``eco/rtl.patch``), so the RTL in
+``rtl/`` reads ``0xADCA0001`` and 0 in ``STATUS[15:12]``, as release 1.1's
+layout does. The integration notes describe the change in the section
+"Metal-only change of release 1.2".
 
 =========  ==========  =====================================================
 bits       value       field

@@ -569,13 +569,13 @@ More pipelining cannot lower the early lane's figure.
 Clocks
 ------
 
-=============  =============  =========  ==================
-clock          port           period     setup / hold unc.
-=============  =============  =========  ==================
-CLK_CORE       ``clk_core``   941.176 ps 30 / 8 ps
-LCLK0..LCLK3   ``lclk0..3``   1882.352   55 / 8 ps
-PCLK           ``pclk``       10000 ps   300 / 8 ps
-=============  =============  =========  ==================
+=============  =============  ==========  ==================
+clock          port           period      setup / hold unc.
+=============  =============  ==========  ==================
+CLK_CORE       ``clk_core``   941.176 ps  30 / 8 ps
+LCLK0..LCLK3   ``lclk0..3``   1882.352    55 / 8 ps
+PCLK           ``pclk``       10000 ps    300 / 8 ps
+=============  =============  ==========  ==================
 
 At the lane level the lane clock is LCLK on port ``lclk``. All clocks are
 asynchronous to one another. In shift mode every clock runs at 10 ns and
@@ -596,16 +596,16 @@ The resets ``rst_core_n``, ``rst_lane0_n`` to ``rst_lane3_n`` and
 by ``reset_sync`` in every domain it clears, and used synchronously, since no
 ASAP7 scan flop has an asynchronous reset.
 
-==================  ===============================================  ===============
-reset               clears                                           least length
-==================  ===============================================  ===============
+==================  ================================================  ===============
+reset               clears                                            least length
+==================  ================================================  ===============
 ``rst_core_n``      all CLK_CORE logic of the top and of every lane,  32 core cycles
                     the LCLK side of every lane's buffer, and the
                     core side of the APB handshake
 ``rst_laneN_n``     lane N: its LCLK logic, its buffer, its core-     8 core cycles
                     side logic, its trims and trims-loaded flag
 ``presetn``         the PCLK logic of the APB block                   3 PCLK cycles
-==================  ===============================================  ===============
+==================  ================================================  ===============
 
 The least lengths cover two synchronizer stages and one cycle of phase in the
 slowest clock that each reset must reach: 4 LCLK cycles for a lane reset, and

@@ -10,14 +10,19 @@ with 16 SRAMs.
 
 ![Top level after the metal-only change, run r23: SRAMs in red along the north edge, the top's logic in green and blue, the four lanes hatched along the south edge, the M7 grid in yellow, and the 40 used spares and 5 cells whose pins moved in white](runs/img/r23_adccal_patch.png)
 
-**Release 1.2 is commit d9be2de.** Run r23, one uninterrupted `make signoff`
-from a clean clone of that commit, built release 1.1 from its commit, found
-all 33 of its stage and lane view checksums equal to release 1.1's list,
-changed the top in the metal layers through its spare cells and gave
-**SIGNOFF PASS at both levels**, with sign-off's `frozen` check against
-release 1.1's final top. Every own check passed, and each failed on its bad
-input. Its record is `runs/r23_release_1_2.rst`, and the table below gives
-its figures.
+**Release 1.2 is commit d9be2de** (run r23, SIGNOFF PASS at both levels,
+record `runs/r23_release_1_2.rst`). Release 1.2.1 keeps release 1.2's
+layouts, byte for byte, and puts the change into the requirements' ECO
+form. The tree holds release 1.1 as frozen: `rtl/`, the testbench, the
+constraints and the lane's and top's sign-off configurations are release
+1.1's, and `make` builds both levels from the checkout. The change lives in
+`eco/`: its RTL and testbench patches, applied to a copy in `build/eco/`,
+and its spare map with the stage that applies it to release 1.1's final
+top, writing to `build/adccal_eco/`. It has its own sign-off configuration,
+`signoff/adccal_eco.toml`. Release 1.2.1 is declared on one uninterrupted
+`make signoff` of its commit, which must give SIGNOFF PASS in all three
+configurations (lane, release 1.1's top, the change) and release 1.2's
+checksums for the changed top.
 
 Release 1.2 adds `STATUS.ALIGN_ERR`, one write-1-to-clear bit a lane that
 tells software which lane lost its alignment, and reads `ID` as
@@ -25,7 +30,8 @@ tells software which lane lost its alignment, and reads `ID` as
 fill are release 1.1's. The change uses 40 of the top's 280 spares, moves
 five pins and routes 77 nets again (plus one that the router moved beside
 them) on M1 to M6. M7 to M9, the supply grid and the M6 bands over the lanes
-are unchanged. The integration notes describe the change.
+are unchanged. The hand-off views of the released top are the change's, in
+`build/adccal_eco/`. The integration notes describe the change.
 
 ## Releases
 
@@ -41,8 +47,10 @@ build one, run `scripts/build_release.sh COMMIT FOLDER` from a full clone
 and builds both levels' final layouts there with that commit's own flow,
 at 12 threads unless a third argument says otherwise. `make -C FOLDER
 signoff THREADS=12` then runs that release's own full sign-off. Release
-1.1's sums are in `runs/r20_release_1_1.checksums.txt`, and `make base`
-builds and proves it this way. Release 1.2's are in its run record.
+1.1's sums are in `runs/r20_release_1_1.checksums.txt` and release 1.2's in
+`runs/r23_release_1_2.checksums.txt`. Release 1.2.1 needs no worktree: a
+clone of its commit builds release 1.1 and the change by itself, and `make
+checksums` compares all 37 sums with both lists.
 
 Since release 1.1:
 
@@ -52,15 +60,16 @@ Since release 1.1:
 | `ID` | `0xADCA0001` | `0xADCA0011` |
 | used spares (top) | none | 40 of 280, in 9 clusters; 4 flops are new CLK_CORE sinks off the scan chains |
 | layers whose wiring changed | none | M1 to M6 and V1 to V5, all north of the lanes |
-| testbench | release 1.0's cases | adds the ALIGN_ERR and ID cases |
+| testbench | release 1.0's cases | adds the ALIGN_ERR and ID cases (`eco/tb.patch` in 1.2.1) |
 
 What stays open: the three mutants in `signoff/pending` that survive the
 testbench, each with the reason no port shows it, and a listed miss of
 release 1.2. The four ALIGN_ERR flag registers are spare flops with no scan
 input, so scan does not cover them or 19 gates around them (23 cells). The
 thinnest margins are hold at FF, +3.1 ps at the top and in flat timing, and
-hold at SS, +5.1 ps at the top. Both are above zero but short of the flow's
-10 ps hold margin.
+hold at SS, +5.1 ps at the top, both on SRAM write data. Both are above
+zero but short of the flow's 10 ps hold margin, and a metal-only change
+cannot add hold buffers.
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
 counterexample, a bench case, a review finding or a release's change) in its
@@ -119,19 +128,26 @@ package) for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks on both levels, the top's fault copies, the model tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
-| `make base` | builds release 1.1 (commit 181a80c) in the worktree `build/base` with its own flow at 12 threads, whatever `THREADS` says, and stops unless its stage and lane view checksums equal `runs/r20_release_1_1.checksums.txt`; `build/adccal_lane` then links to its lane |
-| `make top-final` | the metal-only change of release 1.1's top (`flow/patch.tcl` with `flow/adccal.patch`): the final layout, netlist, GDS and parasitics in `build/adccal/` |
-| `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level from the sources, in `build/LEVEL/` (refused while `build/adccal_lane` is release 1.1's lane) |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints per mode), the lane's from the base, see `doc/integration.rst` |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks on the lane and on the change's patched copy, lock, design, bench and the fault copy on release 1.1's top, the model and document tests, the lane through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan check with its bad-input test |
+| `make`, `make lane-final`, `make top-final` | release 1.1's layouts of both levels from the tree, in `build/adccal_lane/` and `build/adccal/`, with the layout stages at 12 threads whatever `THREADS` says |
+| `make base` | builds release 1.1's lane with its views and top, and stops unless the 33 stage and lane view checksums equal `runs/r20_release_1_1.checksums.txt`; the change needs its proof |
+| `make eco-copy` | the change's sources: `rtl/` and `tb/` with `eco/rtl.patch` and `eco/tb.patch` applied, and a `design.json` naming them, in `build/eco/` |
+| `make eco-final`, `make eco-views` | the change's synthesis and layout (`eco/patch.tcl` with `eco/adccal.spares` on release 1.1's final top), and the released top's hand-off views, in `build/adccal_eco/` |
+| `make views` | the hand-off views of the lane and of release 1.1's top (GDS, LEF, Liberty, netlists, SPEF, constraints per mode), see the integration notes |
 | `make gray-report`, `make latency-sim` | the Gray-bus report of the final databases, and the lane latency simulation on the RTL and the final netlists |
-| `make own-checks`, `make own-checks-test` | the project's own checks on the final layouts, and each check on its bad input |
-| `make checksums` | an MD5 of every stage's netlist and database, to compare two runs of one commit |
-| `make signoff` | builds and proves the base, applies the change, and runs sign-off and the own checks (hours, outside CI) |
+| `make own-checks`, `make own-checks-test` | the project's own checks on the lane and the change (`OWN_TOP=base`: release 1.1's top), and each check on its bad input |
+| `make checksums` | an MD5 of every stage's netlist and database and of the change's, compared with release 1.1's and release 1.2's lists |
+| `make signoff` | builds and proves release 1.1, applies the change, and runs sign-off on the lane, release 1.1's top and the change, and the own checks (hours, outside CI) |
 | `make bench` | every run of the testbench in Verilator |
 | `make model` | the Murphi models of the buffer protocol and the bank pipeline |
 
 `build/` is local and never committed.
+
+CI runs all 12 testbench runs on the lane's RTL, on release 1.1's top and on
+the change's patched copy. The top's mutants and coverage run on the change's
+copy alone, which is the released RTL and differs from release 1.1's in
+`apb_regs` only; `make signoff` runs them on release 1.1's top as well. This
+keeps CI near 20 minutes.
 
 ## Lane latency
 
