@@ -9,13 +9,15 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.2 is commit d9be2de (run r23). Release 1.2.1 keeps its layouts,
-byte for byte, with the change kept in the ECO form of the requirements. The
-tree holds release 1.1 as frozen, and the change lives in ``eco/`` with its
-own sign-off configuration. ``make signoff`` builds the lane and release
-1.1's top from the tree, proves both by release 1.1's checksums, applies the
-change, compares the changed top with release 1.2's checksums and signs off
-the lane, release 1.1's top and the change. Release 1.2 added
+Release 1.2.1 is commit 04c7e59. It has release 1.2's layouts, byte for
+byte, with the change kept in the ECO form of the requirements. The tree
+holds release 1.1 as frozen, and the change lives in ``eco/`` with its own
+sign-off configuration. Run r24, one uninterrupted ``make signoff`` from a
+clean clone beside the locked limits, built the lane and release 1.1's top
+from the tree, proved both by release 1.1's checksums, applied the change,
+found the changed top's checksums equal to release 1.2's and gave SIGNOFF
+PASS for the lane, for release 1.1's top and for the change. Every own
+check passed. Release 1.2 (commit d9be2de, run r23) added
 ``STATUS.ALIGN_ERR`` and the metal revision in ``ID``, on 40 of the top's
 spare cells, and left every cell, its place and the fill as release 1.1 has
 them. The section "Metal-only change of release 1.2" describes it. The
@@ -23,8 +25,8 @@ released top is the change, and its hand-off views are those that ``make
 eco-views`` writes into ``build/adccal_eco/``.
 
 Each figure below names its run. Figures of r23 come from its final
-layouts, views and reports. The lane of r23 is release 1.1's, so its figures
-equal r20's.
+layouts, views and reports, and r24 gave the same layouts and figures. The
+lane of r23 and r24 is release 1.1's, so its figures equal r20's.
 Figures that name r20 (release 1.1, commit 181a80c) or r15 (release 1.0,
 commit 2cf4387) were not taken again. Most describe what the later releases
 did not change, such as the ports, resets and scan chains, and the others
@@ -1104,7 +1106,7 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
      - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
 
-Run r23 leaves these margins thin and these items open:
+Runs r23 and r24 leave these margins thin and these items open:
 
 * Hold at FF is +3.1 ps at the top and in flat timing, and hold at SS
   +5.1 ps at the top, short of the flow's 10 ps hold margin though above

@@ -371,3 +371,33 @@ beside this table.
      - 0
      - 0
      - 3198.0 um2 of cells, 24,748 cells, 40 spares used, die 47,922.2 um2
+   * - r24
+     - 04c7e59 (one uninterrupted make signoff, release 1.2.1)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks with ``lock``), built from the tree with release 1.1's sums
+     - +13.6
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 3224.0 um2 of cells, 17,282 cells, 66.0%, die 5,173.2 um2
+   * - r24
+     - 04c7e59 (one uninterrupted make signoff, release 1.2.1)
+     - adccal (release 1.1)
+     - sign-off (SIGNOFF PASS, 30 checks), built from the tree with release 1.1's sums
+     - +32.2
+     - 0.0
+     - +3.3 (+5.2 at SS, +10.0 at TT)
+     - 0
+     - 0
+     - 3198.0 um2 of cells, 24,748 cells, die 47,922.2 um2
+   * - r24
+     - 04c7e59 (one uninterrupted make signoff, release 1.2.1)
+     - adccal (the change, ``signoff/adccal_eco.toml``)
+     - sign-off (SIGNOFF PASS, 30 checks with ``frozen`` and the change's goals), release 1.2's sums
+     - +32.2
+     - 0.0
+     - +3.1 (+5.1 at SS, +10.1 at TT)
+     - 0
+     - 0
+     - 3198.0 um2 of cells, 24,748 cells, 40 spares used, die 47,922.2 um2
