@@ -200,4 +200,8 @@ was run for the scan coverage that the four flag flops give up. The record
 check had nothing to compare, because ``--record`` wrote this run's figures
 to ``runs/signoff.csv``; the change's row there is new. The hand-off views
 of release 1.1's top were not written, since the released top is the
-change.
+change. ``scripts/build_release.sh``, which builds releases 1.0, 1.1 and
+1.2 from their commits in worktrees, was run on 2cf4387, 181a80c and d9be2de
+only as far as the lane's synthesis (the same netlist sum,
+``bcf56dfdf01d9f1092eb9bc421d78eba``, from each), not to their final
+layouts.
