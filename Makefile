@@ -12,8 +12,8 @@ export PYTHON_EXE ?= $(shell command -v python3)
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-# The layout stages and views always run at 12 threads, whatever THREADS says, because release 1.1's checksums
-# were taken there and the base must repeat them
+# The layout stages and views always run at 12 threads, whatever THREADS says, so that a run repeats the
+# release's checksums
 FLOW_THREADS := 12
 OPENROAD_FLOW := openroad -exit -no_init -threads $(FLOW_THREADS)
 json_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
@@ -145,66 +145,8 @@ build/$(TOP)/5_eco.odb: build/$(LANE)/$(LANE).clocks.tcl
 build/$(TOP)/6_final.odb: build/$(LANE)/6_final.gds
 build/$(TOP)/2_floorplan.odb: build/$(LANE)/$(LANE).lef
 
-# Proof of the base: release 1.1 as the tree builds it
-# The lane's and the top's stages and the lane's views are summed on every make base, and the proof is written
-# only where all 33 sums equal release 1.1's list, which stops the change on any difference. The proof's file
-# changes only when the sums do, so that a proved base does not make the change out of date.
-BASE_SUMS := runs/r20_release_1_1.checksums.txt
-BASE_PROOF := build/base.proof
-.PHONY: base FORCE
-base: $(BASE_PROOF)
-$(BASE_PROOF): build/$(TOP)/6_final.odb build/$(TOP)/6_final.v $(LANE_VIEWS) FORCE
-	@echo "== base: sums of release 1.1's stages and lane views"
-	@LANE_VIEWS=1 scripts/stage_checksums.sh build/base.sums > build/base_checksums.log \
-	  || { tail -5 build/base_checksums.log; rm -f $@; exit 1; }
-	@if diff <(grep -v '^#' $(BASE_SUMS)) build/base.sums; then \
-	  cmp -s build/base.sums $@ || cp build/base.sums $@; \
-	  echo "base: all $$(wc -l < $@) sums equal release 1.1's ($(BASE_SUMS))"; \
-	else \
-	  rm -f $@; echo "base: FAIL, the tree's release 1.1 differs from $(BASE_SUMS)"; exit 1; \
-	fi
-
-
-# The change of release 1.2: STATUS.ALIGN_ERR and the new ID, made in the metal layers through the spares
-# Its sources are a copy of rtl/ and tb/ with eco/rtl.patch and eco/tb.patch applied, and its layout is the spare
-# map eco/adccal.spares applied by eco/patch.tcl to the proved base's final top. Everything it writes lies in
-# build/eco (sources) and build/adccal_eco (synthesis, layout and hand-off views), never in the base's folders.
-ECO_SRC := build/eco
-ECO := build/$(TOP)_eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_VIEWS := $(call view_files,$(TOP),$(ECO))
-.PHONY: eco eco-copy eco-synth eco-final eco-views
-eco: eco-final eco-views
-eco-copy: $(ECO_SRC)/design.json
-eco-synth: $(ECO)/1_synth.v
-eco-final: $(ECO)/6_final.odb
-eco-views: $(ECO_VIEWS)
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(TOP_RTL) $(wildcard tb/*) scripts/eco_copy.sh
-	@echo "== eco: patched copy of rtl/ and tb/"
-	@scripts/eco_copy.sh $(ECO_SRC)
-
-$(ECO)/1_synth.v: $(ECO_SRC)/design.json flow/synth.tcl flow/$(TOP).cfg.tcl
-	@mkdir -p $(ECO)/logs
-	@echo "== $(TOP) change: synthesis of $(ECO_SRC)/rtl"
-	@LEVEL=$(TOP) BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SRC)/rtl /usr/bin/time -f "1_synth: %e s" -o $(ECO)/logs/1_synth.time \
-	  yosys -q -l $(ECO)/logs/1_synth.log -c flow/synth.tcl
-	@cat $(ECO)/logs/1_synth.time
-
-$(ECO)/6_final.odb: $(BASE_PROOF) $(ECO)/1_synth.v eco/patch.tcl eco/$(TOP).spares flow/final_outputs.tcl $(COMMON) \
-  flow/$(TOP).cfg.tcl constraints/$(TOP).func.sdc scripts/route_diff.py
-	@mkdir -p $(ECO)/logs
-	@echo "== $(TOP) change: 6_patch on build/$(TOP)/6_final.odb"
-	@LEVEL=$(TOP) BUILD_DIR=$(ECO) PATCH_BASE=build/$(TOP)/6_final.odb /usr/bin/time -f "6_patch: %e s" \
-	  -o $(ECO)/logs/6_patch.time $(OPENROAD_FLOW) eco/patch.tcl > $(ECO)/logs/6_patch.log 2>&1 \
-	  || (tail -20 $(ECO)/logs/6_patch.log; exit 1)
-	@grep "^patch:" $(ECO)/logs/6_patch.log
-	@cat $(ECO)/logs/6_patch.time
-$(eval $(call views_rule,$(TOP),$(ECO),$(LANE_VIEWS)))
-
 # Gray-bus report and lane latency simulation, from the final databases and netlists
-# They judge the top that OWN_TOP names (below): the change unless OWN_TOP=base. REPORT_RUN names the run that
-# built the databases in the reports.
+# REPORT_RUN names the run that built the databases in the reports.
 REPORT_RUN ?= an unnamed build
 LATENCY_VIEWS ?= rtl lane-netlist netlists
 .PHONY: gray-report latency-sim
@@ -228,18 +170,16 @@ latency-sim:
 	for view in "$${failed[@]}"; do echo "latency-sim: failed: $$view"; done; \
 	[ $${#failed[@]} -eq 0 ]
 
-# The committed feed points must match the M7 straps of release 1.1's final top and of the change's
+# The committed feed points must match the M7 straps of the final top
 .PHONY: feed-points-check
-feed-points-check: build/$(TOP)/6_final.odb $(ECO)/6_final.odb
+feed-points-check: build/$(TOP)/6_final.odb
 	@echo "== feed-points-check"
-	@for odb in $^; do \
-	  folder=$$(dirname $$odb); \
-	  ODB=$$odb OUT=$$folder/feeds.toml $(OPENROAD) scripts/feed_points.tcl > $$folder/logs/feed_points.log 2>&1 \
-	    || { tail -5 $$folder/logs/feed_points.log; exit 1; }; \
-	  diff -q signoff/$(TOP).feeds.toml $$folder/feeds.toml > /dev/null \
-	    || { echo "feed-points-check: FAIL, signoff/$(TOP).feeds.toml differs from the straps of $$odb (make feed-points)"; exit 1; }; \
-	  echo "feed-points-check: signoff/$(TOP).feeds.toml matches $$odb"; \
-	done
+	@odb=build/$(TOP)/6_final.odb; \
+	ODB=$$odb OUT=build/$(TOP)/feeds.toml $(OPENROAD) scripts/feed_points.tcl > build/$(TOP)/logs/feed_points.log 2>&1 \
+	  || { tail -5 build/$(TOP)/logs/feed_points.log; exit 1; }; \
+	diff -q signoff/$(TOP).feeds.toml build/$(TOP)/feeds.toml > /dev/null \
+	  || { echo "feed-points-check: FAIL, signoff/$(TOP).feeds.toml differs from the straps of $$odb (make feed-points)"; exit 1; }; \
+	echo "feed-points-check: signoff/$(TOP).feeds.toml matches $$odb"
 
 .PHONY: feed-points
 feed-points: build/$(TOP)/6_final.odb
@@ -278,7 +218,7 @@ BENCH_PERIOD := $(call json_list,design.json,[str(d["clocks"][0]["period_ns"])])
 $(BENCH)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) design.json
 	@mkdir -p $(BENCH)
 	@echo "== bench: Verilator build of $(BENCH_TOP)"
-	@verilator --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) -Wno-fatal --timescale 1ns/1ps \
+	@verilator --binary --timing -j $(THREADS) --output-groups $(THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module $(BENCH_TOP) -Wno-fatal --timescale 1ns/1ps \
 	  -Mdir $(BENCH)/obj $(BENCH_SOURCES) > $(BENCH)/build.log 2>&1 || (tail -20 $(BENCH)/build.log; exit 1)
 
 bench: $(BENCH)/obj/V$(BENCH_TOP)
@@ -296,17 +236,13 @@ bench: $(BENCH)/obj/V$(BENCH_TOP)
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Everything that CI runs
-# Each step runs even after an earlier one failed, so that one run shows every fault. The top's mutants and
-# coverage run on the change's patched copy, the released RTL; release 1.1's top gets its bench and fault copy
-# here and its mutants and coverage in make signoff, to keep CI near 20 minutes.
+# Each step runs even after an earlier one failed, so that one run shows every fault.
 ci:
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== ci: $$*"; "$$@" || { echo "ci: failed: $$*"; failed+=("$$*"); }; }; \
 	step signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage; \
-	step signoff run signoff/$(TOP).toml --only lock,design,bench,faults; \
-	step $(MAKE) --no-print-directory eco-copy; \
-	step signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage; \
+	step signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults; \
 	step $(PYTHON) -m pytest -q tests; \
 	step $(MAKE) --no-print-directory ci-flow; \
 	step signoff run signoff/$(LANE).toml --early build/$(LANE)/4_place_gp.odb; \
@@ -321,24 +257,10 @@ ci:
 # Own checks: what the sign-off command does not measure
 # OWN_STAGE=final judges the final databases, netlists and SPEF, and fails where they are missing.
 # OWN_STAGE=place runs on the placed databases, with netlists and SPEF estimated from placement and ideal clocks in the flat view.
-# OWN_TOP=eco (the default) judges the released top, which is the change, with the change's RTL and spare map;
-# OWN_TOP=base judges release 1.1's top with the tree's RTL, in a folder of its own. A placed top is always
-# release 1.1's, since the change moves no cell.
 OWN_STAGE ?= final
-OWN_TOP ?= eco
-ifeq ($(OWN_TOP),base)
-OWN := build/own-checks-base
+OWN := build/own-checks
 OWN_TOP_DIR := build/$(TOP)
 OWN_RTL_DIR := rtl
-OWN_TOP_PATCH ?=
-else ifeq ($(OWN_TOP),eco)
-OWN := build/own-checks
-OWN_TOP_DIR := $(ECO)
-OWN_RTL_DIR := $(ECO_SRC)/rtl
-OWN_TOP_PATCH ?= eco/$(TOP).spares
-else
-$(error OWN_TOP is eco or base, not $(OWN_TOP))
-endif
 ifeq ($(OWN_STAGE),place)
 OWN_LANE_ODB ?= build/$(LANE)/4_place.odb
 OWN_TOP_ODB ?= build/$(TOP)/4_place.odb
@@ -366,6 +288,7 @@ OWN_TOP_CHAINS ?= $(OWN_TOP_DIR)/scan_chains.txt
 endif
 # The spare check reads the spare maps named here; a level without one must have every spare unused
 OWN_LANE_PATCH ?=
+OWN_TOP_PATCH ?=
 OWN_CHECKS := slvt_share utilization spare_check clock_report gray_report flat_timing latency_sim scan_shift_sim reset_xsim
 # The hand-off constraints have a bad-input test of their own
 OWN_TESTS := $(OWN_CHECKS) handoff_sdc
@@ -421,41 +344,39 @@ own-checks-test:
 	echo "own-checks-test: $$passed passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]
 
-# Checksums of every stage's netlist and database, to compare two runs of one commit
-# Release 1.1's 33 sums as make base takes them, and the change's synthesis, databases and netlist, which must
-# equal release 1.2's (run r23) since the change is the same spare map on the same base.
-ECO_SUMS := runs/r23_release_1_2.checksums.txt
-.PHONY: checksums
-checksums:
-	@LANE_VIEWS=1 LEVELS="$(LANE) $(TOP) $(TOP)_eco" scripts/stage_checksums.sh build/checksums.txt
-	@if diff <(grep -v '^#' $(BASE_SUMS); grep -v '^#' $(ECO_SUMS)) build/checksums.txt; then \
-	  echo "checksums: all $$(wc -l < build/checksums.txt) sums equal $(BASE_SUMS) and $(ECO_SUMS)"; \
+# Checksums of every stage's netlist and database and of the lane's views, to compare two runs of one commit
+# make sums writes them; make checksums compares them with a release's committed list.
+RELEASE_SUMS ?= runs/r25_release_1_3.checksums.txt
+.PHONY: sums checksums
+sums:
+	@LANE_VIEWS=1 scripts/stage_checksums.sh build/checksums.txt
+	@echo "sums: $$(wc -l < build/checksums.txt) sums in build/checksums.txt"
+
+checksums: sums
+	@if diff <(grep -v '^#' $(RELEASE_SUMS)) build/checksums.txt; then \
+	  echo "checksums: all $$(wc -l < build/checksums.txt) sums equal $(RELEASE_SUMS)"; \
 	else \
-	  echo "checksums: FAIL, the sums above differ from $(BASE_SUMS) and $(ECO_SUMS)"; exit 1; \
+	  echo "checksums: FAIL, the sums above differ from $(RELEASE_SUMS)"; exit 1; \
 	fi
 
 # Full sign-off run
-# Both levels of release 1.1 are built from the tree and proved against release 1.1's sums, the change is made
-# on that top, and the sign-off command runs on the lane, release 1.1's top and the change. The own checks judge
-# the released layouts (the lane and the change) and release 1.1's top. It takes hours, so it stays out of CI;
-# each step runs even after an earlier one failed.
+# Both levels are built from the tree with their hand-off views, and the sign-off command runs on each. The own
+# checks judge the final layouts. It takes hours, so it stays out of CI; each step runs even after an earlier
+# one failed. The sums are written for the run record.
 .PHONY: signoff
 signoff:
-	@rm -rf build/$(LANE) build/$(TOP) $(ECO) $(ECO_SRC) build/base.proof build/signoff build/own-checks build/own-checks-base
+	@rm -rf build/$(LANE) build/$(TOP) build/signoff build/own-checks build/reports build/checksums.txt
 	@failed=(); \
 	steps=0; \
 	step() { steps=$$((steps + 1)); echo "== signoff: $$*"; "$$@" || { echo "signoff: failed: $$*"; failed+=("$$*"); }; }; \
-	step $(MAKE) --no-print-directory base; \
-	step $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
+	step $(MAKE) --no-print-directory views; \
 	step $(MAKE) --no-print-directory feed-points-check THREADS=$(THREADS); \
 	step signoff run signoff/$(LANE).toml --record -j $(THREADS); \
 	step signoff run signoff/$(TOP).toml --record -j $(THREADS); \
-	step signoff run signoff/$(TOP)_eco.toml --record -j $(THREADS); \
 	step $(MAKE) --no-print-directory own-checks THREADS=$(THREADS); \
-	step $(MAKE) --no-print-directory own-checks OWN_TOP=base THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory own-checks-test THREADS=$(THREADS); \
 	step $(MAKE) --no-print-directory gray-report latency-sim THREADS=$(THREADS) REPORT_RUN="make signoff at $$(git rev-parse --short HEAD)"; \
-	step $(MAKE) --no-print-directory checksums; \
+	step $(MAKE) --no-print-directory sums; \
 	for item in "$${failed[@]}"; do echo "signoff: failed step: $$item"; done; \
 	echo "signoff: $$((steps - $${#failed[@]})) passed, $${#failed[@]} failed"; \
 	[ $${#failed[@]} -eq 0 ]

@@ -606,15 +606,15 @@ below. Release 1.2.1 answers them, and N9 above is closed by it.
        testbench notes did not render. Rendering every document showed two
        more such tables in the specification.
      - low
-     - Tables realigned. ``tests/test_docs.py`` renders every document, and
-       the testbench notes as the change patches them, and fails on any
-       docutils warning.
+     - Tables realigned. ``tests/test_docs.py`` renders every document and
+       fails on any docutils warning.
      - ``tests/test_docs.py`` in CI
    * - N18
      - CI did not run the change's sources through sign-off.
      - medium
-     - CI makes the patched copy and runs ``lock``, ``design``, ``bench``,
-       ``mutants`` and ``coverage`` on ``signoff/adccal_eco.toml`` as well.
+     - Closed by release 1.3, whose RTL and testbench carry the change. CI
+       runs ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` on
+       the top's configuration.
      - ``make ci``
    * - N19
      - Hold at the top is thin: +3.1 ps at FF and +5.1 ps at SS, on SRAM
@@ -623,3 +623,49 @@ below. Release 1.2.1 answers them, and N9 above is closed by it.
      - Listed in the README with its path. Sign-off passes, and the margin
        stays as release 1.1 built it.
      - sign-off ``slack``, run r24
+
+Faults found after release 1.2.1
+--------------------------------
+
+Three faults of the lane partition were found at its ports after release
+1.2.1. Release 1.3 mends them in a new layout of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N20
+     - A pull-in of 3 cycles or more starts the new frame within two cycles
+       of slot 6's last pair. The new frame's first pick overwrites bank 0
+       of ``lane_feed`` before slot 6's word takes it, so the word carries
+       slot 6's residue with the bins and signs of the new frame's sample 0.
+       If that tick copies the lane's first trims, the word is also fed from
+       a frame read without trims.
+     - high
+     - ``lane_feed`` takes the slot's bins, signs and valid flag from its
+       bank two cycles after the slot's last pair, before the next frame's
+       first pick can land there.
+     - lane probe in the ``rejoin`` run
+   * - N21
+     - After a pull-in the new frame's first entry is corrected with ``p0``
+       and ``p1`` of the last entry that the lane presented, not of the
+       entry just before it. A pull-in of one cycle, which the drift makes
+       about once per core cycle, changes positions 2 and 3; a longer one
+       changes every position.
+     - high
+     - Each buffer entry carries decisions 0 and 1 of the entry written
+       before it, and the corrector takes them from the entry it reads.
+     - lane probe in the ``rejoin`` run
+   * - N22
+     - The assertion in ``lane_trim`` fails when ``trim_wen`` and
+       ``trim_apply`` come in the same cycle, a meeting that the interface
+       defines.
+     - low
+     - The assertion flags only a write while an earlier apply waits for its
+       copy.
+     - lane probe in the ``rejoin`` run

@@ -111,7 +111,7 @@ PCLK domain and answers without wait states.
 =========  =================  =======  ==============  ==============================================
 address    name               access   reset           fields
 =========  =================  =======  ==============  ==============================================
-``0x000``  ``ID``             RO       ``0xADCA0011``  block identifier, see below
+``0x000``  ``ID``             RO       ``0xADCA0002``  block identifier, see below
 ``0x004``  ``CTRL``           RW       ``0x00000017``  ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
                                                        ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
                                                        ``[8]`` RELOAD (write 1, reads 0)
@@ -141,22 +141,20 @@ Reads of any other address return 0 with ``apb_pslverr`` high, and writes to
 them are ignored with ``apb_pslverr`` high. Writes to RO registers are ignored
 without an error. Counters are cleared only by ``rst_core_n``.
 
-``ID`` holds these fields. Releases 1.0 and 1.1 both read ``0xADCA0001``,
+``ID`` holds these fields. Releases 1.0 and 1.1 read ``0xADCA0001``,
 because release 1.1 changed the layout and not the function. Releases 1.2
-and 1.2.1 read ``0xADCA0011`` and have ``STATUS.ALIGN_ERR``. Their change is
-kept as a patch of release 1.1's RTL (``eco/rtl.patch``), so the RTL in
-``rtl/`` reads ``0xADCA0001`` and 0 in ``STATUS[15:12]``, as release 1.1's
-layout does. The integration notes describe the change in the section
-"Metal-only change of release 1.2".
+and 1.2.1 read ``0xADCA0011``, and release 1.3 reads ``0xADCA0002``.
+``STATUS.ALIGN_ERR`` is there from release 1.2 on.
 
 =========  ==========  =====================================================
 bits       value       field
 =========  ==========  =====================================================
 ``31:16``  ``0xADCA``  block code
 ``15:8``   ``0x00``    reserved, reads 0
-``7:4``    1           metal revision: 0 up to release 1.1, raised by each
-                       change made in the metal layers alone
-``3:0``    1           base revision: raised by each change of the base
+``7:4``    0           metal revision: raised by each change made in the
+                       metal layers alone, and 0 again at each new base
+                       revision
+``3:0``    2           base revision: raised by each change of the base
                        layers that software can see
 =========  ==========  =====================================================
 

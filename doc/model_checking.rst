@@ -238,8 +238,8 @@ Reading the buffer (``lane_align``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. In the cycle in which ``reading`` is high and ``read_half`` is low, the
-   slot of ``read_entry`` is read for all 112 data bits. Positions 0 and 1
-   leave in that cycle, and positions 2 and 3 (56 bits) are registered at
+   slot of ``read_entry`` is read for all 120 data bits. Positions 0 and 1
+   leave in that cycle, and positions 2 and 3 (60 bits) are registered at
    its end and leave in the next cycle, in which the slot is not read.
 #. ``read_fail`` is evaluated only in the cycle with ``read_half`` low:
    ``visible_count - read_entry`` (4 bits) must be 1 to 6.

@@ -114,10 +114,12 @@ The corrected output and the residue are::
     y = min(max(floor((v + 2) / 4), 0), 16383)         14 bits, unsigned
     r = min(max(v - 32768, -32768), 32767)             16 bits, signed
 
-The previous-sample decisions ``p0`` and ``p1`` of every slice are cleared
-while the lane is not running and are updated by every sample that the lane
-reads. The first sample of each slice after the lane starts running therefore
-sees ``p0 = p1 = 0``.
+Each buffer entry carries decisions 0 and 1 of every position of the entry
+written before it, so ``p0`` and ``p1`` are those of the entry before the one
+read, whether or not the lane read that entry. After a pull-in, the first
+entry of the new frame therefore takes the bits of the entry just before it.
+The first sample of each slice after the lane starts running sees
+``p0 = p1 = 0``.
 
 Estimator feed
 --------------
@@ -306,8 +308,8 @@ Elastic buffer and alignment
 Buffer
 ~~~~~~
 
-``lane_ebuf`` writes one 113-bit entry (four samples and the marker) per lane
-cycle into an 8-entry ring, at the write pointer, one lane cycle after the
+``lane_ebuf`` writes one 121-bit entry (four samples, decisions 0 and 1 of
+the previous entry's four samples, and the marker) per lane cycle into an 8-entry ring, at the write pointer, one lane cycle after the
 capture register takes the sample from the pins. The 4-bit write pointer
 (index and wrap bit) crosses to CLK_CORE in Gray code through a two-flop
 synchronizer. No read pointer returns to LCLK, and there is no full check on

@@ -82,7 +82,7 @@ module adccal_lane #(
     wire [55:0]  captured_decisions;
     wire [55:0]  captured_dither;
     wire         captured_frame;
-    wire [903:0] entries;
+    wire [967:0] entries;
     wire [3:0]   write_gray;
 
     lane_rx rx (
@@ -126,6 +126,8 @@ module adccal_lane #(
     wire [13:0] even_dither;
     wire [13:0] odd_decisions;
     wire [13:0] odd_dither;
+    wire [1:0]  even_previous;
+    wire [1:0]  odd_previous;
 
     lane_align align (
         .clk            (clk_core),
@@ -148,7 +150,9 @@ module adccal_lane #(
         .even_decisions (even_decisions),
         .even_dither    (even_dither),
         .odd_decisions  (odd_decisions),
-        .odd_dither     (odd_dither)
+        .odd_dither     (odd_dither),
+        .even_previous  (even_previous),
+        .odd_previous   (odd_previous)
     );
 
     // Trims
@@ -189,6 +193,7 @@ module adccal_lane #(
         .half            (read_half),
         .decisions       (even_decisions),
         .dither          (even_dither),
+        .previous        (even_previous),
         .trim_enable     (trim_enable),
         .trims           (active_trims),
         .sample_bins     (even_bins),
@@ -208,6 +213,7 @@ module adccal_lane #(
         .half            (read_half),
         .decisions       (odd_decisions),
         .dither          (odd_dither),
+        .previous        (odd_previous),
         .trim_enable     (trim_enable),
         .trims           (active_trims),
         .sample_bins     (odd_bins),

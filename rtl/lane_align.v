@@ -4,7 +4,7 @@ module lane_align (
     input             clk,
     input             rst_n,
     input  [3:0]      write_gray,
-    input  [903:0]    entries,
+    input  [967:0]    entries,
     input             frame_tick,
     input             trims_loaded,
     input             trims_copy,
@@ -21,7 +21,9 @@ module lane_align (
     output [13:0]     even_decisions,
     output [13:0]     even_dither,
     output [13:0]     odd_decisions,
-    output [13:0]     odd_dither
+    output [13:0]     odd_dither,
+    output [1:0]      even_previous,
+    output [1:0]      odd_previous
 );
 
     localparam [1:0] SEARCH = 2'd0;
@@ -60,7 +62,7 @@ module lane_align (
         newest_marker = 1'b0;
         for (marker_slot = 0; marker_slot < 8; marker_slot = marker_slot + 1) begin
             if (newest_entry[2:0] == marker_slot[2:0])
-                newest_marker = entries[113*marker_slot+112];
+                newest_marker = entries[121*marker_slot+120];
         end
     end
 
@@ -174,30 +176,33 @@ module lane_align (
     assign sample_read = reading;
     assign sample_valid = reading && !read_fail && (trims_loaded || trims_copy);
 
-    // Read the entry whole in its first cycle
-    reg [111:0] read_word;
+    // Read the entry whole in its first cycle: decisions, dither bits and the
+    // previous entry's decisions 0 and 1, two bits a position
+    reg [119:0] read_word;
     integer     read_slot;
 
     always @* begin
-        read_word = 112'd0;
+        read_word = 120'd0;
         for (read_slot = 0; read_slot < 8; read_slot = read_slot + 1) begin
             if (read_entry[2:0] == read_slot[2:0])
-                read_word = entries[113*read_slot +: 112];
+                read_word = entries[121*read_slot +: 120];
         end
     end
 
     // Hold positions 2 and 3 for the second cycle, so that the slot is no
     // longer read once the first pair has left it
-    reg [55:0] second_pair;
+    reg [59:0] second_pair;
 
     always @(posedge clk) begin
         if (!read_half)
-            second_pair <= {read_word[111:84], read_word[55:28]};
+            second_pair <= {read_word[119:116], read_word[111:84], read_word[55:28]};
     end
 
     assign even_decisions = read_half ? second_pair[13:0] : read_word[13:0];
     assign odd_decisions = read_half ? second_pair[27:14] : read_word[27:14];
     assign even_dither = read_half ? second_pair[41:28] : read_word[69:56];
     assign odd_dither = read_half ? second_pair[55:42] : read_word[83:70];
+    assign even_previous = read_half ? second_pair[57:56] : read_word[113:112];
+    assign odd_previous = read_half ? second_pair[59:58] : read_word[115:114];
 
 endmodule

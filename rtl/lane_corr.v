@@ -11,6 +11,7 @@ module lane_corr #(
     input                         half,
     input      [13:0]             decisions,
     input      [13:0]             dither,
+    input      [1:0]              previous,
     input                         trim_enable,
     input      [NUM_BINS*448-1:0] trims,
     output reg [27:0]             sample_bins,
@@ -41,17 +42,19 @@ module lane_corr #(
     integer half_index;
     integer bin_index;
 
-    // Keep decisions 0 and 1 of the last sample of each of this
-    // instance's two slices
-    reg [3:0] history;
+    // Note which of this instance's two slices has read a sample since the
+    // lane started running. The first sample of each takes 0 for the
+    // previous sample's decisions, the others take the bits that came with
+    // their entry.
+    reg [1:0] started;
 
     always @(posedge clk) begin
         if (!rst_n || !running)
-            history <= 4'd0;
+            started <= 2'b00;
         else if (sample_read && half)
-            history[3:2] <= decisions[1:0];
+            started[1] <= 1'b1;
         else if (sample_read)
-            history[1:0] <= decisions[1:0];
+            started[0] <= 1'b1;
     end
 
     // Register the sample read from the buffer
@@ -63,7 +66,7 @@ module lane_corr #(
     always @(posedge clk) begin
         stage1_decisions <= decisions;
         stage1_dither <= dither;
-        stage1_previous <= half ? history[3:2] : history[1:0];
+        stage1_previous <= (half ? started[1] : started[0]) ? previous : 2'b00;
         stage1_half <= half;
     end
 

@@ -7,7 +7,7 @@ module lane_ebuf (
     input  [55:0]    decisions,
     input  [55:0]    dither,
     input            frame,
-    output [903:0]   entries,
+    output [967:0]   entries,
     output reg [3:0] write_gray
 );
 
@@ -26,15 +26,27 @@ module lane_ebuf (
         end
     end
 
+    // Keep decisions 0 and 1 of every position for the next entry, which
+    // carries them as its previous-sample bits, so that they reach the core
+    // side with the entry whether or not the lane read this one
+    reg [7:0] previous_bits;
+
+    always @(posedge lclk) begin
+        if (!rst_n)
+            previous_bits <= 8'd0;
+        else
+            previous_bits <= {decisions[43:42], decisions[29:28], decisions[15:14], decisions[1:0]};
+    end
+
     // Store one entry per lane cycle, marker in the top bit
-    wire [112:0] entry_data = {frame, dither, decisions};
+    wire [120:0] entry_data = {frame, previous_bits, dither, decisions};
 
     genvar entry;
 
     generate
         for (entry = 0; entry < 8; entry = entry + 1) begin : slots
             wire          slot_clk;
-            reg  [112:0]  slot_data;
+            reg  [120:0]  slot_data;
 
             clk_gate slot_gate (
                 .clk       (lclk),
@@ -47,7 +59,7 @@ module lane_ebuf (
                 slot_data <= entry_data;
             end
 
-            assign entries[113*entry +: 113] = slot_data;
+            assign entries[121*entry +: 121] = slot_data;
         end
     endgenerate
 

@@ -79,20 +79,42 @@ module lane_feed (
             hold_residue <= picked_residue;
     end
 
+    // Take the slot's bins, signs and valid flag from its bank two cycles
+    // after its last pair, the first cycle in which a pick in that pair has
+    // landed. The next frame's first pick, which a pull-in can bring right
+    // after this pair, lands in bank 0 one cycle later.
+    reg [27:0] end_bins;
+    reg [13:0] end_signs;
+    reg        end_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            end_valid <= 1'b0;
+        else if (end_stage[1])
+            end_valid <= hold_valid[odd_stage[1]];
+    end
+
+    always @(posedge clk) begin
+        if (end_stage[1]) begin
+            end_bins <= hold_bins[odd_stage[1]];
+            end_signs <= hold_signs[odd_stage[1]];
+        end
+    end
+
     // Present the feed word with the last pair of the slot
     always @(posedge clk) begin
         if (!rst_n)
             feed_valid <= 1'b0;
         else
-            feed_valid <= end_stage[3] && hold_valid[odd_stage[3]];
+            feed_valid <= end_stage[3] && end_valid;
     end
 
     always @(posedge clk) begin
         if (end_stage[3]) begin
             feed_slice <= slice_stage[3];
             feed_residue <= pick_stage[3] ? picked_residue : hold_residue;
-            feed_bins <= hold_bins[odd_stage[3]];
-            feed_signs <= hold_signs[odd_stage[3]];
+            feed_bins <= end_bins;
+            feed_signs <= end_signs;
         end
     end
 

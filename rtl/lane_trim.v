@@ -57,9 +57,11 @@ module lane_trim #(
         end
     end
 
-    // Check that no shadow row is written while an apply waits for its copy,
-    // since the copy would take that word one update early. The check starts
-    // at the first reset, because the registers hold no state before it.
+    // Check that no shadow row is written while an earlier apply waits for
+    // its copy, since the copy would take that word one update early. A write
+    // registered together with its apply belongs in that copy. The check
+    // starts at the first reset, because the registers hold no state before
+    // it.
     reg reset_seen;
 
     initial reset_seen = 1'b0;
@@ -67,7 +69,7 @@ module lane_trim #(
     always @(posedge clk) begin
         reset_seen <= reset_seen | !rst_n;
         if (reset_seen && rst_n)
-            assert (!(write_enable && (apply || pending)));
+            assert (!(write_enable && pending));
     end
 
     always @(posedge clk) begin

@@ -3,10 +3,10 @@
 source "$(dirname "$0")/test_common.sh"
 
 # The cases damage final layouts, whose spare and chain lists lie beside them: by default the lane and the
-# change's top, with the change's spare map
+# top, with no spare in use
 lane_odb=${LANE_ODB:-build/adccal_lane/6_final.odb}
-top_odb=${TOP_ODB:-build/adccal_eco/6_final.odb}
-top_spares=${TOP_PATCH-eco/adccal.spares}
+top_odb=${TOP_ODB:-build/adccal/6_final.odb}
+top_spares=${TOP_PATCH:-}
 for odb in "$lane_odb" "$top_odb"; do
   for file in "$odb" "$(dirname "$odb")/spares.txt" "$(dirname "$odb")/scan_chains.txt"; do
     [ -f "$file" ] || give_up "no $file"

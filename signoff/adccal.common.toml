@@ -1,5 +1,5 @@
-# Top level sign-off settings shared by release 1.1's top (adccal.toml) and the metal-only change (adccal_eco.toml)
-# Modes, macros, power, port budgets, crossings, scan and allowances, which the change leaves as they are.
+# Top level sign-off settings, included by adccal.toml: modes, macros, power, port budgets, crossings, scan and
+# allowances
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Top level sign-off: release 1.1's top as the tree builds it
+# Top level sign-off
 
 include = ["signoff/adccal.limits.toml", "signoff/adccal.feeds.toml", "signoff/adccal.common.toml"]
 design = "design.json"

@@ -8,6 +8,7 @@ module adccal_tb;
     localparam int  MAX_REPORTS = 20;
     localparam int  MOVE_GAP = 1;
     localparam int  APB_TIMEOUT = 3000;
+    localparam longint PCLK_PERIOD_FS = 10000000;
     localparam int  MATCH_TOLERANCE = 600;
     localparam real LATENCY_LIMIT = 24.0;
 
@@ -43,7 +44,7 @@ module adccal_tb;
     localparam logic [11:0] ADDR_WIN_CNT = 12'h020;
     localparam logic [11:0] ADDR_IMAGE = 12'h400;
 
-    localparam logic [31:0] ID_VALUE = 32'hADCA0001;
+    localparam logic [31:0] ID_VALUE = 32'hADCA0002;
     localparam logic [31:0] CTRL_RESET = 32'h00000017;
     localparam logic [31:0] WIN_LEN_RESET = 32'h00020000;
 
@@ -124,6 +125,7 @@ module adccal_tb;
     longint      lane_edges [4];
     longint      lane_presented [4];
     longint      lane_captured [4];
+    longint      lane_present_fs [4];
     int          lane_skew [4];
     int          mode_before;
     int          mode_after;
@@ -141,6 +143,7 @@ module adccal_tb;
     // Output checker
     longint      core_cycle;
     realtime     core_edge_time;
+    longint      core_edge_fs;
     bit          locked;
     bit          last_valid;
     int          gap_cycles;
@@ -174,7 +177,11 @@ module adccal_tb;
     longint      resume_cycle;
     longint      marker_fault_frame;
     longint      marker_steady_frame;
+    logic [3:0]  steady_lanes;
+    longint      steady_previous_frame;
+    logic [3:0]  steady_previous_lanes;
     int          align_err_expected;
+    logic [3:0]  align_flags_expected;
     int          buffer_count;
     logic [111:0] buffer_dout [32];
     longint      buffer_word [32];
@@ -301,6 +308,7 @@ module adccal_tb;
     always @(posedge clk_core) begin
         core_cycle = core_cycle + 1;
         core_edge_time = $realtime;
+        core_edge_fs = now_fs();
     end
 
     // Output sampling, half a cycle after the presenting edge
@@ -336,6 +344,14 @@ module adccal_tb;
 
     function automatic void phase(string text);
         $display("%0.3f ns: %s", $realtime, text);
+    endfunction
+
+    // Inside a larger expression $realtime comes rounded to whole nanoseconds in Verilator 5.046, so take it into
+    // a variable first
+    function automatic longint now_fs();
+        realtime now;
+        now = $realtime;
+        return longint'(now * 1.0e6);
     endfunction
 
     function automatic int unsigned random32();
@@ -585,13 +601,16 @@ module adccal_tb;
         return marker;
     endfunction
 
-    // Lane 0's marker of frame G+1 one entry early, with no tick move, so the order check acts at regular ticks
+    // The marker of frame G+1 one entry early on the steady lanes, with no tick move, so the order check acts at
+    // regular ticks
     function automatic bit marker_steady_fault(int n, longint q, bit marker);
         longint g;
         g = marker_steady_frame;
-        if (n == 0 && q == 16 * g + 15)
+        if (!steady_lanes[n])
+            return marker;
+        if (q == 16 * g + 15)
             return 1'b1;
-        if (n == 0 && q == 16 * g + 16)
+        if (q == 16 * g + 16)
             return 1'b0;
         return marker;
     endfunction
@@ -613,6 +632,7 @@ module adccal_tb;
         if (marker_steady_frame > 0)
             adc_frame[n] = marker_steady_fault(n, q, adc_frame[n]);
         lane_presented[n] = q;
+        lane_present_fs[n] = now_fs();
     endfunction
 
     // Move a lane's next edge toward its phase target, by at most half a core cycle per edge, and in the
@@ -872,13 +892,16 @@ module adccal_tb;
         return best;
     endfunction
 
-    // Lane 0 reads the frame after an early marker one entry early, and the frame after it with a stale history
+    // A lane reads the frame after an early marker one entry early, and the frame after it with a stale history.
+    // The steady fault before the last one still counts, because its frames may not have been checked yet.
     function automatic bit lane_skipped(longint w, int n);
-        if (n != 0)
-            return 1'b0;
-        if (marker_fault_frame > 0 && w / 32 >= marker_fault_frame + 1 && w / 32 <= marker_fault_frame + 2)
+        if (n == 0 && marker_fault_frame > 0 && w / 32 >= marker_fault_frame + 1 && w / 32 <= marker_fault_frame + 2)
             return 1'b1;
-        return marker_steady_frame > 0 && w / 32 >= marker_steady_frame + 1 && w / 32 <= marker_steady_frame + 2;
+        if (steady_lanes[n] && marker_steady_frame > 0 && w / 32 >= marker_steady_frame + 1
+            && w / 32 <= marker_steady_frame + 2)
+            return 1'b1;
+        return steady_previous_lanes[n] && steady_previous_frame > 0 && w / 32 >= steady_previous_frame + 1
+            && w / 32 <= steady_previous_frame + 2;
     endfunction
 
     // Fields of lane n in word i that match neither trim set g nor zero trims; only loose words may take zero trims
@@ -1047,27 +1070,15 @@ module adccal_tb;
             flush_frame();
     endfunction
 
-    // Set the history for a frame start after a gap
-    function automatic void resume_at(longint w, int shortened_pairs);
+    // Set the history for a frame start after a gap: every position takes the entry before the frame's first,
+    // whether the lane read that entry or a pull-in left it unread
+    function automatic void resume_at(longint w);
         longint q;
-        longint last_even;
-        longint last_odd;
         q = w / 2;
         /* verilator unroll_disable */
         for (int n = 0; n < 4; n++)
             for (int p = 0; p < 4; p++)
                 history[n][p] = q - 1;
-        if (shortened_pairs > 0) begin
-            last_even = q - 16 + (shortened_pairs - 1) / 2;
-            last_odd = q - 16 + (shortened_pairs - 2) / 2;
-            /* verilator unroll_disable */
-            for (int n = 0; n < 4; n++) begin
-                history[n][0] = last_even;
-                history[n][1] = last_even;
-                history[n][2] = last_odd;
-                history[n][3] = last_odd;
-            end
-        end
     endfunction
 
     function automatic void take_word(logic [111:0] got);
@@ -1093,7 +1104,7 @@ module adccal_tb;
                 return;
             end
             flush_frame();
-            resume_at(start, 0);
+            resume_at(start);
             if (gen_floor > gen_cur)
                 gen_cur = gen_floor;
             locked = 1'b1;
@@ -1123,7 +1134,7 @@ module adccal_tb;
                 samples_missed = samples_missed + 8 * (start - next_word);
                 flush_frame();
                 if (reset_gap) begin
-                    resume_at(start, 0);
+                    resume_at(start);
                     if (gen_floor > gen_cur)
                         gen_cur = gen_floor;
                     reset_gap = 1'b0;
@@ -1137,13 +1148,13 @@ module adccal_tb;
                     if (start / 32 != (next_word - 1) / 32 + 1 || delta <= 0 || delta >= 32) begin
                         fail($sformatf("%0d samples lost: output resumed at frame %0d after frame %0d word %0d with no re-placement",
                                        8 * (start - next_word), start / 32, next_word / 32, next_word % 32));
-                        resume_at(start, 0);
+                        resume_at(start);
                     end else begin
                         replacements_seen = replacements_seen + 1;
                         skip_expected = skip_expected + 8 * gap_cycles;
                         phase($sformatf("tick re-placed %0d cycles earlier: %0d cycles withheld, %0d samples skipped",
                                         delta, gap_cycles, 8 * (start - next_word)));
-                        resume_at(start, 32 - int'(delta));
+                        resume_at(start);
                     end
                 end
             end else begin
@@ -1646,6 +1657,8 @@ module adccal_tb;
             moves_hidden = 0;
             replacements_seen = 0;
             skip_expected = 0;
+            align_err_expected = 0;
+            align_flags_expected = 4'b0000;
         end
     endfunction
 
@@ -1734,6 +1747,407 @@ module adccal_tb;
         return real'(lane_drift_fs[0]) / real'(2 * core_half_fs);
     endfunction
 
+    // Lane probe
+    // One lane alone at its ports, on clocks of its own, for cases that the top reaches only now and then: pull-ins
+    // of one and three cycles, the first trims after a reset copied at an early tick, and a trim write in the
+    // cycle of its apply. Every dout and feed word of the probe is checked against the Corrector and Estimator feed
+    // rules of the specification. It runs before the top's phases, while the top's clocks are still off.
+
+    localparam int PROBE_RING = 256;
+    localparam int PROBE_READS = 64;
+
+    logic        probe_on = 1'b0;
+    logic        probe_clk = 1'b0;
+    logic        probe_lclk = 1'b0;
+    logic        probe_rst_n;
+    logic [55:0] probe_dec;
+    logic [55:0] probe_dith;
+    logic        probe_frame;
+    logic        probe_tick;
+    logic        probe_trim_wen;
+    logic [5:0]  probe_trim_addr;
+    logic [31:0] probe_trim_wdata;
+    logic        probe_trim_apply;
+    wire  [55:0] probe_prbs;
+    wire  [27:0] probe_dout;
+    wire         probe_dout_valid;
+    wire         probe_feed_valid;
+    wire  [1:0]  probe_feed_slice;
+    wire  [15:0] probe_feed_residue;
+    wire  [27:0] probe_feed_bins;
+    wire  [13:0] probe_feed_signs;
+    wire         probe_frame_seen;
+    wire         probe_aligned;
+    wire         probe_align_err;
+    wire  [1:0]  probe_scan_out;
+
+    adccal_lane probe (
+        .lclk            (probe_lclk),
+        .clk_core        (probe_clk),
+        .rst_lane_n      (probe_rst_n),
+        .rst_core_n      (probe_rst_n),
+        .adc_dec         (probe_dec),
+        .adc_dith        (probe_dith),
+        .adc_frame       (probe_frame),
+        .adc_prbs        (probe_prbs),
+        .lane_dout       (probe_dout),
+        .lane_dout_valid (probe_dout_valid),
+        .feed_valid      (probe_feed_valid),
+        .feed_slice      (probe_feed_slice),
+        .feed_residue    (probe_feed_residue),
+        .feed_bins       (probe_feed_bins),
+        .feed_signs      (probe_feed_signs),
+        .frame_seen      (probe_frame_seen),
+        .frame_tick      (probe_tick),
+        .lane_aligned    (probe_aligned),
+        .align_err       (probe_align_err),
+        .trim_wen        (probe_trim_wen),
+        .trim_addr       (probe_trim_addr),
+        .trim_wdata      (probe_trim_wdata),
+        .trim_apply      (probe_trim_apply),
+        .cfg_dither_en   (1'b0),
+        .cfg_trim_en     (1'b1),
+        .cfg_lane_id     (2'd0),
+        .scan_en         (1'b0),
+        .scan_in         (2'b00),
+        .scan_out        (probe_scan_out)
+    );
+
+    // The core clock at the run's period, and the lane clock at half its rate, rising at core falling edges
+    initial begin
+        forever begin
+            wait (probe_on);
+            #(period_ns / 2.0);
+            probe_clk = 1'b1;
+            #(period_ns / 2.0);
+            probe_clk = 1'b0;
+        end
+    end
+
+    always @(negedge probe_clk)
+        probe_lclk <= ~probe_lclk;
+
+    // Converter side: entry e is presented after a lane edge, with its marker when markers are on
+    longint      probe_cycle;
+    longint      probe_entries;
+    bit          probe_markers;
+    logic [55:0] probe_entry_dec [PROBE_RING];
+    logic [55:0] probe_entry_dith [PROBE_RING];
+    bit          probe_entry_marker [PROBE_RING];
+    longint      probe_entry_cycle [PROBE_RING];
+    int unsigned probe_random;
+
+    function automatic int unsigned probe_random32();
+        probe_random = probe_random ^ (probe_random << 13);
+        probe_random = probe_random ^ (probe_random >> 17);
+        probe_random = probe_random ^ (probe_random << 5);
+        return probe_random;
+    endfunction
+
+    always @(posedge probe_lclk) begin
+        if (probe_on) begin
+            #(0.1);
+            probe_entries = probe_entries + 1;
+            probe_dec = {probe_random32(), probe_random32()} & 56'hFFFFFFFFFFFFFF;
+            probe_dith = {probe_random32(), probe_random32()} & 56'hFFFFFFFFFFFFFF;
+            probe_frame = probe_markers && probe_entries % 16 == 0;
+            probe_entry_dec[probe_entries % PROBE_RING] = probe_dec;
+            probe_entry_dith[probe_entries % PROBE_RING] = probe_dith;
+            probe_entry_marker[probe_entries % PROBE_RING] = probe_frame;
+            probe_entry_cycle[probe_entries % PROBE_RING] = probe_cycle;
+        end
+    end
+
+    // Model of the lane: markers seen, ticks, reads and trims
+    int          probe_margin;           // margin of the ticks placed from here on
+    bit          probe_ticks;            // place a tick after each marker report
+    longint      probe_seen_entry;       // newest marker entry reported
+    longint      probe_seen_cycle;
+    longint      probe_tick_at;          // cycle of the coming tick, -1 for none
+    longint      probe_last_tick;
+    longint      probe_frame_marker;     // marker entry of the frame being read
+    longint      probe_frame_first;      // cycle of its pair 0
+    bit          probe_reading;
+    bit          probe_running;
+    longint      probe_join_entry;       // first entry read since the lane last joined, which takes p0 = p1 = 0
+    longint      probe_write_at;         // cycle and row of a trim write, -1 for none
+    int          probe_write_row;
+    logic [31:0] probe_write_value;
+    longint      probe_apply_at;         // cycle of the newest apply not yet copied, -1 for none
+    logic [31:0] probe_shadow [56];
+    logic [31:0] probe_active [56];
+    bit          probe_loaded;
+    longint      probe_pulls [4];        // pull-ins seen, by length
+    int          probe_dout_checked;
+    int          probe_feed_checked;
+    int          probe_feed_held;        // finished slots of frames read without trims, checked not fed
+    // Reads, by cycle
+    bit          probe_read_valid [PROBE_READS];
+    longint      probe_read_marker [PROBE_READS];
+    int          probe_read_pair [PROBE_READS];
+    bit          probe_read_loaded [PROBE_READS];
+    logic [31:0] probe_read_trims [PROBE_READS][56];
+
+    // Expected fields of one sample
+    function automatic void probe_expect(int slot, longint entry, int position, output logic [13:0] y,
+                                         output logic [15:0] residue, output logic [27:0] bin_field, output logic [13:0] signs);
+        logic [447:0] trims;
+        logic [17:0]  value;
+        logic [1:0]   previous;
+        /* verilator unroll_disable */
+        for (int j = 0; j < 14; j++)
+            trims[32 * j +: 32] = probe_read_trims[slot][14 * position + j];
+        previous = (entry == probe_join_entry) ? 2'b00 : probe_entry_dec[(entry - 1) % PROBE_RING][14 * position +: 2];
+        signs = probe_entry_dith[entry % PROBE_RING][14 * position +: 14];
+        correct(probe_entry_dec[entry % PROBE_RING][14 * position +: 14], signs, previous, 1'b1, trims, 4, y, residue,
+                bin_field, value);
+    endfunction
+
+    // Check the outputs of cycle c against the read of cycle c - 5
+    function automatic void probe_check(longint c);
+        int slot;
+        int pair;
+        int k;
+        int pick;
+        longint entry;
+        logic [13:0] y [2];
+        logic [15:0] residue;
+        logic [27:0] bin_field;
+        logic [13:0] signs;
+        bit dout_due;
+        bit feed_due;
+        slot = int'((c - 5) % PROBE_READS);
+        if (probe_align_err === 1'b1)
+            fail($sformatf("probe: align_err in cycle %0d", c));
+        dout_due = probe_read_valid[slot] && probe_read_loaded[slot];
+        if (probe_dout_valid !== dout_due) begin
+            fail($sformatf("probe: lane_dout_valid %b in cycle %0d, due %b", probe_dout_valid, c, dout_due));
+            return;
+        end
+        if (dout_due) begin
+            pair = probe_read_pair[slot];
+            entry = probe_read_marker[slot] + pair / 2;
+            /* verilator unroll_disable */
+            for (int h = 0; h < 2; h++)
+                probe_expect(slot, entry, 2 * (pair % 2) + h, y[h], residue, bin_field, signs);
+            if (probe_dout !== {y[1], y[0]})
+                fail($sformatf("probe: lane_dout %0d_%0d in cycle %0d (frame pair %0d, entry %0d), due %0d_%0d",
+                               probe_dout[27:14], probe_dout[13:0], c, pair, entry % 16, y[1], y[0]));
+            probe_dout_checked = probe_dout_checked + 1;
+        end
+        feed_due = dout_due && probe_read_pair[slot] % 4 == 3;
+        if (probe_feed_valid !== feed_due) begin
+            fail($sformatf("probe: feed_valid %b in cycle %0d, due %b", probe_feed_valid, c, feed_due));
+            return;
+        end
+        if (probe_read_valid[slot] && !probe_read_loaded[slot] && probe_read_pair[slot] % 4 == 3)
+            probe_feed_held = probe_feed_held + 1;
+        if (feed_due) begin
+            k = probe_read_pair[slot] / 4;
+            pick = 4 * k + k / 2;
+            entry = probe_read_marker[slot] + pick / 2;
+            probe_expect(slot, entry, (9 * k) % 4, y[0], residue, bin_field, signs);
+            if (probe_feed_slice !== 2'((9 * k) % 4) || probe_feed_residue !== residue || probe_feed_bins !== bin_field
+                || probe_feed_signs !== signs)
+                fail($sformatf("probe: feed word of slot %0d in cycle %0d: slice %0d residue %h bin_field %h signs %h, due %0d %h %h %h",
+                               k, c, probe_feed_slice, probe_feed_residue, probe_feed_bins, probe_feed_signs,
+                               (9 * k) % 4, residue, bin_field, signs));
+            probe_feed_checked = probe_feed_checked + 1;
+        end
+    endfunction
+
+    // One core cycle, at the falling edge: check the outputs, follow the lane's reads, then drive the inputs
+    function automatic void probe_cycle_work();
+        longint c;
+        int slot;
+        int pull;
+        probe_cycle = probe_cycle + 1;
+        c = probe_cycle;
+        if (probe_rst_n === 1'b1)
+            probe_check(c);
+        // A marker report places the coming tick
+        if (probe_frame_seen === 1'b1) begin
+            probe_seen_cycle = c;
+            probe_seen_entry = -1;
+            /* verilator unroll_disable */
+            for (longint e = probe_entries; e > probe_entries - 40 && probe_seen_entry < 0; e--)
+                if (probe_entry_marker[e % PROBE_RING] && probe_entry_cycle[e % PROBE_RING] < c)
+                    probe_seen_entry = e;
+            if (probe_ticks)
+                probe_tick_at = c + probe_margin - 2;
+        end
+        // The read of this cycle
+        if (probe_running && c == probe_frame_first)
+            probe_reading = 1'b1;
+        slot = int'(c % PROBE_READS);
+        probe_read_valid[slot] = probe_reading;
+        probe_read_marker[slot] = probe_frame_marker;
+        probe_read_pair[slot] = int'(c - probe_frame_first);
+        probe_read_loaded[slot] = probe_loaded;
+        probe_read_trims[slot] = probe_active;
+        if (probe_reading && c - probe_frame_first == 31)
+            probe_reading = 1'b0;
+        // The tick, registered in the lane, starts a frame: a pending apply is copied and pair 0 is read next cycle
+        if (probe_last_tick >= 0 && c == probe_last_tick + 1) begin
+            if (probe_reading) begin
+                pull = 32 - int'(c + 1 - probe_frame_first);
+                probe_pulls[(pull < 3) ? pull : 3]++;
+            end
+            if (probe_apply_at >= 0 && probe_apply_at <= probe_last_tick - 1) begin
+                probe_active = probe_shadow;
+                probe_loaded = 1'b1;
+                probe_apply_at = -1;
+            end
+            if (!probe_running)
+                probe_join_entry = probe_seen_entry;
+            probe_running = 1'b1;
+            probe_frame_marker = probe_seen_entry;
+            probe_frame_first = c + 1;
+            probe_reading = 1'b0;
+        end
+        // Inputs for this cycle
+        probe_tick = (c == probe_tick_at);
+        if (probe_tick) begin
+            probe_last_tick = c;
+            probe_tick_at = -1;
+        end
+        probe_trim_wen = (c == probe_write_at);
+        probe_trim_addr = 6'(16 * (probe_write_row / 14) + probe_write_row % 14);
+        probe_trim_wdata = probe_write_value;
+        if (probe_trim_wen)
+            probe_shadow[probe_write_row] = probe_write_value;
+        probe_trim_apply = (c == probe_apply_at);
+    endfunction
+
+    always @(negedge probe_clk)
+        if (probe_on)
+            probe_cycle_work();
+
+    // Step the scenario to the next rising edge, after the falling edge's work
+    task automatic probe_step();
+        @(posedge probe_clk);
+    endtask
+
+    task automatic probe_cycles(int count);
+        /* verilator unroll_disable */
+        for (int i = 0; i < count; i++)
+            probe_step();
+    endtask
+
+    // Reset the lane, which clears its trims, and wait until it reports markers again
+    task automatic probe_reset();
+        probe_rst_n = 1'b0;
+        probe_markers = 1'b0;
+        probe_ticks = 1'b0;
+        probe_running = 1'b0;
+        probe_reading = 1'b0;
+        probe_loaded = 1'b0;
+        probe_apply_at = -1;
+        probe_tick_at = -1;
+        /* verilator unroll_disable */
+        for (int r = 0; r < 56; r++) begin
+            probe_shadow[r] = 32'h0;
+            probe_active[r] = 32'h0;
+        end
+        probe_cycles(10);
+        probe_rst_n = 1'b1;
+        probe_cycles(40);
+        probe_markers = 1'b1;
+        probe_ticks = 1'b1;
+    endtask
+
+    // Write every trim row, one a cycle, with random values, and apply them in the next cycle if asked
+    task automatic probe_write_trims(bit apply);
+        /* verilator unroll_disable */
+        for (int r = 0; r < 56; r++) begin
+            probe_write_at = probe_cycle + 1;
+            probe_write_row = r;
+            probe_write_value = probe_random32();
+            probe_step();
+        end
+        if (apply) begin
+            probe_apply_at = probe_cycle + 1;
+            probe_step();
+        end
+    endtask
+
+    // Read the frames of the next count marker reports at the given margin
+    task automatic probe_frames(int count, int margin);
+        longint seen;
+        probe_margin = margin;
+        /* verilator unroll_disable */
+        for (int f = 0; f < count; f++) begin
+            seen = probe_seen_cycle;
+            /* verilator unroll_disable */
+            for (int i = 0; i < 40 && probe_seen_cycle == seen; i++)
+                probe_step();
+            if (probe_seen_cycle == seen)
+                fail("probe: no marker report within 40 core cycles");
+        end
+        probe_cycles(margin);
+    endtask
+
+    task automatic run_lane_probe();
+        probe_random = 32'h6C8E9CF5 ^ (seed * 32'h9E3779B9);
+        probe_cycle = 0;
+        probe_entries = 0;
+        probe_last_tick = -1;
+        probe_seen_cycle = -1;
+        probe_seen_entry = -1;
+        probe_write_at = -1;
+        probe_write_row = 0;
+        probe_write_value = 32'h0;
+        probe_dout_checked = 0;
+        probe_feed_checked = 0;
+        probe_feed_held = 0;
+        probe_pulls = '{default: 0};
+        probe_tick = 1'b0;
+        probe_trim_wen = 1'b0;
+        probe_trim_addr = 6'd0;
+        probe_trim_wdata = 32'h0;
+        probe_trim_apply = 1'b0;
+        probe_dec = 56'h0;
+        probe_dith = 56'h0;
+        probe_frame = 1'b0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < PROBE_READS; i++)
+            probe_read_valid[i] = 1'b0;
+        probe_margin = 11;
+        probe_on = 1'b1;
+        phase("lane probe: trims loaded, ticks at margin 11, then pull-ins of one and three cycles");
+        probe_reset();
+        probe_write_trims(1'b1);
+        probe_frames(3, 11);
+        probe_frames(3, 10);
+        probe_frames(3, 7);
+        phase("lane probe: a trim write in the cycle of its apply");
+        probe_cycles(6);
+        probe_write_at = probe_cycle + 1;
+        probe_write_row = 14 * 2 + 13;
+        probe_write_value = probe_random32();
+        probe_apply_at = probe_cycle + 1;
+        probe_frames(3, 7);
+        phase("lane probe: reset, frames read without trims, then the first trims copied at a tick three cycles early");
+        probe_reset();
+        probe_frames(2, 10);
+        probe_write_trims(1'b0);
+        probe_frames(1, 10);
+        probe_margin = 7;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40 && probe_tick_at < 0; i++)
+            probe_step();
+        /* verilator unroll_disable */
+        while (probe_cycle < probe_tick_at - 2)
+            probe_step();
+        probe_apply_at = probe_cycle + 1;
+        probe_frames(3, 7);
+        probe_on = 1'b0;
+        phase($sformatf("lane probe: %0d dout words and %0d feed words checked, %0d slots read without trims not fed, pull-ins of 1 and 3 cycles: %0d and %0d",
+                        probe_dout_checked, probe_feed_checked, probe_feed_held, probe_pulls[1], probe_pulls[3]));
+        if (probe_pulls[1] == 0 || probe_pulls[3] < 2 || probe_feed_held == 0 || probe_dout_checked < 300)
+            fail("probe: the lane probe did not reach every case");
+    endtask
+
     // Runs
 
     task automatic bring_up(input logic [31:0] ctrl);
@@ -1779,14 +2193,18 @@ module adccal_tb;
         if (moves_seen != 2)
             fail($sformatf("%0d late tick moves for two markers in the guard cycle, expected 2", moves_seen));
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the misplaced markers");
+        align_flags_expected = 4'b0001;
+        expect_align_flags("STATUS.ALIGN_ERR after the misplaced markers, which put only lane 0 out of order");
         wait_frames(4, 4 * 40, "traffic after the misplaced markers");
+
+        // Clear lane 0's bit, so that the early marker must set it again
+        write_status(32'h00001000, "clear of lane 0's ALIGN_ERR bit");
 
         // An early marker raises align_err at the next regular tick, and again at the one after it, because
         // lane 0 has then read its frame one entry early and the following marker is not the next entry
-        marker_steady_frame = lane_presented[1] / 16 + 3;
+        start_steady_fault(4'b0001, lane_presented[1] / 16 + 3);
         phase($sformatf("lane 0 marker one entry early at the regular tick of frame %0d", marker_steady_frame + 1));
         wait_frames(8, 8 * 40, "traffic around the early marker");
-        align_err_expected = 4;
         reg_read(ADDR_ALIGN_ERR_CNT, value);
         phase($sformatf("ALIGN_ERR_CNT %0d after the early marker at a regular tick, %0d late moves", value, moves_seen));
         if (value != 32'(align_err_expected))
@@ -1795,7 +2213,252 @@ module adccal_tb;
         if (moves_seen != 2)
             fail($sformatf("%0d late tick moves after an early marker, which must not move the tick", moves_seen));
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the early marker");
+        align_flags_expected = 4'b0001;
+        expect_align_flags("STATUS.ALIGN_ERR after lane 0's early marker");
         wait_frames(4, 4 * 40, "traffic after the early marker");
+
+        run_align_flags();
+    endtask
+
+    // STATUS.ALIGN_ERR
+
+    task automatic expect_align_flags(input string what);
+        reg_expect(ADDR_STATUS, 32'hFFFFF000, {16'h0, align_flags_expected, 12'h0}, what);
+    endtask
+
+    // Write STATUS, then check that exactly the ALIGN_ERR bits written 1 have cleared and the other bits stand
+    task automatic write_status(input logic [31:0] data, input string what);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        reg_read(ADDR_STATUS, old_value);
+        if (old_value[31:12] != {16'h0, align_flags_expected})
+            fail($sformatf("%s: STATUS reads %h before the write, expected ALIGN_ERR %b", what, old_value, align_flags_expected));
+        reg_write(ADDR_STATUS, data);
+        align_flags_expected = align_flags_expected & ~data[15:12];
+        reg_read(ADDR_STATUS, new_value);
+        phase($sformatf("%s: STATUS %h, write of %h, then %h", what, old_value, data, new_value));
+        if (new_value[31:12] != {16'h0, align_flags_expected} || (new_value & 32'h000009FF) != (old_value & 32'h000009FF))
+            fail($sformatf("%s: STATUS reads %h after the write of %h, was %h, expected ALIGN_ERR %b",
+                           what, new_value, data, old_value, align_flags_expected));
+    endtask
+
+    // First frame for a steady fault: no lane has presented its early marker yet, and the last fault is over
+    function automatic longint next_fault_frame();
+        longint newest;
+        newest = 0;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            if (lane_presented[n] > newest)
+                newest = lane_presented[n];
+        if (marker_steady_frame > 0 && newest / 16 < marker_steady_frame)
+            return marker_steady_frame + 3;
+        return newest / 16 + 3;
+    endfunction
+
+    // Each steady fault raises two align_err pulses on each of its lanes
+    function automatic void start_steady_fault(logic [3:0] lanes, longint frame);
+        steady_previous_frame = marker_steady_frame;
+        steady_previous_lanes = steady_lanes;
+        marker_steady_frame = frame;
+        steady_lanes = lanes;
+        align_err_expected = align_err_expected + 2 * $countones(lanes);
+    endfunction
+
+    // Raise align_err on the given lanes and check the count and the bits
+    task automatic steady_fault_pulses(input logic [3:0] lanes, input string what);
+        start_steady_fault(lanes, next_fault_frame());
+        align_flags_expected = align_flags_expected | lanes;
+        phase($sformatf("%s: lanes %b with the marker one entry early at the regular tick of frame %0d",
+                        what, lanes, marker_steady_frame + 1));
+        wait_frames(8, 8 * 40, what);
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'(align_err_expected), $sformatf("ALIGN_ERR_CNT after %s", what));
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, $sformatf("lanes aligned after %s", what));
+        expect_align_flags($sformatf("STATUS.ALIGN_ERR after %s", what));
+    endtask
+
+    // Core cycle in which the core executes an access that apb_access starts after the PCLK edge at edge_fs, or
+    // -1 where the request would rise on a core edge. The request rises two PCLK edges later, the core takes it
+    // through two flops and executes it in the cycle after.
+    function automatic longint execute_cycle(longint edge_fs);
+        longint since;
+        since = edge_fs + 2 * PCLK_PERIOD_FS - core_edge_fs;
+        if (since % (2 * core_half_fs) == 0)
+            return -1;
+        return core_cycle + since / (2 * core_half_fs) + 3;
+    endfunction
+
+    // Start a steady fault on lane n and an access that the core executes offset cycles after the core cycle in
+    // which the lane presents the marker of frame G+2. The bench cannot reach the lane's align_err, and only the
+    // PCLK edge that starts an access sets its execute cycle, so it looks ahead for an edge whose execute cycle
+    // lies a whole number of frames after the first free fault frame, and puts the fault at that frame.
+    task automatic placed_access(input int n, input int offset, input bit write, input logic [11:0] addr,
+                                 input logic [31:0] wdata, output logic [31:0] rdata);
+        longint first_frame;
+        longint start_fs;
+        longint marker_fs;
+        longint marker_cycle;
+        longint cycle;
+        longint distance;
+        int edges;
+        bit error;
+        int waits;
+        bit aborted;
+
+        // Let the acknowledge of the last access fall in PCLK, so that the request rises at the expected edge
+        repeat (3) @(posedge pclk);
+        start_fs = now_fs();
+        first_frame = next_fault_frame();
+        marker_fs = lane_present_fs[n] + (16 * (first_frame + 2) - lane_presented[n]) * 4 * core_half_fs;
+        marker_cycle = core_cycle + (marker_fs - core_edge_fs) / (2 * core_half_fs);
+        distance = -1;
+        /* verilator unroll_disable */
+        for (edges = 0; edges < 320; edges++) begin
+            cycle = execute_cycle(start_fs + longint'(edges) * PCLK_PERIOD_FS);
+            distance = cycle - longint'(offset) - marker_cycle;
+            if (cycle >= 0 && distance >= 0 && distance % 32 == 0)
+                break;
+        end
+        if (edges == 320) begin
+            fail($sformatf("no PCLK edge within 320 places an access %0d core cycles after lane %0d's marker", offset, n));
+            rdata = 32'h0;
+            return;
+        end
+        start_steady_fault(4'b0001 << n, first_frame + distance / 32);
+        align_flags_expected[n] = 1'b1;
+        repeat (edges) @(posedge pclk);
+        apb_access(write, addr, wdata, rdata, error, waits, aborted);
+        if (error || aborted)
+            fail($sformatf("placed APB access to 0x%03h: pslverr %0d, aborted %0d", addr, error, aborted));
+    endtask
+
+    // Find the offset of the second pulse of a steady fault, the last at which a read of ALIGN_ERR_CNT does not
+    // count it. An offset outside the search range fails the reads that confirm it on every lane.
+    task automatic find_second_pulse(input int n, output int offset);
+        logic [31:0] count;
+        int low;
+        int high;
+        int middle;
+        low = -8;
+        high = 56;
+        while (high - low > 1) begin
+            middle = (low + high) / 2;
+            placed_access(n, middle, 1'b0, ADDR_ALIGN_ERR_CNT, 32'h0, count);
+            phase($sformatf("ALIGN_ERR_CNT read at offset %0d counts %0d of the fault's pulses", middle,
+                            int'(count) - (align_err_expected - 2)));
+            if (count == 32'(align_err_expected))
+                high = middle;
+            else
+                low = middle;
+        end
+        offset = low;
+    endtask
+
+    // Reads in the cycle of the second pulse and in the cycle after it confirm the offset on lane n. Then lane n's
+    // bit is cleared one cycle before the pulse, in its cycle and one cycle after it. A clear acts at the end of
+    // its execute cycle, so the bit must stay set unless the pulse came in an earlier cycle.
+    task automatic clear_against_pulse(input int n, input int second);
+        logic [31:0] value;
+        string where;
+        placed_access(n, second, 1'b0, ADDR_ALIGN_ERR_CNT, 32'h0, value);
+        if (value != 32'(align_err_expected - 1))
+            fail($sformatf("lane %0d: ALIGN_ERR_CNT read in the cycle of the second pulse counts %0d of the fault's pulses, expected 1",
+                           n, int'(value) - (align_err_expected - 2)));
+        placed_access(n, second + 1, 1'b0, ADDR_ALIGN_ERR_CNT, 32'h0, value);
+        if (value != 32'(align_err_expected))
+            fail($sformatf("lane %0d: ALIGN_ERR_CNT read in the cycle after the second pulse counts %0d of the fault's pulses, expected 2",
+                           n, int'(value) - (align_err_expected - 2)));
+        /* verilator unroll_disable */
+        for (int shift = -1; shift <= 1; shift++) begin
+            placed_access(n, second + shift, 1'b1, ADDR_STATUS, 32'h00001000 << n, value);
+            if (shift > 0)
+                align_flags_expected[n] = 1'b0;
+            if (shift < 0)
+                where = "one cycle after the clear";
+            else if (shift == 0)
+                where = "in the cycle of the clear";
+            else
+                where = "one cycle before the clear";
+            reg_read(ADDR_STATUS, value);
+            phase($sformatf("lane %0d: pulse %s, STATUS %h", n, where, value));
+            if (value[31:12] != {16'h0, align_flags_expected})
+                fail($sformatf("lane %0d: STATUS reads %h with the pulse %s, expected ALIGN_ERR %b", n, value, where,
+                               align_flags_expected));
+        end
+    endtask
+
+    // STATUS.ALIGN_ERR cases, after the misplaced markers
+    task automatic run_align_flags();
+        logic [31:0] value;
+        bit error;
+        int waits;
+        bit aborted;
+        int old_resumes;
+        int moves_before;
+        int second;
+
+        phase("latency: writes that must leave a set ALIGN_ERR bit");
+        write_status(32'h00000000, "write of 0 to STATUS");
+        write_status(32'hFFFF0FFF, "write of 1 to every other bit of STATUS");
+
+        // Write bits 15:12 of other registers, and of the IMAGE half at STATUS's offset (0x40C)
+        reg_write(ADDR_CTRL, 32'h0000F013);
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h00000013, "CTRL after a write with bits 15:12 set");
+        reg_write(ADDR_WIN_LEN, 32'h0002F000);
+        reg_expect(ADDR_WIN_LEN, 32'hFFFFFFFF, 32'h0002F000, "WIN_LEN read back");
+        reg_write(ADDR_WIN_LEN, WIN_LEN_RESET);
+        reg_write(ADDR_DROP_CNT, 32'hFFFFFFFF);
+        image_write(1, 48'hF000_FFFFF000);
+        reg_expect(ADDR_IMAGE + 12'hC, 32'hFFFFFFFF, 32'h0000F000, "IMAGE word 1 high half");
+        image_write(1, 48'h0);
+        expect_align_flags("STATUS.ALIGN_ERR after writes of bits 15:12 to CTRL, WIN_LEN, DROP_CNT and IMAGE");
+
+        phase("latency: each lane's ALIGN_ERR bit alone");
+        write_status(32'h0000F000, "clear of every ALIGN_ERR bit");
+        /* verilator unroll_disable */
+        for (int n = 1; n < 4; n++) begin
+            steady_fault_pulses(4'b0001 << n, $sformatf("lane %0d's early marker", n));
+            write_status(32'h00001000 << n, $sformatf("clear of lane %0d's ALIGN_ERR bit", n));
+        end
+
+        phase("latency: two lanes at once");
+        steady_fault_pulses(4'b1010, "early markers of lanes 1 and 3 in one frame");
+        write_status(32'h00002000, "clear of lane 1's bit with lane 3's set");
+        steady_fault_pulses(4'b0101, "early markers of lanes 0 and 2 in one frame");
+        write_status(32'h00000000, "write of 0 with three bits set");
+        steady_fault_pulses(4'b0010, "lane 1's early marker with the other bits set");
+        write_status(32'h00000000, "write of 0 with every bit set");
+
+        // Read STATUS with PWDATA all ones, which a read must ignore
+        apb_access(1'b0, ADDR_STATUS, 32'hFFFFFFFF, value, error, waits, aborted);
+        if (error || aborted || value[31:12] != {16'h0, align_flags_expected})
+            fail($sformatf("STATUS read with PWDATA all ones: %h, pslverr %0d, aborted %0d", value, error, aborted));
+        expect_align_flags("STATUS.ALIGN_ERR after a read with PWDATA all ones");
+
+        phase("latency: rst_core_n with every ALIGN_ERR bit set");
+        old_resumes = resumes;
+        core_reset_pulse(32);
+        reg_read_retry(ADDR_STATUS, value);
+        if (value[31:12] != 20'h0)
+            fail($sformatf("STATUS reads %h right after rst_core_n, ALIGN_ERR must be 0", value));
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after rst_core_n");
+        reg_write(ADDR_CTRL, 32'h13);
+        wait_resume(old_resumes, 4000, "output after rst_core_n");
+        reg_expect(ADDR_STATUS, 32'hFFFFF00F, 32'h0000000F, "every lane aligned and no ALIGN_ERR bit after rst_core_n");
+
+        phase("latency: clears one cycle before, in and one cycle after an align_err pulse");
+        moves_before = moves_seen;
+
+        // Find the pulse with reads, then confirm it and clear against it on every lane
+        find_second_pulse(0, second);
+        phase($sformatf("the last read that does not count the second pulse executes %0d cycles after the marker", second));
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++)
+            clear_against_pulse(n, second);
+        reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'(align_err_expected), "ALIGN_ERR_CNT after the placed accesses");
+        reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "lanes aligned after the placed accesses");
+        if (moves_seen != moves_before)
+            fail($sformatf("%0d late tick moves during the steady faults, which must not move the tick", moves_seen - moves_before));
+        wait_frames(4, 4 * 40, "traffic after the placed accesses");
     endtask
 
     // Put every lane's edge just before a core edge, so that the tick is placed with the latest lane at margin 1
@@ -2656,7 +3319,7 @@ module adccal_tb;
         reg_expect(ADDR_WIN_CNT, 32'hFFFFFFFF, 32'h0, "WIN_CNT reset value");
         reg_expect(ADDR_IMAGE + 12'h10, 32'hFFFFFFFF, 32'h0, "IMAGE after reset");
         wait_frames(2, 4000, "first output after reset");
-        reg_expect(ADDR_STATUS, 32'h00000DFF, 32'h000009FF, "STATUS in operation");
+        reg_expect(ADDR_STATUS, 32'hFFFFFDFF, 32'h000009FF, "STATUS in operation");
 
         phase("apb: read and write");
         reg_write(ADDR_CTRL, 32'h000000F3);
@@ -2689,11 +3352,14 @@ module adccal_tb;
         apb_access(1'b1, ADDR_STATUS, 32'h0, rdata, error, waits, aborted);
         if (error || aborted)
             fail("write to STATUS gave pslverr");
+        apb_access(1'b1, ADDR_STATUS, 32'hFFFFFFFF, rdata, error, waits, aborted);
+        if (error || aborted)
+            fail("write of all ones to STATUS gave pslverr");
         reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
         /* verilator unroll_disable */
         for (int i = 1; i < 6; i++)
             reg_expect(read_only[i], 32'hFFFFFFFF, 32'h0, "counter after a write");
-        reg_expect(ADDR_STATUS, 32'h00000DFF, 32'h000009FF, "STATUS after a write");
+        reg_expect(ADDR_STATUS, 32'hFFFFFDFF, 32'h000009FF, "STATUS after a write");
 
         phase("apb: unmapped addresses");
         unmapped[0] = 12'h024;
@@ -3156,7 +3822,7 @@ module adccal_tb;
         reg_read(ADDR_SKIP_CNT, value);
         if (value != skip_expected)
             fail($sformatf("SKIP_CNT %0d, the output withheld %0d samples (%0d samples missing)", value, skip_expected, samples_missed));
-        reg_expect(ADDR_STATUS, 32'h000009FF, 32'h000009FF, "STATUS at the end");
+        reg_expect(ADDR_STATUS, 32'hFFFFF9FF, {16'h0, align_flags_expected, 12'h9FF}, "STATUS at the end");
         if (frames_ok == 0)
             fail("no output frame was checked");
         /* verilator unroll_disable */
@@ -3221,6 +3887,7 @@ module adccal_tb;
         first_failure = "";
         core_cycle = 0;
         core_edge_time = 0.0;
+        core_edge_fs = 0;
         locked = 1'b0;
         last_valid = 1'b0;
         gap_cycles = 0;
@@ -3248,9 +3915,13 @@ module adccal_tb;
         discriminate_armed = 1'b0;
         marker_fault_frame = -1;
         marker_steady_frame = -1;
+        steady_lanes = 4'b0001;
+        steady_previous_frame = -1;
+        steady_previous_lanes = 4'b0000;
         trim_loss_open = 1'b0;
         trimless_fields = 0;
         align_err_expected = 0;
+        align_flags_expected = 4'b0000;
         resumes = 0;
         resume_cycle = 0;
         buffer_count = 0;
@@ -3276,6 +3947,7 @@ module adccal_tb;
             lane_edges[n] = -1;
             lane_presented[n] = -1;
             lane_captured[n] = -1;
+            lane_present_fs[n] = 0;
             lane_skew[n] = 0;
             fresh[n] = 1'b1;
             latency_max[n] = -1.0;
@@ -3333,7 +4005,10 @@ module adccal_tb;
             "reset_all": run_reset_all();
             "apb": run_apb();
             "window": run_window();
-            "rejoin": run_rejoin();
+            "rejoin": begin
+                run_lane_probe();
+                run_rejoin();
+            end
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -2,14 +2,12 @@
 
 import io
 import os
-import shutil
 import subprocess
 
 import docutils.core
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PATCHED_TB = "tb/README.rst with eco/tb.patch"
 
 
 def list_documents():
@@ -38,24 +36,13 @@ def render(text, source_path):
     return stream.getvalue()
 
 
-def patched_tb_readme(folder):
-    """tb/README.rst as the change patches it, in a copy of tb/ under folder"""
-    patch = shutil.which("patch")
-    assert patch, "patch is needed to apply eco/tb.patch"
-    shutil.copytree(os.path.join(ROOT, "tb"), os.path.join(folder, "tb"))
-    run = subprocess.run([patch, "-p1", "-F0", "-N", "--batch", "-i", os.path.join(ROOT, "eco", "tb.patch")],
-                         cwd=folder, capture_output=True, text=True)
-    assert run.returncode == 0, f"eco/tb.patch does not apply to tb/:\n{run.stdout}{run.stderr}"
-    return os.path.join(folder, "tb", "README.rst")
-
-
 def test_documents_listed():
     assert not LIST_ERROR, LIST_ERROR
 
 
-@pytest.mark.parametrize("name", DOCUMENTS + [PATCHED_TB])
-def test_document_renders_clean(name, tmp_path):
-    path = patched_tb_readme(str(tmp_path)) if name == PATCHED_TB else os.path.join(ROOT, name)
+@pytest.mark.parametrize("name", DOCUMENTS)
+def test_document_renders_clean(name):
+    path = os.path.join(ROOT, name)
     with open(path, encoding="utf-8") as f:
         report = render(f.read(), path)
     assert not report, f"{name}: docutils reports\n{report}"
