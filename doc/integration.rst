@@ -331,9 +331,10 @@ top's final report).
 Resets
 ------
 
-Each reset is active low. It is asserted asynchronously and released through
-a ``reset_sync`` in every domain that it clears. A port never accepts a
-transfer while the logic behind it is in reset.
+Each reset is active low and asynchronous at the pins. Every domain that it
+clears takes it through a ``reset_sync`` on assertion as well as on release,
+so it takes effect two clock edges of that domain after it falls. A port
+never accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +356,9 @@ After ``rst_core_n`` the block clears its accumulators and trim images in
 about 256 core cycles. The first tick is placed once every lane that is out
 of reset has reported its frame marker, and it is counted from the newest
 report, so that the latest lane reads at margin 1. ``dout_valid`` stays low
-until then. APB accesses to core registers during a core reset complete at
-once with ``apb_pslverr`` high.
+until then. APB accesses to core registers and ``IMAGE`` set up from the
+third PCLK cycle of a core reset through the first two PCLK cycles after it
+complete at once with ``apb_pslverr`` high.
 
 Lane reset and rejoin
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1086,9 +1088,11 @@ read is safe up to 15 cycles after its write. At the full skew of 4 lane
 cycles, with both outer lanes on a synchronizer edge, the tick settles after
 at most one late move, which takes the margins from (1, 9) to (2, 10). While
 the phases drift earlier, a running lane that reports at margin 11 pulls the
-coming tick in so that it reads at 10, and each pull-in withholds the rest of
-the frame, which is where the 312 samples go. A tick move is a late move or a
-pull-in, as ``TICK_MOVE_CNT`` counts them. The table of every case is in
+coming tick in so that it reads at 10, and each pull-in withholds the output
+until the new frame. ``SKIP_CNT`` counts 8 for each word that every lane
+presents valid while the output is withheld (the 312 samples), and not the
+pairs that a pull-in leaves unread. A tick move is a late move or a pull-in,
+as ``TICK_MOVE_CNT`` counts them. The table of every case is in
 ``build/own-checks/latency_sim.log`` for the own check and in
 ``build/reports/latency_VIEW.txt`` after ``make latency-sim``.
 

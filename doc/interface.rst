@@ -88,7 +88,9 @@ reset to ``31'h0BADF00D ^ (cfg_lane_id << 24)`` by the lane's LCLK-side
 reset. Each new bit is ``s[30] ^ s[27]`` and is shifted in at ``s[0]``. A
 lane cycle takes 56 new bits: the first goes to ``adc_prbs[0]`` and the last
 to ``adc_prbs[55]``. With ``cfg_dither_en`` low the outputs are 0 and the
-state still advances.
+state still advances. While the LCLK-side reset is active, and with
+``cfg_dither_en`` high, ``adc_prbs`` repeats the sequence's first word, and
+the sequence runs on from it after the release.
 
 Output timing
 -------------
@@ -128,7 +130,9 @@ address    name               access   reset           fields
                                                        saturating
 ``0x014``  ``TICK_MOVE_CNT``  RO       0               ``[15:0]`` late moves and pull-ins of the
                                                        tick, saturating
-``0x018``  ``SKIP_CNT``       RO       0               output samples withheld by a pull-in,
+``0x018``  ``SKIP_CNT``       RO       0               8 for each word that every lane presents
+                                                       valid while the output is withheld; not
+                                                       the pairs that a pull-in leaves unread;
                                                        saturating
 ``0x01C``  ``DROP_CNT``       RO       0               feed words dropped, saturating
 ``0x020``  ``WIN_CNT``        RO       0               windows completed, wrapping
@@ -201,19 +205,29 @@ trim write and ``trim_apply`` in one cycle      the write lands in the shadow an
 trim write after ``trim_apply``, before the     included in the copy; the engine never does this,
 boundary                                        because a reload, and a window close with updates
                                                 on, wait for the lanes' copy
+trim write in the cycle of the ``frame_tick``   in that copy; a write one cycle later is not, and
+that copies                                     is in the next copy
 two ``trim_apply`` before one boundary          one copy
 ``align_err`` pulse and a write of 1 to its     the bit stays set if the pulse is at the input in the
 ``STATUS.ALIGN_ERR`` bit                        write's core cycle, the cycle before it or later, and
                                                 is cleared if it came two or more cycles before
-APB access during ``rst_core_n``                core registers and ``IMAGE``: completes in its first
-                                                access cycle, ``apb_pslverr`` high, read data 0;
-                                                ``ID`` answers normally
+APB access during ``rst_core_n``                core registers and ``IMAGE``: set up in the first two
+                                                PCLK cycles of the reset, it is handed to the core
+                                                and ends as the next row says; set up later, or in
+                                                the first two PCLK cycles after ``rst_core_n``
+                                                rises, it completes in its first access cycle,
+                                                ``apb_pslverr`` high, read data 0; ``ID`` answers
+                                                normally
 APB request pending when ``rst_core_n`` comes   not yet performed by the core when its reset takes
                                                 effect: cancelled, it completes with
                                                 ``apb_pslverr`` high and a write is not performed;
                                                 already performed: it completes normally, and the
                                                 reset then returns the register to its reset value
-APB access during ``presetn``                   not accepted; ``apb_pready`` is low
+APB access during ``presetn``                   ``presetn`` takes effect two PCLK edges after it
+                                                falls, and an access set up before then can still
+                                                complete normally (an ``ID`` read set up in the
+                                                first PCLK cycle of ``presetn`` does); after that
+                                                none is accepted and ``apb_pready`` is low
 lane reset during a trim load                   the lane ignores the writes and gets no apply; the
                                                 reload after its reset rewrites all 56 words, and
                                                 the other lanes of the load get all their words

@@ -134,8 +134,10 @@ word. The lane presents the picked sample's local slice, residue ``r``, bins
 high for one core cycle per slot. The feed word is presented five cycles
 after the slot's last pair (pair ``4k+3``) is read, so the pulses of a frame
 are exactly four core cycles apart. A slot that a pull-in
-leaves unfinished is not fed. The four lanes are read in lock step, so
-their ``feed_valid`` pulses fall on the same cycle.
+leaves unfinished is not fed. A feed word still in flight when the lane
+raises ``align_err`` and returns to SEARCH may be fed or dropped. The four
+lanes are read in lock step, so their ``feed_valid`` pulses fall on the same
+cycle.
 
 A sample is fed only when it is also presented on ``lane_dout`` with
 ``lane_dout_valid`` high.
@@ -294,7 +296,11 @@ them to the lane's shadow registers and raises that lane's ``trim_apply`` one
 cycle after the next ``frame_tick``. A reload requested while an update is
 loading trims waits for the update's apply, and then for the lanes' copy of
 it. The engine takes a pending reload before it closes another window, so a
-reload waits for one drain and the copy of its apply at most.
+reload waits for one drain and the copy of its apply at most. With
+``CTRL.UPD_EN`` high and a lane whose reset ends within a few cycles of the
+end of a window's length, it is free whether that lane's reload comes before
+the window's close or after the update's apply. Either way the lane takes the
+update's trims at the same frame as the other lanes.
 ``CTRL.RELOAD`` requests the same for all four lanes.
 
 A lane reset during a reload drops that lane from it and cancels its
@@ -358,10 +364,18 @@ frame lies 0 or 8 to 15 entries back and is refused.
 
 A lane in RUN that has read all 16 entries of the previous frame checks that
 this entry is the one after the last it read; if it is not, it raises
-``align_err``. A lane in RUN that receives ``frame_tick`` before it has read
-all 16 entries abandons the rest of the frame (this happens only when the
-top pulls the tick in). ``lane_aligned`` is high in RUN once
-the lane's trims are loaded.
+``align_err``. The check compares 4-bit pointers, so an entry 16 after the
+expected one passes it. A frame whose marker is missing, or not yet visible
+at the tick, is read from the entry after the last one read, and a tick
+missed while the lane runs skips a frame. Neither raises ``align_err``.
+After a failure of this check the lane reads the 16 entries from the new
+marker and keeps its samples valid, so ``dout`` can carry that lane's samples
+of other periods until the next marker. ``p0`` and ``p1`` are free for the
+samples in flight at the failure and for the first entry after it.
+
+A lane in RUN that receives ``frame_tick`` before it has read all 16 entries
+abandons the rest of the frame (this happens only when the top pulls the
+tick in). ``lane_aligned`` is high in RUN once the lane's trims are loaded.
 
 The lane also checks the synchronized occupancy whenever it reads an entry
 whole. ``visible_count`` less the entry's pointer, modulo 16, must be 1 to 6,
@@ -529,11 +543,8 @@ Model checking) settled these rules:
   the next tick, which is placed so that the lane reads at 10.
 * The first tick is counted from the newest marker report of the collection.
 * The converter's phase moves by less than one core cycle within two frames.
-  This is an assumption about the converter. A faster move raises
-  ``align_err``, except a step of one cycle earlier in a lane at a true
-  margin of 11 whose pointer the synchronizer takes late. That lane shows
-  6 entries of occupancy at a read that meets the rewrite of its slot, so
-  the corrupted entry passes the check.
+  This is an assumption about the converter, and the block relies on it.
+  A faster move can pass a rewritten entry undetected.
 * A feed word takes the window bit of the cycle in which it takes the
   banks' arbiter, so the last lane's word of a slot never lands in the
   window being drained.
@@ -619,13 +630,16 @@ A reset of one domain alone does the following:
   drops its trims and its trims-loaded flag, and holds ``lane_dout_valid``,
   ``feed_valid`` and ``lane_aligned`` low. The other lanes run on. Since
   ``dout_valid`` needs every lane, ``dout_valid`` is low until lane N has
-  rejoined with its trims reloaded. The lane ignores ``trim_wen`` and
-  ``trim_apply`` while in reset.
+  rejoined with its trims reloaded.
 * ``rst_core_n`` alone: the top and the core side of every lane restart, and
   so does the LCLK side of every buffer (through ``reset_sync``), so the two
   sides of each buffer restart together. The PRBS and capture registers keep
-  running. APB accesses to core registers during the reset complete in their
-  first access cycle with ``apb_pslverr`` high. A request that the core has
+  running. APB accesses to core registers and ``IMAGE`` set up from the
+  third PCLK cycle of the reset through the first two PCLK cycles after
+  ``rst_core_n`` rises complete in their first access cycle with
+  ``apb_pslverr`` high, because the APB block takes the reset through its own
+  two-stage PCLK synchronizer. One set up in the first two PCLK cycles of the
+  reset is handed to the core as a request. A request that the core has
   not performed when its reset takes effect is cancelled, with
   ``apb_pslverr`` high. One that the core has already performed completes
   normally, because the core's answer is kept through its reset and the APB
@@ -638,7 +652,9 @@ A reset of one domain alone does the following:
 
 The lane holds ``lane_aligned``, ``lane_dout_valid`` and ``feed_valid`` low
 until both sides of its buffer are out of reset, its marker search has
-finished and its trims are loaded.
+finished and its trims are loaded. It takes ``trim_wen`` and ``trim_apply``
+from the second core cycle after ``rst_laneN_n`` and ``rst_core_n`` are both
+high, and ignores earlier ones whole.
 
 Scan and clock gating
 ---------------------
