@@ -620,9 +620,10 @@ below. Release 1.2.1 answers them, and N9 above is closed by it.
      - Hold at the top is thin: +3.1 ps at FF and +5.1 ps at SS, on SRAM
        write data. A metal-only change cannot add hold buffers.
      - low
-     - Listed in the README with its path. Sign-off passes, and the margin
-       stays as release 1.1 built it.
-     - sign-off ``slack``, run r24
+     - Listed in the README with its path. Release 1.3's new layout gives
+       +7.1 ps at FF and +11.8 ps at SS, still short of the flow's 10 ps
+       hold margin at FF.
+     - sign-off ``slack``, runs r24 and r25
 
 Faults found after release 1.2.1
 --------------------------------

@@ -401,3 +401,23 @@ beside this table.
      - 0
      - 0
      - 3198.0 um2 of cells, 24,748 cells, 40 spares used, die 47,922.2 um2
+   * - r25
+     - 18a4171 (one uninterrupted make signoff, release 1.3)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks with ``lock``), new layout
+     - +7.4
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 3287.4 um2 of cells, 17,616 cells, 67.3%, die 5,173.2 um2
+   * - r25
+     - 18a4171 (one uninterrupted make signoff, release 1.3)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks with ``lock``), new layout
+     - +29.1
+     - 0.0
+     - +7.1 (+11.8 at SS, +12.9 at TT)
+     - 0
+     - 0
+     - 3250.8 um2 of cells, 25,479 cells, die 47,922.2 um2
