@@ -9,30 +9,30 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.2.1 is commit 04c7e59. It has release 1.2's layouts, byte for
-byte, with the change kept in the ECO form of the requirements. The tree
-holds release 1.1 as frozen, and the change lives in ``eco/`` with its own
-sign-off configuration. Run r24, one uninterrupted ``make signoff`` from a
-clean clone beside the locked limits, built the lane and release 1.1's top
-from the tree, proved both by release 1.1's checksums, applied the change,
-found the changed top's checksums equal to release 1.2's and gave SIGNOFF
-PASS for the lane, for release 1.1's top and for the change. Every own
-check passed. Release 1.2 (commit d9be2de, run r23) added
-``STATUS.ALIGN_ERR`` and the metal revision in ``ID``, on 40 of the top's
-spare cells, and left every cell, its place and the fill as release 1.1 has
-them. The section "Metal-only change of release 1.2" describes it. The
-released top is the change, and its hand-off views are those that ``make
-eco-views`` writes into ``build/adccal_eco/``.
+Release 1.3 is commit 18a4171. Its RTL carries release 1.2's change
+(``STATUS.ALIGN_ERR``) directly, mends three faults of the lane partition
+that are listed in the design review (section "Faults found after release
+1.2.1"), and reads ``ID`` as ``0xADCA0002`` (base revision 2, metal revision
+0). Both levels are new layouts built from the tree, and no spare cell is
+used at either level. The four ALIGN_ERR flag registers are synthesized
+scan flops like every other register of the top.
 
-Each figure below names its run. Figures of r23 come from its final
-layouts, views and reports, and r24 gave the same layouts and figures. The
-lane of r23 and r24 is release 1.1's, so its figures equal r20's.
-Figures that name r20 (release 1.1, commit 181a80c) or r15 (release 1.0,
-commit 2cf4387) were not taken again. Most describe what the later releases
-did not change, such as the ports, resets and scan chains, and the others
-are the earlier layouts' figures, which the changed top's can differ from by
-the coupling of its new wires (hold at FF at the top is +3.1 ps in r23
-against +3.3 ps in r20).
+Run r25 is one uninterrupted ``make signoff THREADS=12`` of a clean clone of
+that commit. It built both levels and their hand-off views from the tree,
+found the committed feed points equal to the new top's M7 straps, and gave
+SIGNOFF PASS for the lane (27 checks) and for the top (30 checks), ``lock``
+passing in both. The own checks passed 9 of 9 on the final layouts, each of
+the 10 bad-input tests saw its check fail, and the latency simulation passed
+109 of 109 cases on the RTL, on the RTL top over the lane's netlist and on
+both levels' netlists. The run ended ``signoff: 8 passed, 0 failed``. With
+``--record`` the ``record`` check wrote the 26 figures of each level to
+``runs/signoff.csv`` and compared none.
+
+Each figure below names its run. Figures of r25 come from its final
+layouts, views and reports. Figures that name r20 (release 1.1, commit
+181a80c) or r15 (release 1.0, commit 2cf4387) describe the earlier layouts.
+They are kept for comparison, or because r25 does not report them, and
+release 1.3's layouts can differ from them.
 
 Ports and budgets
 -----------------
@@ -87,9 +87,9 @@ their inputs themselves, and you must not add delay on the lane clock alone.
 
 The CLK_CORE and PCLK budgets refer to one register whose clock arrives at
 the mean of its tree, and the hand-off constraints name it
-(``acc[1].u_acc_bank.feed_residue[5]`` and ``u_apb_regs.request`` in r15).
-The register is chosen again on every built tree, so take the name from the
-constraints of the views that you use.
+(``acc[6].u_acc_bank.feed_residue[8]`` and ``u_apb_regs.cancel_count[0]`` in
+r25). The register is chosen again on every built tree, so take the name
+from the constraints of the views that you use.
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
 5 fF on every output. The hand-off constraints leave those out, because the
@@ -97,9 +97,9 @@ SoC brings its own cells. Drive every input at least as strongly, and note
 that a weaker driver on ``clk_core`` or ``lclkN`` moves the insertion by its
 own delay. The ``scan_en`` bound is the most sensitive to this, because the
 lanes' trees to more than 20,000 scan pins take up to 300 ps of its 750 ps.
-In r15 the flat ``scan_en`` path reached 567.0 ps at SS (into ``u_lane1``),
-with 132.0 ps of slack against the bound, and the lane met its 300 ps share
-by 12.8 ps, which is the lane's worst setup path.
+In r25 the flat ``scan_en`` path reached 602.8 ps at SS (into ``u_lane1``),
+with 96.8 ps of slack against the bound, and the lane met its 300 ps share
+by 7.4 ps, which is the lane's worst setup path.
 
 Clocks
 ------
@@ -133,77 +133,78 @@ frequency-locked to CLK_CORE at half its rate with an unknown, drifting phase,
 and every crossing between them goes through a synchronizer inside the block.
 You need no clock groups or false paths between these clocks for the block.
 
-The trees as built in r20 are given below, counted from the port with the
+The trees as built in r25 are given below, counted from the port with the
 ``BUFx4_ASAP7_75t_L`` driver over every sink of the top and the four lanes.
 The SS and FF rows come from the own clock report on the final layouts. The
-CLK_CORE row at TT comes from the ECO report, which adds each lane's figure
-from its pin to the arrival at the lane's clock pin, and the PCLK row at TT
-from the top's final report.
+CLK_CORE row at TT comes from the ECO report (``build/adccal/5_eco.rpt``),
+which adds each lane's figure from its pin to the arrival at the lane's clock
+pin, and the PCLK row at TT from the top's final report.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - insertion, r20 (ps)
-     - skew, r20 (ps)
+     - insertion, r25 (ps)
+     - skew, r25 (ps)
      - limit
-   * - CLK_CORE, 20,731 sinks
+   * - CLK_CORE, 20,847 sinks
      - SS
-     - 575.6 to 609.3, mean 590.3
-     - 33.7
+     - 577.1 to 610.7, mean 595.1
+     - 33.6
      - 595 ps, every sink within 50 ps, skew 100 ps
    * -
      - TT
-     - 411.6 to 453.0
+     - 426.8 to 454.9
      - not measured flat
      -
    * -
      - FF
-     - 316.9 to 364.7, mean 353.4
-     - 47.8
+     - 330.1 to 369.8, mean 351.2
+     - 39.6
      -
-   * - LCLK0 to LCLK3, 1,117 sinks each
+   * - LCLK0 to LCLK3, 1,189 sinks each
      - SS
-     - 128.2 to 179.4
-     - 51.3
+     - 125.9 to 182.3
+     - 56.3
      - 350 ps, skew 80 ps
    * -
      - FF
-     - 72.6 to 111.7
-     - 39.1
+     - 71.9 to 118.2
+     - 46.3
      -
    * - PCLK, 87 sinks
      - SS
-     - 102.1 to 113.3
-     - 11.2
+     - 113.4 to 117.4
+     - 4.0
      - none
    * -
      - TT
-     - 76.0 to 83.3
-     - 7.3
+     - 83.0 to 87.9
+     - 4.9
      -
    * -
      - FF
-     - 61.1 to 66.3
-     - 5.3
+     - 65.8 to 71.2
+     - 5.4
      -
 
-The earliest CLK_CORE sinks are the clocks of the two image SRAMs
-(``u_upd_engine.image_0`` at 575.6 ps) and the latest the update engine's
-``decision_negative[8]`` register (609.3 ps), so every sink lies at least
-30.6 ps inside the window of 545 to 645 ps at SS. In r15 the window was met
-by 7.1 and 3.5 ps. The four lane clocks agree within
-0.1 ps, because every lane is the same layout and the top buffers each lane
-clock alike. At TT the LCLK trees were not measured flat. The top reaches
-each lane's ``lclk`` pin in 22.9 ps at TT (31.1 ps at SS, 18.3 ps at FF),
-and the lane's own figure from its pin is in the next table.
+At SS the earliest CLK_CORE sink is a trim register of lane 0
+(``u_lane0/trim.slices[3].bits[3].active_row[2]`` at 577.1 ps) and the latest
+one of lane 3 (``u_lane3/trim.slices[0].bits[4].active_row[1]`` at
+610.7 ps), so every sink lies at least 32.1 ps inside the window of 545 to
+645 ps. In r15 the window was met by 7.1 and 3.5 ps. The four lane clocks
+agree within 0.1 ps, because every lane is the same layout and the top
+buffers each lane clock alike. At TT the LCLK trees were not measured flat.
+The top reaches each lane's ``lclk`` pin in 22.5 ps at TT (30.4 ps at SS,
+17.9 to 18.0 ps at FF), and the lane's own figure from its pin is in the next
+table.
 
-Sign-off also checks the port registers and the clock-pin slew. In r20 the
-top's CLK_CORE port registers lay within 23.2 ps of the mean at SS (limit
+Sign-off also checks the port registers and the clock-pin slew. In r25 the
+top's CLK_CORE port registers lay within 8.8 ps of the mean at SS (limit
 47.1 ps, 5% of the period, and 44.9 ps in r15) and the lane's port registers
-within 41.5 ps (LCLK, limit 94.1 ps). The worst clock-pin slew at TT was
-27.2 ps in the top and 27.6 ps in the lane (limit 60 ps).
+within 45.3 ps (LCLK, limit 94.1 ps). The worst clock-pin slew at TT was
+31.1 ps in the top and 32.4 ps in the lane (limit 60 ps).
 
 Lane insertion from the pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,22 +218,22 @@ ECO read that file.
    :header-rows: 1
 
    * - lane clock
-     - SS, r20 (ps)
-     - TT, r20 (ps)
-     - FF, r20 (ps)
-   * - CLK_CORE, 4,384 sinks
-     - 156.7 to 170.4, mean 162.8
-     - 117.1 to 127.4, mean 121.6
-     - 94.3 to 103.3, mean 98.3
-   * - LCLK, 1,117 sinks
-     - 97.1 to 148.3, mean 139.0
-     - 69.6 to 111.4, mean 103.5
-     - 54.3 to 93.4, mean 84.0
+     - SS, r25 (ps)
+     - TT, r25 (ps)
+     - FF, r25 (ps)
+   * - CLK_CORE, 4,412 sinks
+     - 162.3 to 190.7, mean 177.1
+     - 121.0 to 142.5, mean 132.1
+     - 97.7 to 115.4, mean 106.8
+   * - LCLK, 1,189 sinks
+     - 95.6 to 151.9, mean 141.2
+     - 69.0 to 118.2, mean 105.4
+     - 54.0 to 100.3, mean 85.7
 
 The lane's own final report (``build/adccal_lane/6_final.rpt``) times the
 lane with a ``BUFx4_ASAP7_75t_L`` at the pin and reads about 20 ps higher
-(CLK_CORE mean 182.6 ps at SS in r20). Use the figures above when you time a lane
-inside the top.
+(CLK_CORE mean 197.0 ps at SS in r25). Use the figures above when you time a
+lane inside the top.
 
 Keeping the CLK_CORE insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,11 +245,12 @@ insertion, and the 470 ps output budget on ``dout`` holds only while both
 ends see the same edge.
 
 Inside the block the figure is kept by a delay chain from the port. The
-lanes' tree taps the chain part way along (after 12 buffers in r20), and the
-top's own tree hangs at its end, two buffers further on. The clock stage
-balances the tree on placement estimates, which read 30 to 45 ps late against
-the extracted wires. The routed-layout ECO (``flow/eco.tcl``) therefore
-measures the SS arrival on the route stage's extraction in three steps:
+lanes' tree taps the chain part way along, and the top's own tree hangs at
+its end. In r25 the chain had 11 buffers above the tap and 3 below it. The
+clock stage balances the tree on placement estimates, which read 30 to 45 ps
+late against the extracted wires. The routed-layout ECO (``flow/eco.tcl``)
+therefore measures the SS arrival on the route stage's extraction in four
+steps:
 
 #. It swaps chain buffers above the tap one at a time from the L to the R
    flavour, which changes the delay and keeps the footprint and the routes,
@@ -259,7 +261,8 @@ measures the SS arrival on the route stage's extraction in three steps:
 #. It replaces the first buffer below the tap by the one of the kit's hold
    buffers (``HB1xp67`` to ``HB4xp67``, R flavour) that puts the middle of
    the range of the top's registers and SRAMs nearest 595 ps, because the
-   flavour swaps alone can leave the SRAMs below the 545 ps edge.
+   flavour swaps alone can leave the SRAMs below the 545 ps edge. Where no
+   hold buffer does better, the buffer is kept.
 #. It trims the trees below the chain towards 595 ps, one depth of buffers
    at a time from the top. A buffer whose sinks arrive early on average takes
    the next slower flavour (SL, L, R), and one whose sinks arrive late the
@@ -272,11 +275,11 @@ measures the SS arrival on the route stage's extraction in three steps:
 Extraction reads each subtree early against the estimates by its own amount.
 The SRAM tree reads 15 to 25 ps earlier than the register tree, which left
 the SRAMs 27.7 ps ahead of the registers in r15. The trim brings the SRAMs
-near the registers' mean (11 ps ahead in r20). A later SRAM clock helps the
-write paths into ``wdata_in`` and costs the read paths into the bypass
-registers, and in r20 setup at SS stayed at +32.2 ps. It also costs hold on
-the write paths, which set the top's hold at FF (+3.3 ps on ``acc[9]``'s
-``wdata_in`` in r20).
+near the registers' mean (0.3 ps after it in r25). A later SRAM clock helps
+the write paths into ``wdata_in`` and costs the read paths into the bypass
+registers, and in r25 setup at SS was +29.1 ps, on such a read path. It
+also costs hold on the write paths, which set the top's hold at FF (+7.1 ps
+on ``acc[6]``'s ``wdata_in[35]`` in r25).
 
 The clock stage splits a wide register leaf into parts on the leaf buffer's
 input net. The tree builder's dummy loads (``clkload*``, cells whose output
@@ -286,29 +289,30 @@ those registers were the latest sinks (the ``image_wdata_shared`` leaf at
 641 ps). The clock stage then delays early leaves into a 35 ps window below
 the latest.
 
-In r20 the lanes' ``clk_core`` pins were reached at 443.3 to 452.5 ps before
-the ECO, which with the lane's 162.8 ps gave 610.4 ps, and no swap above the
-tap could make them earlier. The top's registers read a mean of 569.2 ps and
-the SRAMs 542.5 to 562.6 ps. Two swaps brought the registers to 584.5 ps,
-``core_clock_delay_0`` became an ``HB1xp67_ASAP7_75t_R``, and the trim kept
-233 swaps below the chain and 5 in the lanes' tree, which put the lanes'
-pins at 431.2 to 437.9 ps (597.0 ps with the lane). On the ECO's own
-extraction at SS:
+In r25 the lanes' ``clk_core`` pins were reached at 411.6 to 421.3 ps before
+the ECO, which with the lane's 177.1 ps gave 592.8 ps, and no swap above the
+tap brought that nearer 595 ps. The top's registers read a mean of 581.2 ps
+and the SRAMs 545.2 to 564.7 ps. Two swaps brought the registers to
+592.7 ps. No hold buffer centred the registers and SRAMs better than the
+``BUFx2_ASAP7_75t_R`` at ``core_clock_delay_1``, so it was kept. The trim kept
+243 swaps below the chain and 3 in the lanes' tree, which put the lanes' pins
+at 414.7 to 419.8 ps (595.1 ps with the lane). On the ECO's own extraction
+at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - arrival after the ECO, r20 (ps)
+     - arrival after the ECO, r25 (ps)
      - r15 (ps)
    * - top registers
-     - 584.9 to 609.3, mean 597.1
+     - 583.2 to 603.5, mean 594.8
      - 564.4 to 641.5, mean 591.5
    * - SRAM clock pins
-     - 575.6 to 596.1, mean 586.1
+     - 590.3 to 600.0, mean 595.1
      - 552.1 to 582.6, mean 563.8
    * - lane registers
-     - 581.9 to 597.9, mean 589.1
+     - 577.1 to 610.7, mean 595.2
      - 581.0 to 604.2, mean 595.0
 
 To keep the figure on your side:
@@ -324,8 +328,8 @@ To keep the figure on your side:
   constraints.
 
 The views are measured from the port without a driver, so they read about
-14 ps lower than the figures above (mean 582.9 ps over the top's 3,189
-CLK_CORE pins at SS in the r20 view, against 596.9 ps with the driver in the
+14 ps lower than the figures above (mean 580.9 ps over the top's 3,193
+CLK_CORE pins at SS in the r25 view, against 594.5 ps with the driver in the
 top's final report).
 
 Resets
@@ -410,22 +414,22 @@ timing it against one clock.
 
    * - chain
      - clock
-     - flops, r15
+     - flops, r25
      - data out
      - where
    * - 0, 2, 4, 6
      - LCLK0 to LCLK3
-     - 1,117 each
+     - 1,189 each
      - inverted
      - lane 0 to 3, its chain 0
    * - 1, 3, 5, 7
      - CLK_CORE
-     - 4,384 each
+     - 4,412 each
      - not inverted
      - lane 0 to 3, its chain 1
    * - 8
      - CLK_CORE
-     - 3,165
+     - 3,169
      - inverted
      - top
    * - 9
@@ -435,9 +439,12 @@ timing it against one clock.
      - top
 
 Chain ``2N`` times its ports against LCLKN and needs that clock toggling
-while you shift. Every chain shifted a pattern through exactly its length in
-the own scan shift simulation on the r15 layouts. The order of each chain is
-written to ``build/LEVEL/scan_chains.txt`` by the flow.
+while you shift. The four ALIGN_ERR flag registers
+(``u_apb_regs.align_err_flag[0]`` to ``[3]``) are on chain 8 in r25, like
+every other CLK_CORE register of the top. Every chain shifted a pattern
+through exactly its length in the own scan shift simulation on the r25
+layouts. The order of each chain is written to
+``build/LEVEL/scan_chains.txt`` by the flow.
 
 Power
 -----
@@ -447,7 +454,7 @@ Supply pins and feed points
 
 The supply pins are the top's M7 straps, 0.544 um wide, in ``VDD`` and
 ``VSS`` pairs every 5.4 um across the die and over the whole height of the
-core. In r20 there were 80 straps of each net, with ``VDD`` centred at
+core. In r25 there were 80 straps of each net, with ``VDD`` centred at
 x = 4.528 um plus a multiple of 5.4 um and ``VSS`` 0.8 um west of it.
 
 The chip's grid feeds the block from M8 straps that cross it every 10.8 um
@@ -459,7 +466,7 @@ for each rail and land on every M7 strap of the top along its whole length:
    * - rail
      - M8 straps, y from the die's lower edge
      - rows
-     - feed points, r20
+     - feed points, r25
    * - ``VDD``
      - 5.4 um plus a multiple of 10.8 um (5.4 to 102.6 um)
      - 10
@@ -473,7 +480,7 @@ Sign-off feeds each rail at these crossings only, as ideal supplies. The
 points are listed in ``signoff/adccal.feeds.toml``, which
 ``scripts/feed_points.tcl`` writes from the final layout (``make
 feed-points``). ``make feed-points-check`` compares the committed file with
-the layout and passed in r20. The file must be written again whenever the
+the layout and passed in r25. The file must be written again whenever the
 M7 straps move.
 
 To keep the top's drop within its 2% share, you must provide:
@@ -512,20 +519,20 @@ through their own M6 straps, so you never connect to a lane directly.
      - value
      - run
    * - static drop inside a lane, fed over its M6 pins
-     - 0.21% (1.49 mV) on VDD, 0.22% (1.56 mV) on VSS
-     - r20
+     - 0.33% (2.33 mV) on VDD, 0.23% (1.59 mV) on VSS
+     - r25
    * - static drop in the top, fed at the 800 points of each rail
-     - 0.92% (6.42 mV) on VDD and 1.35% (9.47 mV) on VSS, both at ``lane_clock_root`` (206.2, 85.1 um)
-     - r20
+     - 0.84% (5.87 mV) on VDD and 0.93% (6.51 mV) on VSS, both at ``lane_clock_root`` (206.2, 82.9 and 82.6 um)
+     - r25
    * - lane and top together, worst rail
-     - 1.57% (VSS) against 3%
-     - r20
+     - 1.17% (VDD) against 3%
+     - r25
    * - power of one lane, workload
-     - 5.15 mW
-     - r20
+     - 5.36 mW
+     - r25
    * - power of the block, workload
-     - 162.9 mW, of it 126.9 mW in the 16 SRAMs, 20.6 mW in the four lanes and 15.4 mW in the top's logic
-     - r20
+     - 164.0 mW, of it 126.9 mW in the 16 SRAMs, 21.4 mW in the four lanes and 15.7 mW in the top's logic
+     - r25
 
 The top's drop depends on where the roots of the clock trees are placed.
 In r13 the same grid read 1.47% on VDD at ``lane_clock_root``, because the
@@ -534,17 +541,17 @@ buffers sat on the same VDD rail beside it, in a row segment that ends at
 x = 206.55 um. In r15 ``core_clock_tree`` landed two rows higher, on another
 rail, and the drop at ``lane_clock_root`` fell to 0.93%. The top's figure can
 therefore move by about half a point between layouts of the same design,
-and it stayed below its 2% share in both. In r20 the shorter die has 800
-feed points a rail in place of 960, and the drop peaks again at
-``lane_clock_root``, 1.35% on VSS.
+and it stayed below its 2% share in both. In r20 the shorter die had 800
+feed points a rail in place of 960, and the drop peaked again at
+``lane_clock_root``. In r25 it peaks there too, at 0.93% on VSS.
 
 Each 128x64 SRAM counts with 8.35 mW (5.85 mW from its typical Liberty view
 at the workload and a planning allowance of 2.5 mW), and each 256x64 with
 5.0 mW (3.0 mW and 2.0 mW). Since the SRAM models are typical only, the
 block's power and the drop are estimates. Activity comes from a workload run
 without cell delays, so glitch power is left out. The flow's own final
-reports estimate the drop at a default activity instead (1.11% on VDD in the
-top, 1.08% in the lane in r15), and only the sign-off figures above are
+reports estimate the drop at a default activity instead (1.21% on VDD in the
+top, 1.29% in the lane in r25), and only the sign-off figures above are
 judged.
 
 Floorplan, layers and keep-outs
@@ -609,9 +616,10 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a later fix can be made in the metal
-layers alone. The cells stand in clusters, and every cluster holds the same
-mix in LVT, the flavour of the flops and clock buffers. The kit has no MUX2,
-so the AO22 stands in for one, with a spare inverter on the select.
+layers alone. Release 1.3 uses none of them. The cells stand in clusters,
+and every cluster holds the same mix in LVT, the flavour of the flops and
+clock buffers. The kit has no MUX2, so the AO22 stands in for one, with a
+spare inverter on the select.
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +675,10 @@ clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
 
    * - level
      - clusters
-     - spares and tie cells
-     - share of the cells
-     - grid pitch
-     - distance to a cluster, mean and farthest
+     - spares and tie cells, r25
+     - share of the cells, r20
+     - grid pitch, r25
+     - distance to a cluster, mean and farthest, r25
    * - lane
      - 18
      - 180 and 18
@@ -686,9 +694,9 @@ clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
 
 The distance is taken along rows and columns from every 2 um of every eighth
 row to the nearest cluster centre. The figures come from the placement of
-run r20. In the top, 28 points of a 22 x 4 grid are kept: 19 in the rows
-between the lanes' north edge and the banks (y = 68.7 um) and 9 between the
-SRAMs (y = 95.7 um). The other lines fall on the lanes. The strip of port
+run r25, and the share of the cells from that of run r20. In the top, 28
+points of a 22 x 4 grid are kept: 19 in the rows between the lanes' north
+edge and the banks (y = 68.7 um) and 9 between the SRAMs (y = 95.7 um). The other lines fall on the lanes. The strip of port
 buffers south of the lanes (5.4 um tall) and the 10.8 um channels between
 them hold no cluster, so the farthest point, in the strip at x = 216.7 um, is
 96.9 um from one. Inside the lanes, the lanes' own spares serve.
@@ -719,7 +727,7 @@ Spare map
 ~~~~~~~~~
 
 A metal-only change of a level is listed in a spare map, one statement a
-line, such as the top's ``eco/adccal.spares``. A ``#`` starts a comment.
+line, such as release 1.2's ``eco/adccal.spares``. A ``#`` starts a comment.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +745,8 @@ the output included. Inputs that it does not list stay on the cluster's tie
 net. Nets are named as in the database, and a net may be an existing one or
 a new one. Instances are named as in the database, without the backslashes
 that the netlist puts before the brackets of a bus bit. For example, these
-lines of ``eco/adccal.spares`` decode a STATUS read and give bit 12 of the
-answer register the flag on such a read:
+lines of ``eco/adccal.spares`` decode a STATUS read in release 1.1's top and
+give bit 12 of the answer register the flag on such a read:
 
 .. code-block:: text
 
@@ -746,20 +754,21 @@ answer register the flag on such a read:
    use spare_19_ao22_0 A1=net1840 A2=net1840 B1=patch_status_read_west B2=patch_flag_0 Y=patch_answer_12
    move u_apb_regs.answer_data[12]$_DFF_P_ D patch_answer_12 net1840
 
-A level without a spare map must have every spare unused. The lane has
-none, and neither has release 1.1's top.
+A level without a spare map must have every spare unused. Release 1.3 has
+no spare map at either level.
 
 Spare check
 ~~~~~~~~~~~
 
 ``make own-checks`` runs the spare check (``scripts/spare_check.tcl``) on the
-final layouts of the lane and the change, and ``make own-checks OWN_TOP=base``
-on the lane and release 1.1's top. It reads ``spares.txt`` and
+final layouts of the lane and the top. It reads ``spares.txt`` and
 ``scan_chains.txt`` beside each database and the spare map that
-``OWN_LANE_PATCH`` or ``OWN_TOP_PATCH`` names, which must then exist. For the
-change ``OWN_TOP_PATCH`` is ``eco/adccal.spares``, and the other cases have
-none. The check passes a level when every line below holds, and
-it prints the used spares with their masters and comments.
+``OWN_LANE_PATCH`` or ``OWN_TOP_PATCH`` names, which must then exist. Both
+are empty for release 1.3, so every spare of both levels must be unused.
+The check passes a level when every line below holds, and it prints the used
+spares with their masters and comments. In r25 it found the lane's 18
+clusters and the top's 28 complete and in place, and none of the 180 and 280
+spares used.
 
 .. list-table::
    :header-rows: 1
@@ -782,11 +791,11 @@ it prints the used spares with their masters and comments.
 
 A used spare may read a net that also feeds a scan input, but it must not
 drive one. Fill and decap cells are left out of the utilisation, so the
-figure on a final layout is that of the logic (66.0% in the lane and 16.0%
-in the top for run r20) and the figure on a placement does not change. The
+figure on a final layout is that of the logic (67.3% in the lane and 16.3%
+in the top for run r25) and the figure on a placement does not change. The
 floorplan check takes its utilisation line from the same code.
 
-Note that the check cannot see a pin that the change moved without listing
+Note that the check cannot see a pin that a change moved without listing
 it, because it has no netlist before the change to compare with. Its
 bad-input test (``make own-checks-test``) damages copies of the final
 layouts and must see the check fail on each:
@@ -808,135 +817,33 @@ layouts and must see the check fail on each:
    * - a top spare flop on a clock net that the spare map does not list
      - spares in use, not in the patch description, CLK on a clock net
 
-Metal-only change of release 1.2
---------------------------------
+Release 1.2's change
+--------------------
 
-Release 1.2 adds ``STATUS.ALIGN_ERR`` and raises the metal revision in
-``ID`` to 1 (``0xADCA0011``), in the metal layers alone. Both lanes and the
-top's base layers, which are every cell, its place and the fill, are
-release 1.1's. The top's new logic is made of its spare cells and new
-wiring.
+Release 1.2 made ``STATUS.ALIGN_ERR`` and the metal revision of ``ID``
+(``0xADCA0011``) in the metal layers alone, on 40 of release 1.1's spare
+cells in the top, and release 1.2.1 kept the change in its ECO form beside
+release 1.1's tree. Its files stay in ``eco/``: the RTL and testbench patches
+(``eco/rtl.patch``, ``eco/tb.patch``), the spare map (``eco/adccal.spares``),
+the stage that applies it (``eco/patch.tcl``), the script that patches a copy
+of the sources (``eco/eco_copy.sh``) and the change's sign-off configuration
+(``eco/adccal_eco.toml``). They are outside the build and CI, and they apply
+only to release 1.1's top. To build the change, check out commit 04c7e59
+(release 1.2.1), where the script and the configuration lie in ``scripts/``
+and ``signoff/``, and run ``make eco`` there.
 
-The tree holds release 1.1 as it was frozen. ``rtl/``, the testbench, the
-constraints and the sign-off configurations of the lane and the top
-(``signoff/adccal_lane.toml``, ``signoff/adccal.toml``) are release 1.1's,
-and ``make`` builds both levels' release 1.1 databases from the checkout
-alone. The layout stages and views always run at 12 threads, because release
-1.1's checksums were taken there. ``make base`` sums the 20 stage files of
-both levels and the lane's 13 views and writes ``build/base.proof`` only
-when all 33 sums equal ``runs/r20_release_1_1.checksums.txt``. The change
-cannot start without that proof, so any difference stops it.
-
-The change lives in ``eco/`` and builds into folders of its own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - file or folder
-     - content
-   * - ``eco/rtl.patch``, ``eco/tb.patch``
-     - the RTL change and the testbench's added cases, as patches for ``patch -p1`` against the frozen files
-   * - ``build/eco/``
-     - ``make eco-copy``: a copy of ``rtl/`` and ``tb/`` with both patches applied, and a ``design.json`` that names the copy
-   * - ``eco/adccal.spares``, ``eco/patch.tcl``
-     - the spare map and the stage that applies it (section "Spare map")
-   * - ``build/adccal_eco/``
-     - the change's synthesis of the patched RTL (``make eco-synth``), the changed layout (``make eco-final``, stage ``6_patch``) and the released top's hand-off views (``make eco-views``)
-   * - ``signoff/adccal_eco.toml``
-     - the change's sign-off configuration, with the top's locked limits, a ``[frozen]`` table against ``build/adccal/6_final.odb`` and the change's own goals
-
-The patch stage reads release 1.1's final top from ``build/adccal/``,
-applies the spare map and routes the touched nets again. It then writes the
-final database, netlist, GDS and parasitics into ``build/adccal_eco/`` as
-the final stage does, and it stops if its folder is one of the base's.
-``build/adccal_eco/1_synth.v`` is the synthesis of the patched RTL and
-serves as the reference netlist for sign-off's ``equiv`` check. The three
-configurations share the top's modes, macros, budgets and crossings through
-``signoff/adccal.common.toml``. ``signoff/adccal_eco.toml`` adds the goals
-of the change: no cell added, removed, resized or moved, at most 80 nets
-routed again, no wire added on M7 (release 1.1 has 2.368 um there) and none
-on M8 or M9.
-
-The change
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 56
-
-   * - function
-     - clusters
-     - spares
-   * - STATUS read and write decode, beside the register read mux
-     - 21, 07
-     - NAND2, NOR2 and BUF in 21 (read), NAND2 and BUF in 07 (write)
-   * - ``align_err_flag[0]`` to ``[3]``, each set by its lane's registered pulse, kept, cleared by a write of 1, reset by ``rst_n``
-     - 06, 08, 22, 07, beside the lanes' ``align_err`` registers
-     - per bit two NOR2, two INV, an AO22 and a DFFHQN, with a BUF for the long flag lines of bits 12 to 14 and a NAND2 that inverts the write data of bit 14
-   * - read data of bits 12 to 15 into ``answer_data``
-     - 19, 02, 20, 21
-     - one AO22 a bit: the old next value, or the flag on a STATUS read
-   * - ``apb_prdata[4]`` on a read of ``ID`` (PCLK)
-     - 00
-     - NAND2, NOR2 and AO22
-
-The change uses 40 of the top's 280 spares in nine clusters, moves five pins
-of release 1.1 cells (the ``D`` pins of ``answer_data[12]`` to ``[14]`` and
-of ``apb_prdata[4]``, and the input of the buffer ``place1843`` ahead of
-``answer_data[15]``) and routes 77 nets again, and the router moved one
-more beside them. Every used spare keeps its
-name. The spare map gives each statement with the gate's function, and its
-header lists what each release 1.1 net carries. The four flag flops take
-their clocks from the nearest ungated CLK_CORE leaf nets
-(``clknet_leaf_33``, ``_29``, ``_18`` and ``_28`` of ``clk_core_regs``).
-
-The read term of ``answer_data`` tests only ``core_state[1] & image_done``
-(release 1.1's ``net2192``), not the RTL's CORE_EXEC and image tests. The
-register's clock gate opens only in CORE_EXEC without an image access or
-when an image access ends, so both give the same register values. The
-synthesis of the new RTL takes the shorter form, and sign-off's ``equiv``
-compares each register's next value with that netlist, so the patch must
-take it too. A patch built from the RTL's expression passed ``rtl`` and
-failed ``equiv`` (run r21).
-
-The new wires run on M1 to M4, since the patch stage gives M5 and above a
-global-route adjustment of 1.0. Every net that gains or loses a pin is
-routed again whole, and 11 such nets had segments on M5 and M6 in release
-1.1, so those layers change too (runs r21 and r23). Every changed shape lies
-at y = 60.8 um or above, north of the lanes (which end at 58.32 um), so the
-M6 bands over the lanes are as they were. M7 to M9 and the supply nets keep
-their wiring, and sign-off's ``frozen`` check compares them with release
-1.1's database along with the ports, pins, outline, placement, base layers
-and clock tree. The only exception it allows is the four spare flops as new
-clock sinks.
-
-Scan
-~~~~
-
-The four flag flops (``spare_06_dffhqn_0``, ``spare_08_dffhqn_0``,
-``spare_22_dffhqn_0`` and ``spare_07_dffhqn_0``, the RTL's
-``align_err_flag[0]`` to ``[3]``) are plain DFFHQN spares with no scan input,
-so they are on no chain. They are 4 of the top's 3,256 registers. Scan can
-neither set nor observe them, so the faults of 23 cells are not covered by
-scan: the four flops, their next-state gates (per bit two NOR2, an INV and an
-AO22), the STATUS write NAND2 and its buffer, and the NAND2 that inverts the
-write data of bit 14. The read path of the flags is observed at
-``answer_data``, but only with the flags at values that scan cannot set.
-No fault simulation was run to give a coverage figure. This is a listed miss
-of release 1.2 and 1.2.1. Software can test the bits in function mode with the
-register sequence of the testbench's STATUS cases.
+Release 1.3 has the same ``STATUS.ALIGN_ERR`` function in its RTL and its
+base layers. Its top is synthesized, laid out and signed off with it like
+any other logic, and uses no spare.
 
 Views
 -----
 
-The released top is the change. ``make eco-views`` writes its views from
-the changed layout into ``build/adccal_eco/``, and ``make lane-views`` writes
-the lane's into ``build/adccal_lane/``. Take both from there. ``make
-top-views`` writes release 1.1's top views into ``build/adccal/``, which
-serve only to compare the two tops. The views are build products and are
-never committed. In r20, with 12 threads, they took 123 s for the lane and
-144 s for the top.
+``make views`` writes the hand-off views of both levels from their final
+layouts, the lane's into ``build/adccal_lane/`` and the top's into
+``build/adccal/``. Take both from there. The views are build products and
+are never committed. In r25, at 12 threads, they took 97 s for the lane and
+105 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +867,7 @@ never committed. In r20, with 12 threads, they took 123 s for the lane and
      - constraints of each mode with literal values and names, each exception under its written reason
 
 The hand-off constraints are written from the same files that the flow and
-sign-off read, with every reference pin resolved for the built tree. In r15
+sign-off read, with every reference pin resolved for the built tree. In r25
 the top's constraints held 70 commands in function and 71 in shift, with 10
 and 11 exceptions, and the lane's 33 and 34, with 10 and 11. The lanes' own
 crossings (the pointer synchronizer and the buffer entries) are in the lane's
@@ -1003,25 +910,26 @@ from the launching flop's clock pin to the synchronizer.
 
    * - bus
      - corner
-     - arrival of bits 0 to 3, early to late, r20 (ps)
-     - spread, r20 (limit 120 ps)
-     - launch, r20 (limit 750 ps)
+     - arrival of bits 0 to 3, early to late, r25 (ps)
+     - spread, r25 (limit 120 ps)
+     - launch, r25 (limit 750 ps)
    * - ``u_laneN/align.pointer_sync``, every lane
      - SS
-     - 238.5 to 304.6
-     - 66.1 ps
-     - 116.5 ps
+     - 243.9 to 329.5
+     - 85.6 ps
+     - 127.7 ps
    * -
      - FF
-     - 140.6 to 173.2
-     - 32.6 ps
-     - 57.2 ps
+     - 148.2 to 192.7
+     - 44.5 ps
+     - 63.6 ps
 
-All four lanes agree within 0.1 ps. The lane alone gave a spread of 64.8 ps
-at SS and 31.5 ps at FF. In r15 the spread was 50.7 ps at SS and 25.8 ps at
-FF. ``make gray-report`` wrote these figures in r20, with every bit, into ``build/reports/gray_report.txt``, and its excerpt is
-committed as ``runs/gray_report.txt``. The own check makes the same
-measurement into ``build/own-checks/gray_report/``.
+All four lanes agree within 0.1 ps. The lane alone gave a spread of 84.1 ps
+at SS and 43.4 ps at FF. In r15 the spread was 50.7 ps at SS and 25.8 ps at
+FF. ``make gray-report`` wrote these figures in r25, with every bit, into
+``build/reports/gray_report.txt`` and an excerpt into ``runs/gray_report.txt``.
+The own check makes the same measurement into
+``build/own-checks/gray_report/`` and gave the same figures.
 
 Lane latency
 ------------
@@ -1033,16 +941,15 @@ edges in their synchronizer window, or drifts all lanes together, and
 measures every word from the capturing LCLK edge to the CLK_CORE edge that
 presents it on ``dout``. A case fails above 24 core cycles, when lanes differ
 with no skew, when a word mixes samples, on an alignment error, or when the
-tick is re-placed with the lanes at rest. In r15 the simulation ran on the
-RTL, on the RTL top over the lane's final netlist, and on both levels' final
-netlists, and all 109 cases passed with the same figures in each. Run r20
-gave the same table on all three:
+tick is re-placed with the lanes at rest. In r25 all 109 cases passed on
+each of the three, with the same figures in each, and they are the figures
+that runs r15 and r20 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - lanes 0 to 3, r15 (core cycles)
+     - lanes 0 to 3, r25 (core cycles)
      - tick moves, samples withheld
      - result
    * - no skew
@@ -1110,30 +1017,29 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
      - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
 
-Runs r23 and r24 leave these margins thin and these items open:
+Run r25 leaves these margins thin and these items open:
 
-* Hold at FF is +3.1 ps at the top and in flat timing, and hold at SS
-  +5.1 ps at the top, short of the flow's 10 ps hold margin though above
-  zero. The worst path at FF ends on an SRAM's write data (``acc[9]``'s
-  ``bypass_word[37]`` into ``wdata_in[37]``), whose clock release 1.1's trim
-  moved about 22 ps later. The worst at SS lies inside a bank
-  (``acc[12]``'s ``drain_positive`` into ``bypass_word[35]``). Its ECO repairs hold on its final extraction only below zero, and
-  the metal-only change adds no cell, so it could not repair hold.
-* The four ALIGN_ERR flag flops are on no scan chain, so scan does not cover
-  23 cells (section "Scan" above). This is a listed miss of releases 1.2
-  and 1.2.1.
-* The change's STATUS read term follows the new synthesis's choice for a
-  state that the one-hot machine never reaches. Sign-off's ``equiv``
-  compares them on every run, so a different choice fails the run.
-* M5 and M6 change with the 11 nets that gained or lost a pin and had
-  segments there. The change holds no old wire in place.
-* The DRC deck ran on sign-off's default draw of windows at each level, and
-  the other windows were not checked.
-* Release 1.1's ECO routes two nets again by name (``feed_residue[57]`` and
+* Hold at FF is +7.1 ps at the top and in flat timing, and +8.5 ps in the
+  lane, short of the flow's 10 ps hold margin though above zero. The top's
+  worst path ends on an SRAM's write data (``acc[6]``'s ``bypass_word[35]``
+  into ``wdata_in[35]``), and the lane's on a buffer entry
+  (``rx.decisions[15]`` into ``ebuf.slots[4].slot_data[15]``). The ECO
+  repairs hold on its final extraction only below zero.
+* Setup at SS in the lane is +7.4 ps, on the ``scan_en`` path into a trim
+  clock gate (section "Ports and budgets").
+* The DRC deck ran on sign-off's default draw of windows at each level (36
+  of the lane's 60 and 106 of the top's 528 in r25), and the other windows
+  were not checked.
+* The top's ECO routes two nets again by name (``feed_residue[57]`` and
   ``scan_enable_l0_9_net``), because sign-off's routing check found an M4
   corner-spacing marker between them in run r18 that the router had passed.
-  The metal-only change does not carry that list, and its routing passed
-  sign-off's check.
+  The flow keeps the list for every layout, and in r25 the routing check
+  passed.
+
+Release 1.3 closes the listed scan miss of releases 1.2 and 1.2.1, because
+the four ALIGN_ERR flag registers are on chain 8 in r25. The items that
+belonged to the metal-only change (its STATUS read term and its rerouted M5
+and M6 wires) went with it.
 
 Closed since run r11
 --------------------
