@@ -670,3 +670,32 @@ Three faults of the lane partition were found at its ports after release
      - The assertion flags only a write while an earlier apply waits for its
        copy.
      - lane probe in the ``rejoin`` run
+
+Fault found after release 1.3
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N23
+     - The first entry that the lane reads after it starts running is
+       corrected with ``p0 = p1 = 0``, although it carries decisions 0 and 1
+       of the entry written before it. Its bins of bits 12 and 13, and those
+       of the slot-0 feed word that picks one of its samples, are chosen from
+       zeros. At the top this happens to each lane's first frame after every
+       core reset, whose slot-0 sample is then accumulated in a wrong bin
+       where the previous sample's decisions 0 and 1 are not both 0, and to a
+       lane's first frame after its own reset where its reload is copied at
+       or before its join.
+     - medium
+     - ``lane_corr`` always takes the bits that come with the entry. Only the
+       first entry written after the buffer's reset carries zeros, since
+       none was written before it. The reference model and its test vectors
+       follow the same rule.
+     - lane probe in the ``rejoin`` run (a join with trims already loaded)

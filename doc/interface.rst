@@ -113,7 +113,7 @@ PCLK domain and answers without wait states.
 =========  =================  =======  ==============  ==============================================
 address    name               access   reset           fields
 =========  =================  =======  ==============  ==============================================
-``0x000``  ``ID``             RO       ``0xADCA0002``  block identifier, see below
+``0x000``  ``ID``             RO       ``0xADCA0003``  block identifier, see below
 ``0x004``  ``CTRL``           RW       ``0x00000017``  ``[0]`` DITHER_EN, ``[1]`` TRIM_EN,
                                                        ``[2]`` UPD_EN, ``[7:4]`` UPD_STEP,
                                                        ``[8]`` RELOAD (write 1, reads 0)
@@ -147,7 +147,8 @@ without an error. Counters are cleared only by ``rst_core_n``.
 
 ``ID`` holds these fields. Releases 1.0 and 1.1 read ``0xADCA0001``,
 because release 1.1 changed the layout and not the function. Releases 1.2
-and 1.2.1 read ``0xADCA0011``, and release 1.3 reads ``0xADCA0002``.
+and 1.2.1 read ``0xADCA0011``, release 1.3 reads ``0xADCA0002`` and
+release 1.4 reads ``0xADCA0003``.
 ``STATUS.ALIGN_ERR`` is there from release 1.2 on.
 
 =========  ==========  =====================================================
@@ -158,7 +159,7 @@ bits       value       field
 ``7:4``    0           metal revision: raised by each change made in the
                        metal layers alone, and 0 again at each new base
                        revision
-``3:0``    2           base revision: raised by each change of the base
+``3:0``    3           base revision: raised by each change of the base
                        layers that software can see
 =========  ==========  =====================================================
 

@@ -117,9 +117,10 @@ The corrected output and the residue are::
 Each buffer entry carries decisions 0 and 1 of every position of the entry
 written before it, so ``p0`` and ``p1`` are those of the entry before the one
 read, whether or not the lane read that entry. After a pull-in, the first
-entry of the new frame therefore takes the bits of the entry just before it.
-The first sample of each slice after the lane starts running sees
-``p0 = p1 = 0``.
+entry of the new frame therefore takes the bits of the entry just before it,
+and so does the first entry that the lane reads after it starts running.
+Only the first entry written after the buffer's reset has no entry before it;
+it carries ``p0 = p1 = 0``.
 
 Estimator feed
 --------------

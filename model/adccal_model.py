@@ -254,17 +254,26 @@ def entry_word(samples):
 
 
 class Lane:
-    """Corrector state of one lane from the moment it starts running."""
+    """Corrector state of one lane from the moment it starts running.
 
-    def __init__(self, lane, trims, num_bins, trim_en=True):
+    previous is the decision word of the entry written before the first one
+    that the lane reads, or 0 where that entry is the first written after the
+    buffer's reset and so has none before it.
+    """
+
+    def __init__(self, lane, trims, num_bins, trim_en=True, previous=0):
         self.lane = lane
         self.trims = trims
         self.num_bins = num_bins
         self.trim_en = trim_en
-        self.start()
+        self.start(previous)
 
-    def start(self):
-        self.history = [(0, 0)] * SLICES
+    def start(self, previous=0):
+        previous = entry_word(previous)
+        self.history = []
+        for position in range(SLICES):
+            d = field(previous, position, BITS)
+            self.history.append((d & 1, (d >> 1) & 1))
 
     def read_entry(self, dec, dith):
         dec = entry_word(dec)
@@ -308,7 +317,13 @@ def run_stream(lane_inputs, trims, num_bins, trim_en=True, start_frame=0,
     if start_frame >= len(starts):
         raise ValueError("start frame is past the end of the input")
 
-    lanes = [Lane(n, trims[n], num_bins, trim_en) for n in range(LANES)]
+    # Every entry carries decisions 0 and 1 of the entry written before it,
+    # so a lane that starts at a later frame takes them from the entry before
+    # that frame's first. Cycle 0 is the first entry written after the reset.
+    first = starts[start_frame]
+    lanes = [Lane(n, trims[n], num_bins, trim_en,
+                  lane_inputs[n][first - 1][0] if first > 0 else 0)
+             for n in range(LANES)]
     samples = []
     dout = []
     feed = []

@@ -187,9 +187,6 @@ module adccal_lane #(
         .PARITY   (0)
     ) even_corr (
         .clk             (clk_core),
-        .rst_n           (core_rst_n),
-        .running         (running),
-        .sample_read     (sample_read),
         .half            (read_half),
         .decisions       (even_decisions),
         .dither          (even_dither),
@@ -207,9 +204,6 @@ module adccal_lane #(
         .PARITY   (1)
     ) odd_corr (
         .clk             (clk_core),
-        .rst_n           (core_rst_n),
-        .running         (running),
-        .sample_read     (sample_read),
         .half            (read_half),
         .decisions       (odd_decisions),
         .dither          (odd_dither),

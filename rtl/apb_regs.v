@@ -41,7 +41,7 @@ module apb_regs (
 );
 
     // Bits [7:4] are the metal revision and bits [3:0] the base revision
-    localparam [31:0] ID_VALUE = 32'hADCA0002;
+    localparam [31:0] ID_VALUE = 32'hADCA0003;
 
     // Synchronize the handshake levels
     reg  request;

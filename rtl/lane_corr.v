@@ -5,9 +5,6 @@ module lane_corr #(
     parameter PARITY = 0
 ) (
     input                         clk,
-    input                         rst_n,
-    input                         running,
-    input                         sample_read,
     input                         half,
     input      [13:0]             decisions,
     input      [13:0]             dither,
@@ -42,21 +39,6 @@ module lane_corr #(
     integer half_index;
     integer bin_index;
 
-    // Note which of this instance's two slices has read a sample since the
-    // lane started running. The first sample of each takes 0 for the
-    // previous sample's decisions, the others take the bits that came with
-    // their entry.
-    reg [1:0] started;
-
-    always @(posedge clk) begin
-        if (!rst_n || !running)
-            started <= 2'b00;
-        else if (sample_read && half)
-            started[1] <= 1'b1;
-        else if (sample_read)
-            started[0] <= 1'b1;
-    end
-
     // Register the sample read from the buffer
     reg [13:0] stage1_decisions;
     reg [13:0] stage1_dither;
@@ -66,7 +48,7 @@ module lane_corr #(
     always @(posedge clk) begin
         stage1_decisions <= decisions;
         stage1_dither <= dither;
-        stage1_previous <= (half ? started[1] : started[0]) ? previous : 2'b00;
+        stage1_previous <= previous;
         stage1_half <= half;
     end
 

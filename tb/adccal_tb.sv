@@ -4,6 +4,7 @@
 module adccal_tb;
 
     localparam int  RING = 1024;
+    localparam int  RESET_SLACK = 6;      // entries from the last one presented in reset to the first written after it
     localparam int  MAX_GEN = 64;
     localparam int  MAX_REPORTS = 20;
     localparam int  MOVE_GAP = 1;
@@ -44,7 +45,7 @@ module adccal_tb;
     localparam logic [11:0] ADDR_WIN_CNT = 12'h020;
     localparam logic [11:0] ADDR_IMAGE = 12'h400;
 
-    localparam logic [31:0] ID_VALUE = 32'hADCA0002;
+    localparam logic [31:0] ID_VALUE = 32'hADCA0003;
     localparam logic [31:0] CTRL_RESET = 32'h00000017;
     localparam logic [31:0] WIN_LEN_RESET = 32'h00020000;
 
@@ -109,13 +110,9 @@ module adccal_tb;
     logic [31:0]  lane_trim_words [0:255];
     logic [63:0]  image_words [0:255];
     logic [111:0] dout_trim [0:767];
-    logic [111:0] dout_trim_start [0:47];
     logic [111:0] dout_zero [0:767];
-    logic [111:0] dout_zero_start [0:47];
     logic [63:0]  feed_trim [0:767];
-    logic [63:0]  feed_trim_start [0:95];
     logic [63:0]  feed_zero [0:767];
-    logic [63:0]  feed_zero_start [0:95];
 
     // Driven samples
     logic [55:0] ring_dec [4][RING];
@@ -154,6 +151,7 @@ module adccal_tb;
     longint      unplaced_words;
     longint      history [4][4];
     bit          fresh [4];
+    longint      reset_entry [4];        // newest entry presented to a lane while its buffer's write side was in reset
     bit          reset_gap;
     bit          core_gap;
     bit          gap_since_reset;
@@ -624,6 +622,8 @@ module adccal_tb;
         ring_dec[n][slot] = dec;
         ring_dith[n][slot] = dith;
         ring_q[n][slot] = q;
+        if (rst_lane_n[n] !== 1'b1 || rst_core_n !== 1'b1)
+            reset_entry[n] = q;
         adc_dec[n] = dec;
         adc_dith[n] = dith;
         adc_frame[n] = (q % 16 == 0);
@@ -1042,7 +1042,9 @@ module adccal_tb;
                 buffer_history[i][n][k] = history[n][2 * h + k];
                 history[n][2 * h + k] = q;
             end
-            buffer_fresh[i][n] = fresh[n] && (w % 32 < 2);
+            // Zero previous-sample bits are right only for the first entry written after the buffer's reset, which
+            // comes up to RESET_SLACK entries after the last one presented in reset (reset synchronizer and capture)
+            buffer_fresh[i][n] = fresh[n] && (w % 32 < 2) && q - 1 <= reset_entry[n] + RESET_SLACK;
             if (w % 32 == 1)
                 fresh[n] = 1'b0;
         end
@@ -1254,13 +1256,9 @@ module adccal_tb;
         image_words[255] = '1;
         corr_trims[255] = '1;
         dout_trim[767] = '1;
-        dout_trim_start[47] = '1;
         dout_zero[767] = '1;
-        dout_zero_start[47] = '1;
         feed_trim[767] = '1;
-        feed_trim_start[95] = '1;
         feed_zero[767] = '1;
-        feed_zero_start[95] = '1;
         $readmemh("tests/cases/corr_vectors.hex", corr_vectors_nb4);
         $readmemh("tests/cases/corr_vectors_nb3.hex", corr_vectors_nb3);
         $readmemh("tests/cases/corr_vectors_nb2.hex", corr_vectors_nb2);
@@ -1274,17 +1272,12 @@ module adccal_tb;
             $readmemh($sformatf("tests/cases/lane_trims_%0d.hex", n), lane_trim_words, 64 * n, 64 * n + 63);
         end
         $readmemh({"tests/cases/dout_trim", suffix, ".hex"}, dout_trim);
-        $readmemh({"tests/cases/dout_trim_start", suffix, ".hex"}, dout_trim_start);
         $readmemh("tests/cases/dout_zero.hex", dout_zero);
-        $readmemh("tests/cases/dout_zero_start.hex", dout_zero_start);
         $readmemh({"tests/cases/feed_trim", suffix, ".hex"}, feed_trim);
-        $readmemh({"tests/cases/feed_trim_start", suffix, ".hex"}, feed_trim_start);
         $readmemh({"tests/cases/feed_zero", suffix, ".hex"}, feed_zero);
-        $readmemh({"tests/cases/feed_zero_start", suffix, ".hex"}, feed_zero_start);
         if (&corr_vectors_nb4[2103] || &corr_vectors_nb3[2103] || &corr_vectors_nb2[2103] || &update_vectors[1102]
             || &prbs_vectors[1023] || &stream_words[1535] || &lane_trim_words[255] || &image_words[255]
-            || &corr_trims[255] || &dout_trim[767] || &dout_trim_start[47] || &dout_zero[767] || &dout_zero_start[47]
-            || &feed_trim[767] || &feed_trim_start[95] || &feed_zero[767] || &feed_zero_start[95])
+            || &corr_trims[255] || &dout_trim[767] || &dout_zero[767] || &feed_trim[767] || &feed_zero[767])
             fail("a vector file in tests/cases is missing or short");
     endtask
 
@@ -1314,8 +1307,9 @@ module adccal_tb;
         return bad;
     endfunction
 
-    // Expected dout word and feed word of the model's stream, lanes running from frame 0 or starting at frame f
-    function automatic logic [111:0] stream_dout(int f, int m, bit start, bit zero);
+    // Expected dout word and feed word of the model's stream. Word 0 is the first entry written after the
+    // buffer's reset; every later entry carries the decisions of the one before it, whenever the lanes start.
+    function automatic logic [111:0] stream_dout(int f, int m, bit zero);
         logic [111:0] word;
         logic [115:0] entry;
         logic [115:0] earlier;
@@ -1334,7 +1328,7 @@ module adccal_tb;
             for (int k = 0; k < 2; k++) begin
                 p = 2 * (m % 2) + k;
                 previous = 2'b00;
-                if (q > 0 && !(start && m < 2)) begin
+                if (q > 0) begin
                     earlier = stream_words[384 * n + q - 1];
                     previous = earlier[14 * p +: 2];
                 end
@@ -1348,7 +1342,7 @@ module adccal_tb;
         return word;
     endfunction
 
-    function automatic logic [63:0] stream_feed(int f, int k, int n, bit start, bit zero);
+    function automatic logic [63:0] stream_feed(int f, int k, int n, bit zero);
         logic [115:0] entry;
         logic [115:0] earlier;
         logic [447:0] trims;
@@ -1363,7 +1357,7 @@ module adccal_tb;
         p = (9 * k) % 4;
         entry = stream_words[384 * n + q];
         previous = 2'b00;
-        if (q > 0 && !(start && k == 0)) begin
+        if (q > 0) begin
             earlier = stream_words[384 * n + q - 1];
             previous = earlier[14 * p +: 2];
         end
@@ -1414,36 +1408,24 @@ module adccal_tb;
         /* verilator unroll_disable */
         for (int f = 0; f < 24; f++)
             for (int m = 0; m < 32; m++) begin
-                if (stream_dout(f, m, 1'b0, 1'b0) != dout_trim[32 * f + m] || stream_dout(f, m, 1'b0, 1'b1) != dout_zero[32 * f + m]) begin
+                if (stream_dout(f, m, 1'b0) != dout_trim[32 * f + m] || stream_dout(f, m, 1'b1) != dout_zero[32 * f + m]) begin
                     bad = bad + 1;
                     if (bad <= 3)
                         fail($sformatf("stream dout frame %0d word %0d differs from the model", f, m));
-                end
-                if (m < 2 && (stream_dout(f, m, 1'b1, 1'b0) != dout_trim_start[2 * f + m]
-                              || stream_dout(f, m, 1'b1, 1'b1) != dout_zero_start[2 * f + m])) begin
-                    bad = bad + 1;
-                    if (bad <= 3)
-                        fail($sformatf("stream dout frame %0d word %0d, lanes starting, differs from the model", f, m));
                 end
             end
         /* verilator unroll_disable */
         for (int f = 0; f < 24; f++)
             for (int k = 0; k < 8; k++)
                 for (int n = 0; n < 4; n++) begin
-                    if (stream_feed(f, k, n, 1'b0, 1'b0) != feed_trim[32 * f + 4 * k + n]
-                        || stream_feed(f, k, n, 1'b0, 1'b1) != feed_zero[32 * f + 4 * k + n]) begin
+                    if (stream_feed(f, k, n, 1'b0) != feed_trim[32 * f + 4 * k + n]
+                        || stream_feed(f, k, n, 1'b1) != feed_zero[32 * f + 4 * k + n]) begin
                         bad = bad + 1;
                         if (bad <= 3)
                             fail($sformatf("stream feed frame %0d slot %0d lane %0d differs from the model", f, k, n));
                     end
-                    if (k == 0 && (stream_feed(f, k, n, 1'b1, 1'b0) != feed_trim_start[4 * f + n]
-                                   || stream_feed(f, k, n, 1'b1, 1'b1) != feed_zero_start[4 * f + n])) begin
-                        bad = bad + 1;
-                        if (bad <= 3)
-                            fail($sformatf("stream feed frame %0d lane %0d, lanes starting, differs from the model", f, n));
-                    end
                 end
-        checked = checked + 2 * 768 + 2 * 48 + 2 * 768 + 2 * 96;
+        checked = checked + 2 * 768 + 2 * 768;
         /* verilator unroll_disable */
         for (int k = 0; k < 256; k++)
             for (int b = 0; b < 4; b++) begin
@@ -1749,8 +1731,8 @@ module adccal_tb;
 
     // Lane probe
     // One lane alone at its ports, on clocks of its own, for cases that the top reaches only now and then: pull-ins
-    // of one and three cycles, the first trims after a reset copied at an early tick, and a trim write in the
-    // cycle of its apply. Every dout and feed word of the probe is checked against the Corrector and Estimator feed
+    // of one and three cycles, the first trims after a reset copied at an early tick, a join with trims already
+    // loaded, and a trim write in the cycle of its apply. Every dout and feed word of the probe is checked against the Corrector and Estimator feed
     // rules of the specification. It runs before the top's phases, while the top's clocks are still off.
 
     localparam int PROBE_RING = 256;
@@ -1869,7 +1851,9 @@ module adccal_tb;
     longint      probe_frame_first;      // cycle of its pair 0
     bit          probe_reading;
     bit          probe_running;
-    longint      probe_join_entry;       // first entry read since the lane last joined, which takes p0 = p1 = 0
+    longint      probe_join_entry;       // first entry read since the lane last joined
+    bit          probe_join_loaded;      // trims loaded at that join
+    int          probe_join_checked;     // dout words checked of frames read from a join with trims loaded
     longint      probe_write_at;         // cycle and row of a trim write, -1 for none
     int          probe_write_row;
     logic [31:0] probe_write_value;
@@ -1897,7 +1881,9 @@ module adccal_tb;
         /* verilator unroll_disable */
         for (int j = 0; j < 14; j++)
             trims[32 * j +: 32] = probe_read_trims[slot][14 * position + j];
-        previous = (entry == probe_join_entry) ? 2'b00 : probe_entry_dec[(entry - 1) % PROBE_RING][14 * position +: 2];
+        // Every entry carries decisions 0 and 1 of the entry written before it, also the first one read after the
+        // lane joins. The probe's markers start 40 cycles after its reset, so that entry was written since then.
+        previous = probe_entry_dec[(entry - 1) % PROBE_RING][14 * position +: 2];
         signs = probe_entry_dith[entry % PROBE_RING][14 * position +: 14];
         correct(probe_entry_dec[entry % PROBE_RING][14 * position +: 14], signs, previous, 1'b1, trims, 4, y, residue,
                 bin_field, value);
@@ -1934,6 +1920,8 @@ module adccal_tb;
                 fail($sformatf("probe: lane_dout %0d_%0d in cycle %0d (frame pair %0d, entry %0d), due %0d_%0d",
                                probe_dout[27:14], probe_dout[13:0], c, pair, entry % 16, y[1], y[0]));
             probe_dout_checked = probe_dout_checked + 1;
+            if (probe_join_loaded && probe_read_marker[slot] == probe_join_entry)
+                probe_join_checked = probe_join_checked + 1;
         end
         feed_due = dout_due && probe_read_pair[slot] % 4 == 3;
         if (probe_feed_valid !== feed_due) begin
@@ -1998,8 +1986,10 @@ module adccal_tb;
                 probe_loaded = 1'b1;
                 probe_apply_at = -1;
             end
-            if (!probe_running)
+            if (!probe_running) begin
                 probe_join_entry = probe_seen_entry;
+                probe_join_loaded = probe_loaded;
+            end
             probe_running = 1'b1;
             probe_frame_marker = probe_seen_entry;
             probe_frame_first = c + 1;
@@ -2034,8 +2024,9 @@ module adccal_tb;
             probe_step();
     endtask
 
-    // Reset the lane, which clears its trims, and wait until it reports markers again
-    task automatic probe_reset();
+    // Reset the lane, which clears its trims, and wait until it reports markers again; with ticks low, no tick
+    // follows the reports, so the lane waits with a marker held
+    task automatic probe_reset(bit ticks);
         probe_rst_n = 1'b0;
         probe_markers = 1'b0;
         probe_ticks = 1'b0;
@@ -2053,7 +2044,7 @@ module adccal_tb;
         probe_rst_n = 1'b1;
         probe_cycles(40);
         probe_markers = 1'b1;
-        probe_ticks = 1'b1;
+        probe_ticks = ticks;
     endtask
 
     // Write every trim row, one a cycle, with random values, and apply them in the next cycle if asked
@@ -2098,6 +2089,9 @@ module adccal_tb;
         probe_write_row = 0;
         probe_write_value = 32'h0;
         probe_dout_checked = 0;
+        probe_join_entry = -1;
+        probe_join_loaded = 1'b0;
+        probe_join_checked = 0;
         probe_feed_checked = 0;
         probe_feed_held = 0;
         probe_pulls = '{default: 0};
@@ -2115,7 +2109,7 @@ module adccal_tb;
         probe_margin = 11;
         probe_on = 1'b1;
         phase("lane probe: trims loaded, ticks at margin 11, then pull-ins of one and three cycles");
-        probe_reset();
+        probe_reset(1'b1);
         probe_write_trims(1'b1);
         probe_frames(3, 11);
         probe_frames(3, 10);
@@ -2128,7 +2122,7 @@ module adccal_tb;
         probe_apply_at = probe_cycle + 1;
         probe_frames(3, 7);
         phase("lane probe: reset, frames read without trims, then the first trims copied at a tick three cycles early");
-        probe_reset();
+        probe_reset(1'b1);
         probe_frames(2, 10);
         probe_write_trims(1'b0);
         probe_frames(1, 10);
@@ -2141,10 +2135,17 @@ module adccal_tb;
             probe_step();
         probe_apply_at = probe_cycle + 1;
         probe_frames(3, 7);
+        phase("lane probe: reset, trims written and applied while the lane waits with a marker held, then its first tick");
+        probe_reset(1'b0);
+        probe_write_trims(1'b1);
+        probe_ticks = 1'b1;
+        probe_frames(3, 9);
         probe_on = 1'b0;
-        phase($sformatf("lane probe: %0d dout words and %0d feed words checked, %0d slots read without trims not fed, pull-ins of 1 and 3 cycles: %0d and %0d",
-                        probe_dout_checked, probe_feed_checked, probe_feed_held, probe_pulls[1], probe_pulls[3]));
-        if (probe_pulls[1] == 0 || probe_pulls[3] < 2 || probe_feed_held == 0 || probe_dout_checked < 300)
+        phase($sformatf("lane probe: %0d dout words and %0d feed words checked, %0d slots read without trims not fed, pull-ins of 1 and 3 cycles: %0d and %0d, %0d words of a frame joined with trims loaded",
+                        probe_dout_checked, probe_feed_checked, probe_feed_held, probe_pulls[1], probe_pulls[3],
+                        probe_join_checked));
+        if (probe_pulls[1] == 0 || probe_pulls[3] < 2 || probe_feed_held == 0 || probe_dout_checked < 300
+            || probe_join_checked != 32)
             fail("probe: the lane probe did not reach every case");
     endtask
 
@@ -3964,6 +3965,7 @@ module adccal_tb;
             /* verilator unroll_disable */
             for (int p = 0; p < 4; p++)
                 history[n][p] = -1;
+            reset_entry[n] = -1;
             /* verilator unroll_disable */
             for (int i = 0; i < RING; i++) begin
                 ring_q[n][i] = -1;

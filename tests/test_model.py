@@ -185,20 +185,23 @@ def test_feed_picks_sample_9k():
             assert word.signs == 0
 
 
-def test_history_crosses_frames_and_clears_at_start():
+def test_history_crosses_frames_and_comes_with_the_entry_at_start():
     zero = [model.zero_trims() for _ in range(model.LANES)]
     inputs = counting_inputs(2)
     warm = model.run_stream(inputs, zero, 4, start_frame=0)
     cold = model.run_stream(inputs, zero, 4, start_frame=1)
-    first_warm = warm.samples[256]
-    first_cold = cold.samples[0]
     # the previous sample of slice 0 is t = 240, decisions ...0000
-    assert (first_warm.p0, first_warm.p1) == (0, 0)
-    # slice 1's previous sample is t = 241, so p0 = 1 and p1 = 0
+    assert (warm.samples[256].p0, warm.samples[256].p1) == (0, 0)
+    # slice 1's previous sample is t = 241, so p0 = 1 and p1 = 0, also for a
+    # lane that starts at frame 1, since the entry before it was written
     assert (warm.samples[257].p0, warm.samples[257].p1) == (1, 0)
-    assert (cold.samples[1].p0, cold.samples[1].p1) == (0, 0)
-    assert first_cold.dec == first_warm.dec
+    assert (cold.samples[1].p0, cold.samples[1].p1) == (1, 0)
+    assert cold.samples == warm.samples[256:]
+    assert cold.dout == warm.dout[32:]
+    assert cold.feed == warm.feed[8:]
     assert cold.first_cycle == 256
+    # the first entry written after the reset has no entry before it
+    assert all((s.p0, s.p1) == (0, 0) for s in warm.samples[0:16])
 
 
 def test_stream_takes_sample_lists():
@@ -276,6 +279,9 @@ def compare_files(expected, folder):
             if have != want:
                 problems.append("%s line %d: %s, expected %s" % (name, number, have, want))
                 break
+    for name in sorted(os.listdir(folder)):
+        if name.endswith(".hex") and name not in expected:
+            problems.append("%s: not written by the generator" % name)
     return problems
 
 
@@ -304,7 +310,9 @@ def test_compare_reports_a_wrong_expectation(generated):
     lines[-1] = last[:-1] + ("0" if last[-1] != "0" else "1")
     wrong["corr_vectors.hex"] = "\n".join(lines) + "\n"
     wrong["no_such_file.hex"] = "// nothing\n"
+    del wrong["image_words.hex"]
     problems = compare_files(wrong, CASES)
     assert any(p.startswith("corr_vectors.hex line %d" % len(lines)) for p in problems)
     assert "no_such_file.hex: missing" in problems
-    assert len(problems) == 2
+    assert "image_words.hex: not written by the generator" in problems
+    assert len(problems) == 3

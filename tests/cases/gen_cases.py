@@ -312,19 +312,6 @@ def random_image(rng):
     return image
 
 
-def start_words(inputs, trims, num_bins):
-    # Run each frame alone, so its first entry sees cleared history.
-    dout = []
-    feed = []
-    for frame in range(STREAM_FRAMES):
-        first = frame * model.ENTRIES_PER_FRAME
-        window = [lane[first:first + model.ENTRIES_PER_FRAME] for lane in inputs]
-        result = model.run_stream(window, trims, num_bins)
-        dout.extend(result.dout[0:2])
-        feed.extend(result.feed[0])
-    return dout, feed
-
-
 def rms_error(result, analog):
     total = 0.0
     for t, sample in enumerate(result.samples):
@@ -360,20 +347,14 @@ def stream_files(rng, add):
     for num_bins, suffix in NUM_BINS_FILES:
         for name, lane_trims in (("trim", trims), ("zero", zero)):
             result = model.run_stream(inputs, lane_trims, num_bins)
-            first_dout, first_feed = start_words(inputs, lane_trims, num_bins)
             feed = [model.pack_feed(word) for slot in result.feed for word in slot]
-            first_feed = [model.pack_feed(word) for word in first_feed]
             note = ", %s trims, NUM_BINS = %d" % (name, num_bins)
             if name == "trim" or num_bins == 4:
                 zero_suffix = suffix if name == "trim" else ""
                 add("dout_%s%s.hex" % (name, zero_suffix),
                     dout_layout + ", word 32f+m" + note, 112, result.dout)
-                add("dout_%s_start%s.hex" % (name, zero_suffix),
-                    dout_layout + ", word 2f+m, lanes start at frame f" + note, 112, first_dout)
             add("feed_%s%s.hex" % (name, suffix), feed_layout + ", word 32f+4k+n" + note,
                 64, feed)
-            add("feed_%s_start%s.hex" % (name, suffix),
-                feed_layout + ", word 4f+n, lanes start at frame f" + note, 64, first_feed)
             label = "lane" if name == "trim" else "zero"
             print("    RMS error of y with %s trims, NUM_BINS = %d: %.3f LSB"
                   % (label, num_bins, rms_error(result, analog)))
