@@ -361,31 +361,77 @@ if {!$resume} {
   report_slack stdout
 }
 
-# Route the changed nets, or every net again in a new session if the router finds a pin without access point
-# Next to the changes the router can lose the access point of an unchanged pin (DRT-1231, on a scan flop's SI
-# pin in the lane). Routing every net again in the same session ended with 69 markers that no iteration removed,
-# along the kept guides and also after a global_route call, which did nothing in a session that had routed
-# incrementally. A new session routes globally from scratch and ends clean, so the wires are cleared, the
-# database saved and the stage finished there.
+# Find a net by the name that the router reports, with or without the escapes of its brackets
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Route the changed nets, and route again in a new session where the router leaves markers or loses a pin
+# Next to new cells the router can leave shorts on M2 that no iteration removes (10 next to hold buffers at
+# the top), or lose the access point of an unchanged pin (DRT-1231, on a scan flop's SI pin in the lane and its
+# SE pin at the top). A second detailed_route in the same session leaves such markers where they were, also
+# after clearing every net. A new session that reads the saved database, with the wires of the marked signal
+# nets cleared, routes them along their kept guides and ends clean. Clock nets keep their wires. Two such
+# sessions are tried.
 proc route_changed {block} {
   set log $::build_dir/logs/5_eco.detailed_route.log
   set command [list detailed_route -output_drc $::build_dir/5_eco.drc.rpt -droute_end_iter $::route_iterations -verbose 1]
-  if {![catch {tee -file $log $command} result]} {
+  set names {}
+  set pin ""
+  if {[catch {tee -file $log $command} result]} {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {$result ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: detailed_route stopped with $result"
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set names [[$iterm getNet] getName] 1
+    }
+    puts "eco: no access point on $pin"
+  } else {
+    set handle [open $::build_dir/5_eco.drc.rpt]
+    set text [read $handle]
+    close $handle
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set names $name 1
+    }
+    if {[dict size $names] == 0} {
+      return
+    }
+  }
+
+  # Clear the wires of the signal nets named
+  set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
+  set cleared {}
+  if {$rounds < 2} {
+    foreach name [dict keys $names] {
+      set net [find_net $block $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+    }
+  }
+  if {$cleared eq ""} {
+    if {$pin ne ""} {
+      error "eco: detailed_route stopped with $result"
+    }
     return
   }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  if {$::resume || $result ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed_route stopped with $result"
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "eco: no access point on $pin, routing all $cleared signal nets again in a new session"
+
+  # Save the database and route the cleared nets in a new session, which finishes the stage
+  puts "eco: routing [llength $cleared] nets again in a new session: [join $cleared]"
   write_db $::build_dir/5_eco.cleared.odb
   set handle [open $::build_dir/5_eco.cleared.tcl w]
   puts $handle "set added_count $::added_count"
@@ -396,6 +442,7 @@ proc route_changed {block} {
   }
   close $handle
   set ::env(ECO_RESUME) 1
+  set ::env(ECO_ROUNDS) [expr {$rounds + 1}]
   set ::env(ECO_START) $::stage_start
   exec openroad -exit -no_init -threads [ord::thread_count] $::eco_script >@ stdout 2>@ stderr
   exit
@@ -503,9 +550,8 @@ proc save_and_extract {} {
 }
 
 if {$resume} {
-  # Route every net from a new global route, then repair antennas
+  # Route the cleared nets along their kept guides, then repair antennas
   source $build_dir/5_eco.cleared.tcl
-  global_route -congestion_report_file $build_dir/5_eco.congestion.rpt -congestion_iterations 50
   route_changed $block
   set antennas [check_antennas -report_file $build_dir/5_eco.antenna.txt]
   if {$antennas > 0} {
