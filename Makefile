@@ -346,7 +346,7 @@ own-checks-test:
 
 # Checksums of every stage's netlist and database and of the lane's views, to compare two runs of one commit
 # make sums writes them; make checksums compares them with a release's committed list.
-RELEASE_SUMS ?= runs/r25_release_1_3.checksums.txt
+RELEASE_SUMS ?= runs/r27_release_1_4.checksums.txt
 .PHONY: sums checksums
 sums:
 	@LANE_VIEWS=1 scripts/stage_checksums.sh build/checksums.txt

@@ -621,9 +621,10 @@ below. Release 1.2.1 answers them, and N9 above is closed by it.
        write data. A metal-only change cannot add hold buffers.
      - low
      - Listed in the README with its path. Release 1.3's new layout gives
-       +7.1 ps at FF and +11.8 ps at SS, still short of the flow's 10 ps
-       hold margin at FF.
-     - sign-off ``slack``, runs r24 and r25
+       +7.1 ps at FF and +11.8 ps at SS, and release 1.4's +8.1 ps at FF
+       and +10.5 ps at SS, still short of the flow's 10 ps hold margin at
+       FF.
+     - sign-off ``slack``, runs r24, r25 and r27
 
 Faults found after release 1.2.1
 --------------------------------
@@ -698,4 +699,4 @@ Fault found after release 1.3
        first entry written after the buffer's reset carries zeros, since
        none was written before it. The reference model and its test vectors
        follow the same rule.
-     - lane probe in the ``rejoin`` run (a join with trims already loaded)
+     - lane probe in the ``rejoin`` run (a join with trims already loaded), run r27

@@ -421,3 +421,43 @@ beside this table.
      - 0
      - 0
      - 3250.8 um2 of cells, 25,479 cells, die 47,922.2 um2
+   * - r26
+     - f384801, ECO stage of 710323b (development build)
+     - adccal_lane
+     - final layout (flow's report)
+     - +12.5
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 17,485 cells
+   * - r26
+     - f384801, ECO stage of 710323b (development build)
+     - adccal
+     - final layout after three tries of the ECO stage (flow's report)
+     - +32.1
+     - 0.0
+     - +8.1 (+10.5 at SS, +10.7 at TT)
+     - 0
+     - 0 (10 router markers in the second try)
+     - 24,096 cells
+   * - r27
+     - 710323b (one uninterrupted make signoff, release 1.4)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks with ``lock``), new layout
+     - +12.6
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 3276.9 um2 of cells, 17,485 cells, 67.1%, die 5,173.2 um2
+   * - r27
+     - 710323b (one uninterrupted make signoff, release 1.4)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks with ``lock``), new layout
+     - +32.1
+     - 0.0
+     - +8.1 (+10.5 at SS, +10.7 at TT)
+     - 0
+     - 0
+     - 3149.5 um2 of cells, 24,096 cells, die 47,922.2 um2

@@ -8,31 +8,29 @@ and estimates its own trims in the background with a sign-sign update over
 four hardened lane partitions (`adccal_lane`) and a top level (`adccal`)
 with 16 SRAMs.
 
-![Top level of release 1.3, run r25: SRAMs along the north edge, the top's logic, and the four lanes along the south edge](runs/img/r25_adccal.png)
+![Top level of release 1.4, run r27: SRAMs along the north edge, the top's logic, and the four lanes along the south edge](runs/img/r27_adccal.png)
 
-**Release 1.3 is commit 18a4171.** It is a new layout of both levels from
-the tree. Its RTL carries release 1.2's `STATUS.ALIGN_ERR` and mends three
-faults of the lane partition:
+**Release 1.4 is commit 710323b.** It is a new layout of both levels from
+the tree. It mends one fault of the lane partition: the first entry that a
+lane read after it started running was corrected with `p0 = p1 = 0`,
+although the entry carries decisions 0 and 1 of the entry written before
+it. The bins of bits 12 and 13 of its samples, and those of slot 0's feed
+word, were therefore chosen from zeros. At the top this happened to each
+lane's first frame after every core reset, whose slot-0 sample went into a
+wrong bin word, and to a lane's first frame after its own reset where its
+reload was copied at or before its join. The lane now always takes the bits
+that come with the entry, and only the first entry written after the
+buffer's reset carries zeros. `ID` reads `0xADCA0003` (base revision 3).
+The design review lists the fault as N23, and the testbench's lane probe
+covers it.
 
-- After a pull-in of 3 cycles or more, slot 6's feed word carried the bins
-  and signs of the new frame's first sample, and it could be fed from a
-  frame read without trims.
-- After a pull-in, the new frame's first entry was corrected with `p0` and
-  `p1` of an older entry. Each buffer entry now carries the previous
-  entry's decisions 0 and 1.
-- The assertion in `lane_trim` failed on a trim write in the cycle of its
-  apply, which the interface allows.
-
-`ID` reads `0xADCA0002` (base revision 2). The design review lists the
-faults as N20 to N22, and the testbench's lane probe covers them.
-
-Run r25, one uninterrupted `make signoff` from a clean clone of that commit
+Run r27, one uninterrupted `make signoff` from a clean clone of that commit
 beside the locked limits, built both levels with their hand-off views and
 gave **SIGNOFF PASS for the lane (27 checks) and the top (30)**, `lock`
 passing in each. Every own check passed on the final layouts, and each
 failed on its bad input. The 33 stage and lane view sums are in
-`runs/r25_release_1_3.checksums.txt`. Its record is
-`runs/r25_release_1_3.rst`, and the table below gives its figures.
+`runs/r27_release_1_4.checksums.txt`. Its record is
+`runs/r27_release_1_4.rst`, and the table below gives its figures.
 
 ## Releases
 
@@ -43,6 +41,7 @@ failed on its bad input. The 33 stage and lane view sums are in
 | 1.2 | d9be2de | r23 | a metal-only change of the top on 1.1's spares: `STATUS.ALIGN_ERR` and `ID` `0xADCA0011` |
 | 1.2.1 | 04c7e59 | r24 | release 1.2's layouts by checksum, with the change in `eco/` |
 | 1.3 | 18a4171 | r25 | the lane's feed word and previous-sample bits after a pull-in, and the trim assertion, mended; `STATUS.ALIGN_ERR` in the RTL; `ID` `0xADCA0002`; new layouts of both levels |
+| 1.4 | 710323b | r27 | the first entry after a lane starts running corrected with the bits it carries; `ID` `0xADCA0003`; new layouts of both levels |
 
 The repository carries no tags, so a release is named by its commit. To
 build an older one, run `scripts/build_release.sh COMMIT FOLDER` from a full
@@ -51,35 +50,36 @@ FOLDER and builds both levels' final layouts there with that commit's own
 flow, at 12 threads unless a third argument says otherwise. `make -C FOLDER
 signoff THREADS=12` then runs that release's own full sign-off. Release
 1.1's sums are in `runs/r20_release_1_1.checksums.txt`, release 1.2's in
-`runs/r23_release_1_2.checksums.txt` and release 1.3's in
-`runs/r25_release_1_3.checksums.txt`, which `make checksums` compares with
+`runs/r23_release_1_2.checksums.txt`, release 1.3's in
+`runs/r25_release_1_3.checksums.txt` and release 1.4's in
+`runs/r27_release_1_4.checksums.txt`, which `make checksums` compares with
 a build of the tree.
 
 Release 1.2's metal-only change stays in `eco/`: its RTL and testbench
 patches, its spare map, the stage that applies it and its sign-off
-configuration. They are outside the build and CI, since release 1.3 carries
-the change in its RTL. They run at commit 04c7e59 (release 1.2.1), where
+configuration. They are outside the build and CI, since releases 1.3 and
+1.4 carry the change in their RTL. They run at commit 04c7e59 (release 1.2.1), where
 `make eco` builds the change on release 1.1's top and `make signoff` signs
 it off.
 
-Since release 1.2.1:
+Since release 1.3:
 
-| item | release 1.2.1 (r24) | release 1.3 (r25) |
+| item | release 1.3 (r25) | release 1.4 (r27) |
 |---|---|---|
-| `ID` | `0xADCA0011` | `0xADCA0002` |
-| `STATUS.ALIGN_ERR` | in the metal layers, on 40 spares | in the RTL and base layers; the four flag registers on the scan chains |
-| slot 6's feed word after a pull-in of 3 cycles or more | bins and signs of the new frame's sample 0 | its own sample's |
-| `p0` and `p1` of the first entry after a pull-in | the last entry presented | the entry just before it |
-| buffer entry | 113 bits | 121 bits (the previous entry's decisions 0 and 1 added) |
-| trim write and `trim_apply` in one cycle | the assertion in `lane_trim` fails | allowed |
-| layouts | release 1.1's, with the change's wiring | new at both levels |
+| `ID` | `0xADCA0002` | `0xADCA0003` |
+| `p0` and `p1` of the first entry read after the lane starts running | 0 | decisions 0 and 1 of the entry written before it, as for every other entry |
+| slot 0's feed word in that frame | bins of bits 12 and 13 chosen from zeros | chosen from the entry before |
+| start-frame test vectors (`tests/cases/*_start*.hex`) | ten files | none, since they equal the plain files |
+| ECO routing where the router leaves markers or loses a pin's access point | every signal net routed again from a new global route | only the marked nets, routed again in a new session along their kept guides |
+| layouts | new at both levels | new at both levels |
 
 What stays open: the three mutants in `signoff/pending` that survive the
 testbench, each with the reason no port shows it. The thinnest margins are
-hold at FF, +7.1 ps at the top and in flat timing (`acc[6]`'s
-`bypass_word[35]` into its SRAM's `wdata_in[35]`), and setup at SS in the
-lane, +7.4 ps (`scan_en` into the test input of a trim clock gate). Both are
-above zero. The hold margin is short of the flow's 10 ps hold margin.
+hold at FF, +5.5 ps in the lane (the capture register's `decisions[29]`
+into a buffer slot) and +8.1 ps at the top (`acc[9]`'s `bypass_word[0]`
+into its SRAM's `wdata_in[0]`), +6.4 ps in flat timing, and the top's worst
+signal slew, 310.3 ps at SS against 320 ps. All are above their limits.
+The hold margins are short of the flow's 10 ps hold margin.
 
 RTL freeze: commit e29267a. Every later RTL change names its reason (a model
 counterexample, a bench case, a review finding or a release's change) in its
@@ -87,38 +87,41 @@ commit.
 
 ## Targets and results
 
-Figures of run r25 (commit 18a4171, release 1.3) unless another run is named.
+Figures of run r27 (commit 710323b, release 1.4) unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `lock` among them | r25, 18a4171 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `lock` among them | r25, 18a4171 |
-| die area | lane 5,180 um2, top 48,000 um2 | lane 5,173.2 um2, top 47,922.2 um2 | r25, 18a4171 |
-| setup at SS, extracted | 0 | lane +7.4 ps, top +29.1 ps | r25, 18a4171 |
-| hold at SS, TT and FF, extracted | 0 | lane +28.6, +16.8 and +8.5 ps; top +11.8, +12.9 and +7.1 ps | r25, 18a4171 |
-| flat timing, top with lanes | 0 | func +29.1 ps setup at SS, +7.1 ps hold at FF; shift +336.1 ps and +7.1 ps | r25 (own check) |
-| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 577.1 to 610.7 ps (mean 595.1), skew 33.6 ps at SS over 20,847 sinks; 330.1 to 369.8 ps, skew 39.6 ps at FF | r25 (own check) |
-| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane LCLK 45.3 ps and CLK_CORE 7.8 ps, top CLK_CORE 8.8 ps | r25, 18a4171 |
-| clock-pin slew at TT | 60 ps | lane 32.4 ps, top 31.1 ps | r25, 18a4171 |
-| signal slew at SS | 320 ps | lane 247.8 ps, top 268.2 ps | r25, 18a4171 |
-| Gray-bus spread and launch | 120 ps, 750 ps | 85.6 ps and 127.7 ps at SS, 44.5 ps and 63.6 ps at FF | r25 (own check) |
-| static IR drop | 1% lane, 2% top | lane 0.33%, top 0.93% (800 feed points per rail) | r25, 18a4171 |
-| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 0 router markers | r25, 18a4171 |
-| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r25 |
-| lane pin to `dout` latency | 24 core cycles, equal with no skew | 109 of 109 skew, window and drift cases pass, at most 22.50 | `make latency-sim` on the RTL and both levels' netlists, r25 |
-| SLVT share of cells | at most 35% | lane 7.0%, top 6.2% | r25 (own check) |
-| utilization | lane 50 to 72% (sized at 56%) | lane 67.3%, top 16.3% of the core outside the macros | r25 (own check) |
-| M6 tracks free over each lane | a third, 270 of 810 | 279 | r25 (views stage) |
-| spare cells | about 1% of each level's cells | lane 198 with 18 complete clusters, top 308 with 28, none used, every unused spare tied and open | r25 (spare check) |
-| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r25 (own check) |
-| no unknown control output after reset | none | none | four-state reset simulation, r25 |
-| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r25 |
-| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r25 |
-| coverage | 90% of lines and branches | top 98.49% and 97.22%, lane 100% | sign-off `coverage`, r25 |
-| power (workload) | none | lane 5.36 mW, top 164.0 mW | r25, 18a4171 |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `lock` among them | r27, 710323b |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `lock` among them | r27, 710323b |
+| die area | lane 5,180 um2, top 48,000 um2 | lane 5,173.2 um2, top 47,922.2 um2 | r27, 710323b |
+| setup at SS, extracted | 0 | lane +12.6 ps, top +32.1 ps | r27, 710323b |
+| hold at SS, TT and FF, extracted | 0 | lane +29.8, +16.4 and +5.5 ps; top +10.5, +10.7 and +8.1 ps | r27, 710323b |
+| flat timing, top with lanes | 0 | func +29.3 ps setup at SS, +6.4 ps hold at FF; shift +315.3 ps and +6.4 ps | r27 (own check) |
+| CLK_CORE insertion and skew, all levels | 595 +/- 50 ps, 100 ps | 565.8 to 609.8 ps (mean 593.7), skew 44.0 ps at SS over 20,839 sinks; 325.8 to 366.3 ps, skew 40.5 ps at FF | r27 (own check) |
+| port registers from the mean at SS | CLK_CORE 47.1 ps, LCLK 94.1 ps | lane LCLK 48.0 ps and CLK_CORE 3.9 ps, top CLK_CORE 4.2 ps | r27, 710323b |
+| clock-pin slew at TT | 60 ps | lane 30.7 ps, top 29.8 ps | r27, 710323b |
+| signal slew at SS | 320 ps | lane 228.6 ps, top 310.3 ps | r27, 710323b |
+| Gray-bus spread and launch | 120 ps, 750 ps | 56.6 ps and 108.4 ps at SS, 28.4 ps and 53.3 ps at FF | r27 (own check) |
+| static IR drop | 1% lane, 2% top | lane 0.26%, top 1.08% (800 feed points per rail) | r27, 710323b |
+| DRC, LVS, routing | clean | pass at both levels (the deck on sign-off's window draw); 0 router markers | r27, 710323b |
+| samples per core cycle on `dout` | 8 | 8.000 | bench `workload`, r27 |
+| lane pin to `dout` latency | 24 core cycles, equal with no skew | 109 of 109 skew, window and drift cases pass, at most 22.50 | `make latency-sim` on the RTL and both levels' netlists, r27 |
+| SLVT share of cells | at most 35% | lane 7.1%, top 7.1% | r27 (own check) |
+| utilization | lane 50 to 72% (sized at 56%) | lane 67.1%, top 15.8% of the core outside the macros | r27 (own check) |
+| M6 tracks free over each lane | a third, 270 of 810 | 279 | r27 (views stage) |
+| spare cells | about 1% of each level's cells | lane 198 with 18 complete clusters, top 308 with 28, none used, every unused spare tied and open | r27 (spare check) |
+| scan shift through every chain | every chain | 2 lane chains and 10 top chains shift their length | r27 (own check) |
+| no unknown control output after reset | none | none | four-state reset simulation, r27 |
+| mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r27 |
+| mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r27 |
+| coverage | 90% of lines and branches | top 98.47% and 97.17%, lane 100% | sign-off `coverage`, r27 |
+| power (workload) | none | lane 5.29 mW, top 163.4 mW | r27, 710323b |
 
-Run r24 (04c7e59) is release 1.2.1 (`runs/r24_release_1_2_1.rst`), and run
-r23 (d9be2de) release 1.2 (`runs/r23_release_1_2.rst`). Runs r21 and r22
+Run r26 (`runs/r26_eco_route_trials.rst`) tried release 1.4's layouts
+before the ECO stage's routing was mended. Run r25 (18a4171) is release 1.3
+(`runs/r25_release_1_3.rst`), run r24 (04c7e59) release 1.2.1
+(`runs/r24_release_1_2_1.rst`), and run r23 (d9be2de) release 1.2
+(`runs/r23_release_1_2.rst`). Runs r21 and r22
 tried release 1.2's change (`runs/r21_patch_trials.rst`,
 `runs/r22_first_patch_signoff.rst`). Run r20 (181a80c) is release 1.1
 (`runs/r20_release_1_1.rst`), run r18 (e59054a) its first candidate, and
@@ -143,7 +146,7 @@ package) for `make model`.
 | `make views` | the hand-off views of the lane and the top (GDS, LEF, Liberty, netlists, SPEF, constraints per mode), see the integration notes |
 | `make gray-report`, `make latency-sim` | the Gray-bus report of the final databases, and the lane latency simulation on the RTL and the final netlists |
 | `make own-checks`, `make own-checks-test` | the project's own checks on the final layouts, and each check on its bad input |
-| `make sums`, `make checksums` | an MD5 of every stage's netlist and database and of the lane's views, and their comparison with release 1.3's list |
+| `make sums`, `make checksums` | an MD5 of every stage's netlist and database and of the lane's views, and their comparison with release 1.4's list |
 | `make signoff` | builds both levels with their views and runs sign-off on each, the own checks, the Gray report, the latency simulation and the sums (hours, outside CI) |
 | `make bench` | every run of the testbench in Verilator |
 | `make model` | the Murphi models of the buffer protocol and the bank pipeline |
@@ -157,7 +160,7 @@ and on the top's configuration.
 
 `make latency-sim` skews the lanes by -2, 0 and +2 lane cycles in every
 combination, puts one or two lanes' edges in their synchronizer window, and
-drifts all lanes together. In run r25 all 109 cases pass with the same
+drifts all lanes together. In run r27 all 109 cases pass with the same
 figures on the RTL, on the RTL top over the lane's netlist, and on both
 levels' final netlists, in core cycles from the capturing LCLK edge to
 `dout`:
