@@ -9,15 +9,19 @@ presents eight corrected samples per core cycle to the downconverter on
 (``adccal_lane``) sit in a row along the south edge, and the top's SRAMs and
 shared logic lie north of them.
 
-Release 1.3 is commit 18a4171. Its RTL carries release 1.2's change
-(``STATUS.ALIGN_ERR``) directly, mends three faults of the lane partition
-that are listed in the design review (section "Faults found after release
-1.2.1"), and reads ``ID`` as ``0xADCA0002`` (base revision 2, metal revision
-0). Both levels are new layouts built from the tree, and no spare cell is
-used at either level. The four ALIGN_ERR flag registers are synthesized
-scan flops like every other register of the top.
+Release 1.4 is commit 710323b. It mends one fault of the lane partition,
+listed in the design review as N23 (section "Fault found after release
+1.3"). The first entry that a lane read after it started running was
+corrected with ``p0 = p1 = 0``, although each buffer entry carries decisions
+0 and 1 of the entry written before it. The lane now always takes the bits
+that come with the entry, and only the first entry written after the
+buffer's reset carries zeros. Its RTL still carries release 1.2's change
+(``STATUS.ALIGN_ERR``), and ``ID`` reads ``0xADCA0003`` (base revision 3,
+metal revision 0). Both levels are new layouts built from the tree, and no
+spare cell is used at either level. The four ALIGN_ERR flag registers are
+synthesized scan flops like every other register of the top.
 
-Run r25 is one uninterrupted ``make signoff THREADS=12`` of a clean clone of
+Run r27 is one uninterrupted ``make signoff THREADS=12`` of a clean clone of
 that commit. It built both levels and their hand-off views from the tree,
 found the committed feed points equal to the new top's M7 straps, and gave
 SIGNOFF PASS for the lane (27 checks) and for the top (30 checks), ``lock``
@@ -28,11 +32,11 @@ both levels' netlists. The run ended ``signoff: 8 passed, 0 failed``. With
 ``--record`` the ``record`` check wrote the 26 figures of each level to
 ``runs/signoff.csv`` and compared none.
 
-Each figure below names its run. Figures of r25 come from its final
+Each figure below names its run. Figures of r27 come from its final
 layouts, views and reports. Figures that name r20 (release 1.1, commit
 181a80c) or r15 (release 1.0, commit 2cf4387) describe the earlier layouts.
-They are kept for comparison, or because r25 does not report them, and
-release 1.3's layouts can differ from them.
+They are kept for comparison, or because r27 does not report them, and
+release 1.4's layouts can differ from them.
 
 Ports and budgets
 -----------------
@@ -87,8 +91,8 @@ their inputs themselves, and you must not add delay on the lane clock alone.
 
 The CLK_CORE and PCLK budgets refer to one register whose clock arrives at
 the mean of its tree, and the hand-off constraints name it
-(``acc[6].u_acc_bank.feed_residue[8]`` and ``u_apb_regs.cancel_count[0]`` in
-r25). The register is chosen again on every built tree, so take the name
+(``acc[10].u_acc_bank.feed_residue[10]`` and ``u_apb_regs.request_wdata[19]``
+in r27). The register is chosen again on every built tree, so take the name
 from the constraints of the views that you use.
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
@@ -97,9 +101,9 @@ SoC brings its own cells. Drive every input at least as strongly, and note
 that a weaker driver on ``clk_core`` or ``lclkN`` moves the insertion by its
 own delay. The ``scan_en`` bound is the most sensitive to this, because the
 lanes' trees to more than 20,000 scan pins take up to 300 ps of its 750 ps.
-In r25 the flat ``scan_en`` path reached 602.8 ps at SS (into ``u_lane1``),
-with 96.8 ps of slack against the bound, and the lane met its 300 ps share
-by 7.4 ps, which is the lane's worst setup path.
+In r27 the flat ``scan_en`` path reached 670.2 ps at SS (into ``u_lane1``),
+with 29.3 ps of slack against the bound, and the lane met its 300 ps share
+by 12.6 ps, which is the lane's worst setup path.
 
 Clocks
 ------
@@ -133,7 +137,7 @@ frequency-locked to CLK_CORE at half its rate with an unknown, drifting phase,
 and every crossing between them goes through a synchronizer inside the block.
 You need no clock groups or false paths between these clocks for the block.
 
-The trees as built in r25 are given below, counted from the port with the
+The trees as built in r27 are given below, counted from the port with the
 ``BUFx4_ASAP7_75t_L`` driver over every sink of the top and the four lanes.
 The SS and FF rows come from the own clock report on the final layouts. The
 CLK_CORE row at TT comes from the ECO report (``build/adccal/5_eco.rpt``),
@@ -145,66 +149,66 @@ pin, and the PCLK row at TT from the top's final report.
 
    * - clock
      - corner
-     - insertion, r25 (ps)
-     - skew, r25 (ps)
+     - insertion, r27 (ps)
+     - skew, r27 (ps)
      - limit
-   * - CLK_CORE, 20,847 sinks
+   * - CLK_CORE, 20,839 sinks
      - SS
-     - 577.1 to 610.7, mean 595.1
-     - 33.6
+     - 565.8 to 609.8, mean 593.7
+     - 44.0
      - 595 ps, every sink within 50 ps, skew 100 ps
    * -
      - TT
-     - 426.8 to 454.9
+     - 423.7 to 455.1
      - not measured flat
      -
    * -
      - FF
-     - 330.1 to 369.8, mean 351.2
-     - 39.6
+     - 325.8 to 366.3, mean 355.1
+     - 40.5
      -
    * - LCLK0 to LCLK3, 1,189 sinks each
      - SS
-     - 125.9 to 182.3
-     - 56.3
+     - 124.2 to 183.1
+     - 58.9
      - 350 ps, skew 80 ps
    * -
      - FF
-     - 71.9 to 118.2
-     - 46.3
+     - 70.8 to 114.5
+     - 43.6
      -
    * - PCLK, 87 sinks
      - SS
-     - 113.4 to 117.4
-     - 4.0
+     - 102.8 to 116.0
+     - 13.2
      - none
    * -
      - TT
-     - 83.0 to 87.9
-     - 4.9
+     - 76.5 to 85.1
+     - 8.6
      -
    * -
      - FF
-     - 65.8 to 71.2
-     - 5.4
+     - 61.5 to 67.7
+     - 6.2
      -
 
 At SS the earliest CLK_CORE sink is a trim register of lane 0
-(``u_lane0/trim.slices[3].bits[3].active_row[2]`` at 577.1 ps) and the latest
-one of lane 3 (``u_lane3/trim.slices[0].bits[4].active_row[1]`` at
-610.7 ps), so every sink lies at least 32.1 ps inside the window of 545 to
+(``u_lane0/trim.slices[2].bits[1].active_row[26]`` at 565.8 ps) and the
+latest one of lane 1 (``u_lane1/trim.slices[0].bits[6].active_row[2]`` at
+609.8 ps), so every sink lies at least 20.8 ps inside the window of 545 to
 645 ps. In r15 the window was met by 7.1 and 3.5 ps. The four lane clocks
 agree within 0.1 ps, because every lane is the same layout and the top
 buffers each lane clock alike. At TT the LCLK trees were not measured flat.
-The top reaches each lane's ``lclk`` pin in 22.5 ps at TT (30.4 ps at SS,
-17.9 to 18.0 ps at FF), and the lane's own figure from its pin is in the next
+The top reaches each lane's ``lclk`` pin in 22.7 ps at TT (30.8 ps at SS,
+18.1 to 18.2 ps at FF), and the lane's own figure from its pin is in the next
 table.
 
-Sign-off also checks the port registers and the clock-pin slew. In r25 the
-top's CLK_CORE port registers lay within 8.8 ps of the mean at SS (limit
+Sign-off also checks the port registers and the clock-pin slew. In r27 the
+top's CLK_CORE port registers lay within 4.2 ps of the mean at SS (limit
 47.1 ps, 5% of the period, and 44.9 ps in r15) and the lane's port registers
-within 45.3 ps (LCLK, limit 94.1 ps). The worst clock-pin slew at TT was
-31.1 ps in the top and 32.4 ps in the lane (limit 60 ps).
+within 48.0 ps (LCLK, limit 94.1 ps). The worst clock-pin slew at TT was
+29.8 ps in the top and 30.7 ps in the lane (limit 60 ps).
 
 Lane insertion from the pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,21 +222,21 @@ ECO read that file.
    :header-rows: 1
 
    * - lane clock
-     - SS, r25 (ps)
-     - TT, r25 (ps)
-     - FF, r25 (ps)
-   * - CLK_CORE, 4,412 sinks
-     - 162.3 to 190.7, mean 177.1
-     - 121.0 to 142.5, mean 132.1
-     - 97.7 to 115.4, mean 106.8
+     - SS, r27 (ps)
+     - TT, r27 (ps)
+     - FF, r27 (ps)
+   * - CLK_CORE, 4,410 sinks
+     - 153.6 to 189.1, mean 176.9
+     - 114.9 to 141.0, mean 132.0
+     - 93.1 to 114.1, mean 106.7
    * - LCLK, 1,189 sinks
-     - 95.6 to 151.9, mean 141.2
-     - 69.0 to 118.2, mean 105.4
-     - 54.0 to 100.3, mean 85.7
+     - 93.4 to 152.3, mean 141.8
+     - 67.4 to 114.6, mean 105.9
+     - 52.7 to 96.3, mean 86.1
 
 The lane's own final report (``build/adccal_lane/6_final.rpt``) times the
 lane with a ``BUFx4_ASAP7_75t_L`` at the pin and reads about 20 ps higher
-(CLK_CORE mean 197.0 ps at SS in r25). Use the figures above when you time a
+(CLK_CORE mean 196.4 ps at SS in r27). Use the figures above when you time a
 lane inside the top.
 
 Keeping the CLK_CORE insertion
@@ -246,7 +250,7 @@ ends see the same edge.
 
 Inside the block the figure is kept by a delay chain from the port. The
 lanes' tree taps the chain part way along, and the top's own tree hangs at
-its end. In r25 the chain had 11 buffers above the tap and 3 below it. The
+its end. In r27 the chain had 11 buffers above the tap and 4 below it. The
 clock stage balances the tree on placement estimates, which read 30 to 45 ps
 late against the extracted wires. The routed-layout ECO (``flow/eco.tcl``)
 therefore measures the SS arrival on the route stage's extraction in four
@@ -275,11 +279,12 @@ steps:
 Extraction reads each subtree early against the estimates by its own amount.
 The SRAM tree reads 15 to 25 ps earlier than the register tree, which left
 the SRAMs 27.7 ps ahead of the registers in r15. The trim brings the SRAMs
-near the registers' mean (0.3 ps after it in r25). A later SRAM clock helps
-the write paths into ``wdata_in`` and costs the read paths into the bypass
-registers, and in r25 setup at SS was +29.1 ps, on such a read path. It
-also costs hold on the write paths, which set the top's hold at FF (+7.1 ps
-on ``acc[6]``'s ``wdata_in[35]`` in r25).
+near the registers' mean (1.5 ps ahead of it in r27). A later SRAM clock
+helps the write paths into ``wdata_in`` and costs the read paths into the
+bypass registers, and in r27 setup at SS was +32.1 ps, on such a read path
+(``acc[3]``'s ``rdata_out[32]`` into ``bypass_word[63]``). It also costs hold
+on the write paths, which set the top's hold at FF (+8.1 ps on ``acc[9]``'s
+``wdata_in[0]`` in r27).
 
 The clock stage splits a wide register leaf into parts on the leaf buffer's
 input net. The tree builder's dummy loads (``clkload*``, cells whose output
@@ -289,30 +294,29 @@ those registers were the latest sinks (the ``image_wdata_shared`` leaf at
 641 ps). The clock stage then delays early leaves into a 35 ps window below
 the latest.
 
-In r25 the lanes' ``clk_core`` pins were reached at 411.6 to 421.3 ps before
-the ECO, which with the lane's 177.1 ps gave 592.8 ps, and no swap above the
-tap brought that nearer 595 ps. The top's registers read a mean of 581.2 ps
-and the SRAMs 545.2 to 564.7 ps. Two swaps brought the registers to
-592.7 ps. No hold buffer centred the registers and SRAMs better than the
-``BUFx2_ASAP7_75t_R`` at ``core_clock_delay_1``, so it was kept. The trim kept
-243 swaps below the chain and 3 in the lanes' tree, which put the lanes' pins
-at 414.7 to 419.8 ps (595.1 ps with the lane). On the ECO's own extraction
-at SS:
+In r27 the lanes' ``clk_core`` pins were reached at 421.3 to 434.6 ps before
+the ECO, which with the lane's 176.9 ps gave 604.7 ps, and no swap above the
+tap brought that nearer 595 ps. The top's registers read a mean of 589.4 ps
+and the SRAMs 546.4 to 565.6 ps. One swap brought the registers to
+595.0 ps. ``core_clock_delay_2`` became an ``HB1xp67_ASAP7_75t_R``, which put
+the registers and SRAMs at 555.9 to 624.4 ps. The trim kept 215 swaps below
+the chain and 4 in the lanes' tree, which put the lanes' pins at 412.2 to
+420.6 ps (593.5 ps with the lane). On the ECO's own extraction at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - arrival after the ECO, r25 (ps)
+     - arrival after the ECO, r27 (ps)
      - r15 (ps)
    * - top registers
-     - 583.2 to 603.5, mean 594.8
+     - 590.7 to 599.5, mean 594.9
      - 564.4 to 641.5, mean 591.5
    * - SRAM clock pins
-     - 590.3 to 600.0, mean 595.1
+     - 590.7 to 595.7, mean 593.4
      - 552.1 to 582.6, mean 563.8
    * - lane registers
-     - 577.1 to 610.7, mean 595.2
+     - 565.8 to 609.7, mean 593.5
      - 581.0 to 604.2, mean 595.0
 
 To keep the figure on your side:
@@ -328,8 +332,8 @@ To keep the figure on your side:
   constraints.
 
 The views are measured from the port without a driver, so they read about
-14 ps lower than the figures above (mean 580.9 ps over the top's 3,193
-CLK_CORE pins at SS in the r25 view, against 594.5 ps with the driver in the
+14 ps lower than the figures above (mean 580.8 ps over the top's 3,193
+CLK_CORE pins at SS in the r27 view, against 594.6 ps with the driver in the
 top's final report).
 
 Resets
@@ -414,7 +418,7 @@ timing it against one clock.
 
    * - chain
      - clock
-     - flops, r25
+     - flops, r27
      - data out
      - where
    * - 0, 2, 4, 6
@@ -424,7 +428,7 @@ timing it against one clock.
      - lane 0 to 3, its chain 0
    * - 1, 3, 5, 7
      - CLK_CORE
-     - 4,412 each
+     - 4,410 each
      - not inverted
      - lane 0 to 3, its chain 1
    * - 8
@@ -440,9 +444,9 @@ timing it against one clock.
 
 Chain ``2N`` times its ports against LCLKN and needs that clock toggling
 while you shift. The four ALIGN_ERR flag registers
-(``u_apb_regs.align_err_flag[0]`` to ``[3]``) are on chain 8 in r25, like
+(``u_apb_regs.align_err_flag[0]`` to ``[3]``) are on chain 8 in r27, like
 every other CLK_CORE register of the top. Every chain shifted a pattern
-through exactly its length in the own scan shift simulation on the r25
+through exactly its length in the own scan shift simulation on the r27
 layouts. The order of each chain is written to
 ``build/LEVEL/scan_chains.txt`` by the flow.
 
@@ -454,7 +458,7 @@ Supply pins and feed points
 
 The supply pins are the top's M7 straps, 0.544 um wide, in ``VDD`` and
 ``VSS`` pairs every 5.4 um across the die and over the whole height of the
-core. In r25 there were 80 straps of each net, with ``VDD`` centred at
+core. In r27 there were 80 straps of each net, with ``VDD`` centred at
 x = 4.528 um plus a multiple of 5.4 um and ``VSS`` 0.8 um west of it.
 
 The chip's grid feeds the block from M8 straps that cross it every 10.8 um
@@ -466,7 +470,7 @@ for each rail and land on every M7 strap of the top along its whole length:
    * - rail
      - M8 straps, y from the die's lower edge
      - rows
-     - feed points, r25
+     - feed points, r27
    * - ``VDD``
      - 5.4 um plus a multiple of 10.8 um (5.4 to 102.6 um)
      - 10
@@ -480,7 +484,7 @@ Sign-off feeds each rail at these crossings only, as ideal supplies. The
 points are listed in ``signoff/adccal.feeds.toml``, which
 ``scripts/feed_points.tcl`` writes from the final layout (``make
 feed-points``). ``make feed-points-check`` compares the committed file with
-the layout and passed in r25. The file must be written again whenever the
+the layout and passed in r27. The file must be written again whenever the
 M7 straps move.
 
 To keep the top's drop within its 2% share, you must provide:
@@ -519,20 +523,20 @@ through their own M6 straps, so you never connect to a lane directly.
      - value
      - run
    * - static drop inside a lane, fed over its M6 pins
-     - 0.33% (2.33 mV) on VDD, 0.23% (1.59 mV) on VSS
-     - r25
+     - 0.20% (1.43 mV) on VDD, 0.26% (1.81 mV) on VSS
+     - r27
    * - static drop in the top, fed at the 800 points of each rail
-     - 0.84% (5.87 mV) on VDD and 0.93% (6.51 mV) on VSS, both at ``lane_clock_root`` (206.2, 82.9 and 82.6 um)
-     - r25
+     - 0.94% (6.55 mV) on VDD and 1.08% (7.58 mV) on VSS, both at ``lane_clock_root`` (206.2, 83.4 and 83.7 um)
+     - r27
    * - lane and top together, worst rail
-     - 1.17% (VDD) against 3%
-     - r25
+     - 1.34% (VSS) against 3%
+     - r27
    * - power of one lane, workload
-     - 5.36 mW
-     - r25
+     - 5.29 mW
+     - r27
    * - power of the block, workload
-     - 164.0 mW, of it 126.9 mW in the 16 SRAMs, 21.4 mW in the four lanes and 15.7 mW in the top's logic
-     - r25
+     - 163.4 mW, of it 126.9 mW in the 16 SRAMs, 21.2 mW in the four lanes and 15.3 mW in the top's logic
+     - r27
 
 The top's drop depends on where the roots of the clock trees are placed.
 In r13 the same grid read 1.47% on VDD at ``lane_clock_root``, because the
@@ -543,16 +547,16 @@ rail, and the drop at ``lane_clock_root`` fell to 0.93%. The top's figure can
 therefore move by about half a point between layouts of the same design,
 and it stayed below its 2% share in both. In r20 the shorter die had 800
 feed points a rail in place of 960, and the drop peaked again at
-``lane_clock_root``. In r25 it peaks there too, at 0.93% on VSS.
+``lane_clock_root``. In r27 it peaks there too, at 1.08% on VSS.
 
 Each 128x64 SRAM counts with 8.35 mW (5.85 mW from its typical Liberty view
 at the workload and a planning allowance of 2.5 mW), and each 256x64 with
 5.0 mW (3.0 mW and 2.0 mW). Since the SRAM models are typical only, the
 block's power and the drop are estimates. Activity comes from a workload run
 without cell delays, so glitch power is left out. The flow's own final
-reports estimate the drop at a default activity instead (1.21% on VDD in the
-top, 1.29% in the lane in r25), and only the sign-off figures above are
-judged.
+reports estimate the drop at a default activity instead (1.12% on VDD and
+1.31% on VSS in the top, 1.54% and 1.69% in the lane in r27), and only the
+sign-off figures above are judged.
 
 Floorplan, layers and keep-outs
 -------------------------------
@@ -616,7 +620,7 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a later fix can be made in the metal
-layers alone. Release 1.3 uses none of them. The cells stand in clusters,
+layers alone. Release 1.4 uses none of them. The cells stand in clusters,
 and every cluster holds the same mix in LVT, the flavour of the flops and
 clock buffers. The kit has no MUX2, so the AO22 stands in for one, with a
 spare inverter on the select.
@@ -675,10 +679,10 @@ clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
 
    * - level
      - clusters
-     - spares and tie cells, r25
+     - spares and tie cells, r27
      - share of the cells, r20
-     - grid pitch, r25
-     - distance to a cluster, mean and farthest, r25
+     - grid pitch, r27
+     - distance to a cluster, mean and farthest, r27
    * - lane
      - 18
      - 180 and 18
@@ -694,7 +698,7 @@ clusters take an even share of 273 um2 each, which a 6 x 3 grid of 16.5 x
 
 The distance is taken along rows and columns from every 2 um of every eighth
 row to the nearest cluster centre. The figures come from the placement of
-run r25, and the share of the cells from that of run r20. In the top, 28
+run r27, and the share of the cells from that of run r20. In the top, 28
 points of a 22 x 4 grid are kept: 19 in the rows between the lanes' north
 edge and the banks (y = 68.7 um) and 9 between the SRAMs (y = 95.7 um). The other lines fall on the lanes. The strip of port
 buffers south of the lanes (5.4 um tall) and the 10.8 um channels between
@@ -754,7 +758,7 @@ give bit 12 of the answer register the flag on such a read:
    use spare_19_ao22_0 A1=net1840 A2=net1840 B1=patch_status_read_west B2=patch_flag_0 Y=patch_answer_12
    move u_apb_regs.answer_data[12]$_DFF_P_ D patch_answer_12 net1840
 
-A level without a spare map must have every spare unused. Release 1.3 has
+A level without a spare map must have every spare unused. Release 1.4 has
 no spare map at either level.
 
 Spare check
@@ -764,9 +768,9 @@ Spare check
 final layouts of the lane and the top. It reads ``spares.txt`` and
 ``scan_chains.txt`` beside each database and the spare map that
 ``OWN_LANE_PATCH`` or ``OWN_TOP_PATCH`` names, which must then exist. Both
-are empty for release 1.3, so every spare of both levels must be unused.
+are empty for release 1.4, so every spare of both levels must be unused.
 The check passes a level when every line below holds, and it prints the used
-spares with their masters and comments. In r25 it found the lane's 18
+spares with their masters and comments. In r27 it found the lane's 18
 clusters and the top's 28 complete and in place, and none of the 180 and 280
 spares used.
 
@@ -791,8 +795,8 @@ spares used.
 
 A used spare may read a net that also feeds a scan input, but it must not
 drive one. Fill and decap cells are left out of the utilisation, so the
-figure on a final layout is that of the logic (67.3% in the lane and 16.3%
-in the top for run r25) and the figure on a placement does not change. The
+figure on a final layout is that of the logic (67.1% in the lane and 15.8%
+in the top for run r27) and the figure on a placement does not change. The
 floorplan check takes its utilisation line from the same code.
 
 Note that the check cannot see a pin that a change moved without listing
@@ -832,9 +836,9 @@ only to release 1.1's top. To build the change, check out commit 04c7e59
 (release 1.2.1), where the script and the configuration lie in ``scripts/``
 and ``signoff/``, and run ``make eco`` there.
 
-Release 1.3 has the same ``STATUS.ALIGN_ERR`` function in its RTL and its
-base layers. Its top is synthesized, laid out and signed off with it like
-any other logic, and uses no spare.
+Releases 1.3 and 1.4 have the same ``STATUS.ALIGN_ERR`` function in their
+RTL and their base layers. Their tops are synthesized, laid out and signed
+off with it like any other logic, and use no spare.
 
 Views
 -----
@@ -842,8 +846,8 @@ Views
 ``make views`` writes the hand-off views of both levels from their final
 layouts, the lane's into ``build/adccal_lane/`` and the top's into
 ``build/adccal/``. Take both from there. The views are build products and
-are never committed. In r25, at 12 threads, they took 97 s for the lane and
-105 s for the top.
+are never committed. In r27, at 12 threads, they took 97 s for the lane and
+134 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +871,7 @@ are never committed. In r25, at 12 threads, they took 97 s for the lane and
      - constraints of each mode with literal values and names, each exception under its written reason
 
 The hand-off constraints are written from the same files that the flow and
-sign-off read, with every reference pin resolved for the built tree. In r25
+sign-off read, with every reference pin resolved for the built tree. In r27
 the top's constraints held 70 commands in function and 71 in shift, with 10
 and 11 exceptions, and the lane's 33 and 34, with 10 and 11. The lanes' own
 crossings (the pointer synchronizer and the buffer entries) are in the lane's
@@ -910,23 +914,23 @@ from the launching flop's clock pin to the synchronizer.
 
    * - bus
      - corner
-     - arrival of bits 0 to 3, early to late, r25 (ps)
-     - spread, r25 (limit 120 ps)
-     - launch, r25 (limit 750 ps)
+     - arrival of bits 0 to 3, early to late, r27 (ps)
+     - spread, r27 (limit 120 ps)
+     - launch, r27 (limit 750 ps)
    * - ``u_laneN/align.pointer_sync``, every lane
      - SS
-     - 243.9 to 329.5
-     - 85.6 ps
-     - 127.7 ps
+     - 243.5 to 300.1
+     - 56.6 ps
+     - 108.4 ps
    * -
      - FF
-     - 148.2 to 192.7
-     - 44.5 ps
-     - 63.6 ps
+     - 143.2 to 171.6
+     - 28.4 ps
+     - 53.3 ps
 
-All four lanes agree within 0.1 ps. The lane alone gave a spread of 84.1 ps
-at SS and 43.4 ps at FF. In r15 the spread was 50.7 ps at SS and 25.8 ps at
-FF. ``make gray-report`` wrote these figures in r25, with every bit, into
+All four lanes agree within 0.1 ps. The lane alone gave a spread of 55.2 ps
+at SS and 27.3 ps at FF. In r15 the spread was 50.7 ps at SS and 25.8 ps at
+FF. ``make gray-report`` wrote these figures in r27, with every bit, into
 ``build/reports/gray_report.txt`` and an excerpt into ``runs/gray_report.txt``.
 The own check makes the same measurement into
 ``build/own-checks/gray_report/`` and gave the same figures.
@@ -941,15 +945,15 @@ edges in their synchronizer window, or drifts all lanes together, and
 measures every word from the capturing LCLK edge to the CLK_CORE edge that
 presents it on ``dout``. A case fails above 24 core cycles, when lanes differ
 with no skew, when a word mixes samples, on an alignment error, or when the
-tick is re-placed with the lanes at rest. In r25 all 109 cases passed on
+tick is re-placed with the lanes at rest. In r27 all 109 cases passed on
 each of the three, with the same figures in each, and they are the figures
-that runs r15 and r20 gave:
+that runs r15, r20 and r25 (release 1.3) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - lanes 0 to 3, r25 (core cycles)
+     - lanes 0 to 3, r27 (core cycles)
      - tick moves, samples withheld
      - result
    * - no skew
@@ -1017,27 +1021,35 @@ These rows of ``signoff/pending`` are still open:
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
      - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
 
-Run r25 leaves these margins thin and these items open:
+Run r27 leaves these margins thin and these items open:
 
-* Hold at FF is +7.1 ps at the top and in flat timing, and +8.5 ps in the
-  lane, short of the flow's 10 ps hold margin though above zero. The top's
-  worst path ends on an SRAM's write data (``acc[6]``'s ``bypass_word[35]``
-  into ``wdata_in[35]``), and the lane's on a buffer entry
-  (``rx.decisions[15]`` into ``ebuf.slots[4].slot_data[15]``). The ECO
-  repairs hold on its final extraction only below zero.
-* Setup at SS in the lane is +7.4 ps, on the ``scan_en`` path into a trim
-  clock gate (section "Ports and budgets").
+* Hold at FF is +8.1 ps at the top, +5.5 ps in the lane and +6.4 ps in flat
+  timing, short of the flow's 10 ps hold margin though above zero. The top's
+  worst path ends on an SRAM's write data (``acc[9]``'s ``bypass_word[0]``
+  into ``wdata_in[0]``), and the lane's on a buffer entry
+  (``rx.decisions[29]`` into ``ebuf.slots[4].slot_data[29]``), which is also
+  the worst path of flat timing, in each lane. The ECO repairs hold on its
+  final extraction only below zero.
+* Setup at SS in the lane is +12.6 ps, on the ``scan_en`` path into a trim
+  clock gate, and the flat ``scan_en`` path has 29.3 ps of slack against its
+  750 ps bound (section "Ports and budgets").
 * The DRC deck ran on sign-off's default draw of windows at each level (36
-  of the lane's 60 and 106 of the top's 528 in r25), and the other windows
+  of the lane's 60 and 106 of the top's 528 in r27), and the other windows
   were not checked.
 * The top's ECO routes two nets again by name (``feed_residue[57]`` and
   ``scan_enable_l0_9_net``), because sign-off's routing check found an M4
   corner-spacing marker between them in run r18 that the router had passed.
-  The flow keeps the list for every layout, and in r25 the routing check
-  passed.
+  The flow keeps the list for every layout, and in r27 the routing check
+  passed. Where the detailed router leaves markers or loses a pin's access
+  point, the ECO routes again only the signal nets that the router names,
+  in a new OpenROAD session along the guides kept in the database, and tries
+  at most two such sessions. Clock nets keep their wires. In r27 the top's
+  router lost the access point of a scan flop's ``SE`` pin (DRT-1231), one
+  new session routed its net (``scan_enable_l0_8_net``) again, and the stage
+  ended with 0 router markers.
 
-Release 1.3 closes the listed scan miss of releases 1.2 and 1.2.1, because
-the four ALIGN_ERR flag registers are on chain 8 in r25. The items that
+Release 1.3 closed the listed scan miss of releases 1.2 and 1.2.1, and in
+r27 the four ALIGN_ERR flag registers are on chain 8 as well. The items that
 belonged to the metal-only change (its STATUS read term and its rerouted M5
 and M6 wires) went with it.
 

@@ -153,4 +153,7 @@ nothing to compare, because ``--record`` wrote this run's figures to
 mutant survivors in ``signoff/pending`` stand as they were. The design is
 built at ``NUM_BINS`` 4 only, so the lane probe sees the mend at that bin
 count alone. The testbench's own corrector is checked against the model's
-vectors for 2 and 3 bins as well.
+vectors for 2 and 3 bins as well. The top's output checker now accepts zero
+previous-sample bits only next to a reset, but no top-level run failed on
+the old RTL, because none has a lane join with non-zero trims already
+loaded, so that narrower check has not been seen failing.
