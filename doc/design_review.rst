@@ -700,3 +700,33 @@ Fault found after release 1.3
        none was written before it. The reference model and its test vectors
        follow the same rule.
      - lane probe in the ``rejoin`` run (a join with trims already loaded), run r27
+
+Test gap found after release 1.4
+--------------------------------
+
+A one-line fault in ``align_ctrl`` passed every test that CI ran at the
+commit that describes release 1.4. The RTL and the layouts are unchanged;
+the testbench and sign-off gain a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N24
+     - No run let a collection of marker reports lapse: in every case the
+       ready lanes reported within 15 cycles of the first report, or a lane
+       reset completed the collection. With the clear of ``collecting``
+       after 15 cycles removed, every run passed, although a later report
+       then completes the collection with reports of an earlier frame and
+       the tick is placed from the wrong report.
+     - medium
+     - The ``reset_lane`` run's case ``dropped`` (see the testbench notes,
+       Lane reset during the collection) has lane 0 ready but reporting a
+       frame after lane 1, and requires the placement at margin 1 with no tick
+       move. Sign-off's fault ``collection_kept`` plants the lost clear.
+     - ``reset_lane`` run and sign-off ``faults``

@@ -14,3 +14,8 @@ gds = "build/adccal/6_final.gds"
 name = "no_bypass"
 patch = "tests/faults/no_bypass.patch"
 fails = "bench:run/test=window"
+
+[[fault]]
+name = "collection_kept"
+patch = "tests/faults/collection_kept.patch"
+fails = "bench:run/test=reset_lane,seed=3"

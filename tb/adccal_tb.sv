@@ -2669,6 +2669,8 @@ module adccal_tb;
                               "lane 1 1.75 lane cycles behind lane 0, lane 0's reset completes the collection, then lane 1's reset");
         collect_through_reset(3, 2 * core_half_fs - WINDOW_FS, 0, 22, -1, 62,
                               "lane 1 3 lane cycles behind lane 0 in its synchronizer window, lane 0's reset completes the collection");
+        collect_through_reset(1, 3 * core_half_fs / 4, 3 * core_half_fs, -1, -1, -1,
+                              "lane 1 1.75 lane cycles behind lane 0, no lane reset, so the collection of lane 1 is dropped");
         wait_frames(8, 8 * 40, "traffic after the collection cases");
 
         rejoin_drift(4'b1100, -39, -28, "lanes 2 and 3 held while every lane drifts 9.75 core cycles earlier, back 7 cycles ahead");
@@ -2758,14 +2760,21 @@ module adccal_tb;
     // Hold lanes 2 and 3 through a core reset and release rst_core_n a quarter cycle before lane 0 captures its
     // marker. Lane 0's write side then starts just after that marker, so lane 1 reports first and lane 0 only a
     // frame later, and lane 0's reset completes the collection on lane 1 alone. The pin times are core cycles
-    // after the release, and a negative time leaves the pin alone.
+    // after the release, and a negative time leaves the pin alone. With no pin stepped, the collection of lane
+    // 1 is dropped 15 cycles after its report, and the next one, started by lane 0's report, must complete on
+    // lane 1's report and place the tick with lane 1 at margin 1: no tick move, no align_err, and lane 1's
+    // latency that of margin 1 once the other lanes are back.
     task automatic collect_through_reset(input int lane1_skew, input longint place_fs, input longint lane1_delay_fs,
                                          input int lane0_assert, input int lane1_assert, input int lane0_release,
                                          input string what);
+        longint cycle_fs;
         longint released;
         logic [31:0] status;
         logic [31:0] moves_total;
+        logic [31:0] moves_placed;
+        real expected_latency;
         int old_resumes;
+        cycle_fs = 2 * core_half_fs;
         phase(what);
 
         // Set the lanes up during a core reset
@@ -2789,11 +2798,13 @@ module adccal_tb;
         released = core_cycle;
 
         // Step the lane pins
-        while (core_cycle < released + longint'(lane0_assert))
-            @(posedge clk_core);
-        note_reset(4'b0001, 1'b0);
-        rst_lane_n[0] = 1'b0;
-        phase($sformatf("rst_lane0_n asserted at cycle %0d", core_cycle - released));
+        if (lane0_assert >= 0) begin
+            while (core_cycle < released + longint'(lane0_assert))
+                @(posedge clk_core);
+            note_reset(4'b0001, 1'b0);
+            rst_lane_n[0] = 1'b0;
+            phase($sformatf("rst_lane0_n asserted at cycle %0d", core_cycle - released));
+        end
         if (lane1_assert >= 0) begin
             while (core_cycle < released + longint'(lane1_assert))
                 @(posedge clk_core);
@@ -2801,10 +2812,12 @@ module adccal_tb;
             rst_lane_n[1] = 1'b0;
             phase($sformatf("rst_lane1_n asserted at cycle %0d", core_cycle - released));
         end
-        while (core_cycle < released + longint'(lane0_release))
-            @(posedge clk_core);
-        rst_lane_n[0] = 1'b1;
-        phase($sformatf("rst_lane0_n released at cycle %0d", core_cycle - released));
+        if (lane0_release >= 0) begin
+            while (core_cycle < released + longint'(lane0_release))
+                @(posedge clk_core);
+            rst_lane_n[0] = 1'b1;
+            phase($sformatf("rst_lane0_n released at cycle %0d", core_cycle - released));
+        end
 
         // Lane 0 must join without align_err
         status = 32'h0;
@@ -2815,14 +2828,29 @@ module adccal_tb;
         phase($sformatf("STATUS %h with lanes 2 and 3 held", status));
         if (!status[0] || (lane1_assert < 0 && !status[1]))
             fail($sformatf("lane 0 or lane 1 not aligned after the collection case, STATUS %h", status));
+        reg_read(ADDR_TICK_MOVE_CNT, moves_placed);
 
         // Release the other lanes
         old_resumes = resumes;
         rst_lane_n = 4'b1111;
+        latency_max[1] = -1.0;
         wait_resume(old_resumes, 4000, "output after the collection case");
         wait_frames(4, 4 * 40, "traffic after the collection case");
         reg_read(ADDR_TICK_MOVE_CNT, moves_total);
         moves_hidden = int'(moves_total) - moves_seen - replacements_seen;
+        if (lane0_assert < 0 && lane1_assert < 0 && lane0_release < 0) begin
+            // At margin 1 the second pair leaves 14 core cycles after the capturing edge, less its place in the
+            // cycle
+            expected_latency = 14.0 - real'(((lane_start_fs[1] + lane_target_fs[1]) % cycle_fs + cycle_fs) % cycle_fs)
+                                      / real'(cycle_fs);
+            phase($sformatf("collection dropped: %0d tick moves before the release of lanes 2 and 3, %0d after, lane 1 latency %0.2f core cycles",
+                            moves_placed, moves_total - moves_placed, latency_max[1]));
+            if (moves_total != 0)
+                fail($sformatf("%0d tick moves after the core reset, expected none", moves_total));
+            if (latency_max[1] > expected_latency + 0.05 || latency_max[1] < expected_latency - 0.05)
+                fail($sformatf("lane 1 latency up to %0.3f core cycles after the collection, margin 1 gives %0.3f",
+                               latency_max[1], expected_latency));
+        end
         reg_expect(ADDR_ALIGN_ERR_CNT, 32'hFFFFFFFF, 32'h0, "ALIGN_ERR_CNT after the collection case");
         reg_expect(ADDR_STATUS, 32'h0000000F, 32'h0000000F, "every lane aligned after the collection case");
     endtask

@@ -73,6 +73,13 @@ Since release 1.3:
 | ECO routing where the router leaves markers or loses a pin's access point | every signal net routed again from a new global route | only the marked nets, routed again in a new session along their kept guides |
 | layouts | new at both levels | new at both levels |
 
+After release 1.4 the testbench gained one case, with the RTL and the
+layouts unchanged. The `reset_lane` run's case `dropped` has a ready lane
+report a frame after the first report, so the collection must be dropped
+15 cycles after that report and the tick placed from the next ones with no
+tick move. Sign-off's fault `collection_kept` plants a collection that is
+never dropped, and requires that run to fail (design review N24).
+
 What stays open: the three mutants in `signoff/pending` that survive the
 testbench, each with the reason no port shows it. The thinnest margins are
 hold at FF, +5.5 ps in the lane (the capture register's `decisions[29]`
