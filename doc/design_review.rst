@@ -704,9 +704,9 @@ Fault found after release 1.3
 Test gap found after release 1.4
 --------------------------------
 
-A one-line fault in ``align_ctrl`` passed every test that CI ran at the
-commit that describes release 1.4. The RTL and the layouts are unchanged;
-the testbench and sign-off gain a case.
+This finding concerns the testbench alone. The RTL and the layouts of
+release 1.4 stay as they are, and the testbench and sign-off have a case
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -718,15 +718,16 @@ the testbench and sign-off gain a case.
      - Fix
      - Covered by
    * - N24
-     - No run let a collection of marker reports lapse: in every case the
-       ready lanes reported within 15 cycles of the first report, or a lane
-       reset completed the collection. With the clear of ``collecting``
-       after 15 cycles removed, every run passed, although a later report
-       then completes the collection with reports of an earlier frame and
-       the tick is placed from the wrong report.
+     - A collection of marker reports that is not complete 15 cycles after
+       its first report must be dropped. A bench in which the ready lanes
+       always report within 15 cycles, or a lane reset completes the
+       collection, cannot tell it from an ``align_ctrl`` that never drops
+       it, where a later report completes the collection with reports of
+       an earlier frame and the tick is placed from the wrong report.
      - medium
      - The ``reset_lane`` run's case ``dropped`` (see the testbench notes,
        Lane reset during the collection) has lane 0 ready but reporting a
-       frame after lane 1, and requires the placement at margin 1 with no tick
-       move. Sign-off's fault ``collection_kept`` plants the lost clear.
+       frame after lane 1, and requires the placement at margin 1 with no
+       tick move. Sign-off's fault ``collection_kept`` plants a collection
+       that is never dropped and requires that run to fail.
      - ``reset_lane`` run and sign-off ``faults``
