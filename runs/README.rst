@@ -461,3 +461,23 @@ beside this table.
      - 0
      - 0
      - 3149.5 um2 of cells, 24,096 cells, die 47,922.2 um2
+   * - r28
+     - 8c8836a (one uninterrupted make signoff, testbench case after release 1.4)
+     - adccal_lane
+     - sign-off (SIGNOFF PASS, 27 checks with ``lock``), release 1.4's layout by its sums
+     - +12.6
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 3276.9 um2 of cells, 17,485 cells, 67.1%, die 5,173.2 um2
+   * - r28
+     - 8c8836a (one uninterrupted make signoff, testbench case after release 1.4)
+     - adccal
+     - sign-off (SIGNOFF PASS, 30 checks with ``lock``), release 1.4's layout by its sums
+     - +32.1
+     - 0.0
+     - +8.1 (+10.5 at SS, +10.7 at TT)
+     - 0
+     - 0
+     - 3149.5 um2 of cells, 24,096 cells, die 47,922.2 um2

@@ -73,12 +73,16 @@ Since release 1.3:
 | ECO routing where the router leaves markers or loses a pin's access point | every signal net routed again from a new global route | only the marked nets, routed again in a new session along their kept guides |
 | layouts | new at both levels | new at both levels |
 
-After release 1.4 the testbench gained one case, with the RTL and the
-layouts unchanged. The `reset_lane` run's case `dropped` has a ready lane
-report a frame after the first report, so the collection must be dropped
-15 cycles after that report and the tick placed from the next ones with no
-tick move. Sign-off's fault `collection_kept` plants a collection that is
-never dropped, and requires that run to fail (design review N24).
+The tree differs from release 1.4 in its testbench and the top's sign-off
+configuration only. The `reset_lane` run has a case `dropped`, in which a
+ready lane reports a frame after the first report, so the collection must
+be dropped 15 cycles after that report and the tick placed from the next
+reports with no tick move. Sign-off's fault `collection_kept` plants a
+collection that is never dropped and requires that run to fail (design
+review N24). Run r28 (`runs/r28_collection_case.rst`), one uninterrupted
+`make signoff` of commit 8c8836a, gave SIGNOFF PASS at both levels with
+the 33 sums of release 1.4 and r27's figures, except the top's coverage
+below.
 
 What stays open: the three mutants in `signoff/pending` that survive the
 testbench, each with the reason no port shows it. The thinnest margins are
@@ -121,10 +125,11 @@ Figures of run r27 (commit 710323b, release 1.4) unless another run is named.
 | no unknown control output after reset | none | none | four-state reset simulation, r27 |
 | mutants caught, top | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, r27 |
 | mutants caught, lane | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | sign-off `mutants`, r27 |
-| coverage | 90% of lines and branches | top 98.47% and 97.17%, lane 100% | sign-off `coverage`, r27 |
+| coverage | 90% of lines and branches | top 98.71% and 97.43%, lane 100% | sign-off `coverage`, r28 (8c8836a, release 1.4's RTL with the `dropped` case) |
 | power (workload) | none | lane 5.29 mW, top 163.4 mW | r27, 710323b |
 
-Run r26 (`runs/r26_eco_route_trials.rst`) tried release 1.4's layouts
+Run r28 (8c8836a, `runs/r28_collection_case.rst`) signed off release 1.4's
+layouts again with the `dropped` case in the testbench. Run r26 (`runs/r26_eco_route_trials.rst`) tried release 1.4's layouts
 before the ECO stage's routing was mended. Run r25 (18a4171) is release 1.3
 (`runs/r25_release_1_3.rst`), run r24 (04c7e59) release 1.2.1
 (`runs/r24_release_1_2_1.rst`), and run r23 (d9be2de) release 1.2
