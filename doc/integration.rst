@@ -1019,7 +1019,7 @@ These rows of ``signoff/pending`` are still open:
    * - row
      - what is open
    * - ``survivor_feed_reset``, ``survivor_feed_stage``, ``survivor_write_reset``
-     - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run.
+     - Three mutants survive the testbench: ``feed_valid`` of ``acc_bank`` held high in reset, ``end_stage`` of ``lane_feed`` without its reset, and the first stage of the lane's write-side reset synchronizer held high. Each row gives the reason why no port shows the change, so they are gaps in the tests rather than known faults. The WAIT join without its bound of 7 entries is caught by the rejoin at the placement in the ``reset_lane`` run (run r16), and ``tick_now`` of ``align_ctrl`` inverted, applied by hand, fails the ``rejoin`` run. An ``align_ctrl`` that never drops an incomplete collection of marker reports fails the ``dropped`` case of the ``reset_lane`` run, which sign-off's fault ``collection_kept`` requires (run r28).
 
 Run r27 leaves these margins thin and these items open:
 
